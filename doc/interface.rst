@@ -1,0 +1,392 @@
+Interface
+=========
+
+This page specifies what you see at the ports of ``tdca`` and of its quadrant
+partition ``tdca_quadrant``, and what each register does. It is written so that
+a testbench can be built from it alone. Times are in cycles of ``clk_core``
+unless a clock is named. "Cycle N" is the clock period that begins at edge N,
+and a value "registered in cycle N" is visible from cycle N+1.
+
+Block ports
+-----------
+
+=====================  =====  =========  ======  ============================================
+Port                   Dir    Width      Clock   Function
+=====================  =====  =========  ======  ============================================
+``clk_core``           in     1                  core clock, 100 MHz
+``clk_fmt``            in     1                  formatter clock, 80 MHz, asynchronous
+``rst_core_n``         in     1                  core reset, asserted low, asynchronous
+``rst_fmt_n``          in     1                  formatter reset, asserted low, asynchronous
+``pixel_edge``         in     256        none    macropixel edge lines
+``tdc_edge``           out    64         none    converter start lines
+``tdc_valid``          in     64         core    converter code strobes
+``tdc_code``           in     896        core    converter codes, code c is ``tdc_code[14c+13:14c]``
+``cmd_valid``          in     1          core    command stream
+``cmd_data``           in     32         core    command stream word
+``cmd_ready``          out    1          core    command stream ready
+``readout_valid``      out    1          fmt     readout stream
+``readout_data``       out    64         fmt     readout stream word
+``readout_ready``      in     1          fmt     readout stream ready
+``intensity_in``       in     144        fmt     photon-counter intensity bus
+``intensity_out``      out    144        fmt     the same bus, three ``clk_fmt`` cycles later
+``scan_en``            in     1          both    scan shift enable, 0 in functional use
+``scan_mode``          in     1          both    test mode, 0 in functional use
+``scan_in``            in     8          both    scan chain inputs
+``scan_out``           out    8          both    scan chain outputs
+=====================  =====  =========  ======  ============================================
+
+Pixel p of quadrant q is ``pixel_edge[64q+p]``. Converter c of quadrant q is
+index 16q+c of ``tdc_edge``, ``tdc_valid`` and ``tdc_code``. In functional use
+``scan_en`` and ``scan_mode`` are held at 0, and ``scan_out`` carries no
+meaning.
+
+Converter bank
+--------------
+
+The block assumes this of the converter (TDC) bank north of it:
+
+* A converter captures the first rising edge on its ``tdc_edge`` line.
+* It returns exactly one code for each captured edge, with ``tdc_valid`` high
+  for one ``clk_core`` cycle. That cycle begins at most 3 ``clk_core`` edges
+  after the captured edge.
+* It captures again only from the second cycle after its ``tdc_valid`` cycle.
+* A converter that sees no edge returns nothing.
+
+A code is 14 bits, unsigned, in converter least significant bits (LSB).
+
+Acquisition
+-----------
+
+Each quadrant shares its 16 converters among its 64 pixels.
+
+A pixel *requests* a converter when its enable bit is set, acquisition is on in
+its quadrant, it is not armed and its dead-time counter is zero. In every cycle
+the arbiter grants up to two requesting pixels, in rotating order starting
+from the priority pointer. The first grant needs at least one free converter
+and the second needs two. The free converters are taken lowest index first,
+and the first grant gets the lower one. In the cycle of a grant, the
+converter's arm table entry is written with the pixel number, the converter
+leaves the free set and the pixel becomes armed. The priority pointer then
+moves to the pixel after the last one armed. It does not move in a cycle
+without a grant, so no requesting pixel is passed over while converters are
+scarce.
+
+The converter's gate enable rises in the cycle after the grant. While it is
+high, the converter's ``tdc_edge`` follows ``pixel_edge`` of the armed pixel,
+with one restriction: the gate opens only while the pixel line is low. A pixel
+line that is already high when the enable rises reaches ``tdc_edge`` only after
+it has fallen, so the converter sees the pixel's next rising edge and never a
+false edge at the moment of opening. While the enable is low, ``tdc_edge`` is
+low.
+
+The code path of a converter has two register stages: the input register at
+the quadrant boundary, then the converter's two-entry queue. When a
+``tdc_valid`` is registered (cycle V, visible in V+1), in cycle V+1 the code
+is written into the queue together with the converter's arm table entry, the
+enable falls (low from cycle V+2), and the converter returns to the free set
+if its queue still has room. If the queue is full after the write, the
+converter returns to the free set when the collector next takes an entry of
+its queue.
+
+Arm timeout and guard. The enable stays high for at most ``ARM_TIMEOUT``
+cycles. If no code has been registered by then, the enable falls and the
+converter enters its guard state for ``GUARD`` cycles. A code registered during
+the guard is taken normally and ends the guard. At the end of the guard the
+converter returns to the free set and its pixel is no longer armed, with no
+hit. The release waits while the converter's ``tdc_valid`` input, its input
+register or its queue holds a code.
+
+Codes that are not expected. A code from a converter that is neither armed nor
+in its guard state is dropped and counted in the quadrant's dropped-code
+count. After a ``clk_core`` reset every converter starts in its guard state
+with no pixel. A code that arrives in that guard is dropped and counted,
+because the pixel it belonged to was lost in the reset.
+
+Collection. In each cycle the collector takes up to two queued codes, in
+rotating order over the converters, never two whose pixels are in the same
+bank (bank = pixel bits [1:0]). Each code taken is a *hit*. In the cycle of
+collection the pixel stops being armed and its dead-time counter is loaded
+with ``DEAD_TIME``. The counter counts down by one in each later cycle. The
+pixel can request again in the first cycle in which it is unarmed and its
+counter is zero, so with ``DEAD_TIME`` = 0 that is the cycle after collection.
+
+Histogram. For a hit of pixel p with code c:
+
+* corrected = c - ``OFFSET[p]``, as a signed value
+* relative = corrected - ``WINDOW_START``
+* the hit is dropped if relative < 0, which includes every negative corrected code
+* bin = relative >> ``BIN_SHIFT``
+* the hit is dropped if bin > 127
+* otherwise count[p][bin] is incremented, saturating at 65535.
+
+Hits that land on one word in consecutive cycles are each counted. No hit is
+lost, whatever the order in which hits reach a bank.
+
+Each quadrant sustains two hits per cycle while its hits spread over its four
+banks.
+
+Stopping. After STOP no new grant is made. Converters that are armed finish
+by code or by timeout and guard. A quadrant is *drained* when acquisition is
+stopped, no converter is armed or in guard, every queue and input register is
+empty, and no hit is still on its way into a bank.
+
+Command stream
+--------------
+
+A word moves on a rising edge of ``clk_core`` where ``cmd_valid`` and
+``cmd_ready`` are both high. ``cmd_ready`` is low while the ``clk_core`` logic
+is in reset, and high in every cycle after the reset is released, so the
+block never stalls the stream. Words are grouped into packets. A packet is a
+header word followed by LENGTH payload words.
+
+=========  =========  ===========================================================
+Bits       Field      Meaning
+=========  =========  ===========================================================
+[31:28]    OPCODE     operation, table below
+[27]       ALL        1: every quadrant; 0: the quadrant in QUADRANT
+[26:25]    QUADRANT   target quadrant when ALL is 0
+[24]       reserved   ignored
+[23:16]    LENGTH     number of payload words that follow, 0 to 255
+[15:8]     reserved   ignored
+[7:0]      ADDRESS    first register, for WRITE
+=========  =========  ===========================================================
+
+=======  ==========  =========================================================
+OPCODE   Name        Action
+=======  ==========  =========================================================
+0x1      WRITE       payload word i is written to register ADDRESS + i of each target quadrant
+0x2      START       acquisition on in each target quadrant
+0x3      STOP        acquisition off in each target quadrant
+0x4      CLEAR       every count of each target quadrant is set to zero
+0x5      READOUT     the counts of each target quadrant are sent on the readout stream
+0x6      BIST        memory self-test of all 18 memories (the target is ignored)
+0x7      STATUS      a status frame is sent on the readout stream (the target is ignored)
+other    none        ignored, and flagged in the next status frame
+=======  ==========  =========================================================
+
+The payload words of every opcode but WRITE are taken from the stream and
+ignored. A register address above 0x47 is ignored. An address that passes
+0xFF wraps to 0x00. A packet that a reset cuts short is lost, and the first
+word after the reset is a header.
+
+Refusals. An operation that cannot run is refused: nothing else happens, and
+the refusal is flagged in the next status frame. The table gives the rules for
+each target quadrant. A refusal of one quadrant does not stop the others.
+
+=========  ===========================================================================
+Opcode     Refused when
+=========  ===========================================================================
+START      the quadrant is clearing, reading out or under BIST
+CLEAR      the quadrant is not drained, or is already clearing, reading out or under BIST
+READOUT    a readout is already running, or a target quadrant is not drained or is busy
+BIST       a quadrant is not drained or is busy, a readout is running, or the readout FIFO is not empty
+=========  ===========================================================================
+
+A READOUT that names several quadrants reads those that are drained and
+flags the others. WRITE is never refused; a write during acquisition takes
+effect on hits that are processed after it, and the order against hits in
+flight is free.
+
+Quadrant registers
+------------------
+
+Each quadrant has its own copy. Registers can be written only. Reset values
+apply after a ``clk_core`` reset.
+
+=============  ============  =======  ======  ===========================================
+Address        Name          Bits     Reset   Function
+=============  ============  =======  ======  ===========================================
+0x00 to 0x3F   OFFSET[p]     [11:0]   0       offset subtracted from pixel p's codes
+0x40           ENABLE_LO     [31:0]   0       enable bits of pixels 0 to 31
+0x41           ENABLE_HI     [31:0]   0       enable bits of pixels 32 to 63
+0x42           ARM_TIMEOUT   [9:0]    64      cycles that the gate enable stays high at most; 0 acts as 1
+0x43           GUARD         [3:0]    5       guard cycles after a timeout; values below 5 act as 5
+0x44           DEAD_TIME     [7:0]    4       cycles a pixel waits after a hit
+0x45           WINDOW_START  [13:0]   0       code at the start of bin 0
+0x46           BIN_SHIFT     [2:0]    0       a bin is 2^BIN_SHIFT code LSB wide
+0x47           CONTROL       [0]      0       1: clear-on-read
+=============  ============  =======  ======  ===========================================
+
+Bits above those listed are ignored.
+
+Readout stream
+--------------
+
+A word moves on a rising edge of ``clk_fmt`` where ``readout_valid`` and
+``readout_ready`` are both high. Once ``readout_valid`` is high, it and
+``readout_data`` hold until the word moves. The stream can move one word in
+every ``clk_fmt`` cycle. ``readout_valid`` is low while the ``clk_fmt`` side
+of the FIFO is in reset. The stream carries frames. The first word of a frame
+is a header, whose bits [63:60] give its type.
+
+Histogram frame. A READOUT sends, for each target quadrant that is drained, in
+quadrant order 0 to 3, one frame for each of its 64 pixels. Pixels come in the
+order in which the banks are read: 0, 4, 8 to 60, then 1, 5 to 61, then 2, 6
+to 62, then 3, 7 to 63.
+
+=========  ======  ================================================
+Word       Bits    Content
+=========  ======  ================================================
+header     [63:60] 0x1
+header     [59:58] quadrant
+header     [57:52] pixel
+header     [51:0]  0
+data k     [15:0]  count of bin 4k (k = 0 to 31)
+data k     [31:16] count of bin 4k+1
+data k     [47:32] count of bin 4k+2
+data k     [63:48] count of bin 4k+3
+=========  ======  ================================================
+
+A histogram frame is 33 words, and a readout of one quadrant is 2,112 words.
+With clear-on-read set in a quadrant, each of its counts is zero once it has
+been read.
+
+Status frame. STATUS sends a header and three data words. If a readout is
+running, the status frame follows its last frame.
+
+=========  ========  ===========================================================
+Word       Bits      Content
+=========  ========  ===========================================================
+header     [63:60]   0x2
+header     [59:0]    0
+status 0   [8q+0]    quadrant q: acquisition on
+status 0   [8q+1]    quadrant q: drained
+status 0   [8q+2]    quadrant q: a START, CLEAR, READOUT or BIST was refused for it
+status 0   [8q+7:8q+3]  0
+status 0   [32]      an unknown opcode was received
+status 0   [33]      a READOUT was refused because a readout was running
+status 0   [34]      a readout was cut short by a ``clk_fmt`` reset
+status 0   [35]      a BIST was refused
+status 0   [36]      BIST is running
+status 0   [37]      BIST has finished, and status 1 holds its result
+status 0   [63:38]   0
+status 1   [4q+b]    BIST failed on bank b of quadrant q
+status 1   [16]      BIST failed on readout FIFO memory 0 (``readout_data[31:0]``)
+status 1   [17]      BIST failed on readout FIFO memory 1 (``readout_data[63:32]``)
+status 1   [63:18]   0
+status 2   [16q+15:16q]  dropped codes of quadrant q since reset, saturating at 65535
+=========  ========  ===========================================================
+
+The flags in bits [8q+2] and [35:32] are sticky. Each is set by its event and
+cleared when the status frame that reports it is written into the readout
+FIFO. An event in the same cycle as that write is kept for the next frame.
+
+BIST
+----
+
+BIST tests every word of all 18 memories with the March C- algorithm: the 16
+histogram memories from both ports, and each readout FIFO memory from its
+write port on ``clk_core`` and its read port on ``clk_fmt``. BIST leaves every
+word at zero, so after it every count reads zero and the FIFO is empty. It
+takes about 21,000 ``clk_core`` cycles. While it runs, the quadrants are
+busy. The result stays valid until the next BIST starts. A ``clk_fmt`` reset
+during BIST fails the two FIFO memories.
+
+Intensity bus
+-------------
+
+``intensity_out`` equals ``intensity_in`` delayed by exactly three ``clk_fmt``
+cycles. A ``clk_fmt`` reset sets the three stages to zero. A ``clk_core``
+reset has no effect on them.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. In scan mode the synchronized resets are held
+inactive.
+
+``rst_core_n`` alone resets the quadrants (every register, the configuration
+registers to their reset values), the command decoder, the readout merge and
+the ``clk_core`` side of BIST. The count memories keep their contents, but a
+hit that was on its way into a bank is lost, so clear the counts before the
+next acquisition. Codes that the converters still owe are dropped and counted
+(see guard above). ``cmd_ready`` is low until the reset has been released.
+
+``rst_fmt_n`` alone resets the ``clk_fmt`` side: the FIFO read side, the output
+register, the intensity stages and the ``clk_fmt`` BIST engine. A readout in
+progress is cut short: the words in the FIFO are lost, the remaining words of
+that READOUT are discarded, and the next status frame flags it. Acquisition
+and configuration are not affected.
+
+The readout FIFO is reset as one unit by either reset. Each side is released
+by its own synchronizer, and no word is written or read until each side has
+seen the other out of reset. A STATUS or READOUT whose words find the FIFO in
+reset wait for it, so no word is lost to a reset that was over before the
+command.
+
+Order where requests meet
+-------------------------
+
+===============================================  ==================================================================
+Case                                             Outcome
+===============================================  ==================================================================
+two grants in one cycle                          the first in rotating order gets the lower-numbered free converter
+grant and release of one converter in a cycle    cannot happen: a converter is granted only while free
+two hits on one word in consecutive cycles       both are counted (forwarding)
+two hits for one bank in one cycle               cannot happen: the collector never takes two for one bank
+hit and clear of one quadrant                    cannot happen: CLEAR needs the quadrant drained
+code from a converter that is free               dropped and counted
+code during an arm's guard                       taken as a normal hit
+command while a quadrant is not drained          refused and flagged (table above)
+BIST while busy                                  refused and flagged
+STATUS during a readout                          sent after the readout
+WRITE during acquisition                         applies from some hit on; the order against hits in flight is free
+readout and a ``clk_fmt`` reset                  readout cut short and flagged
+===============================================  ==================================================================
+
+Quadrant partition
+------------------
+
+``tdca_quadrant`` (parameter ``HIT_LANES``, default 2) runs on ``clk_core``
+alone. Its ``rst_core_n`` is already synchronized by the top.
+
+======================  =====  =====  ==========================================================
+Port                    Dir    Width  Function
+======================  =====  =====  ==========================================================
+``clk_core``            in     1      clock
+``rst_core_n``          in     1      reset, asserted low, released synchronously by the top
+``quadrant_id``         in     2      this quadrant's number, tied at the top
+``pixel_edge``          in     64     pixel lines
+``tdc_edge``            out    16     converter start lines
+``tdc_valid``           in     16     code strobes
+``tdc_code``            in     224    codes, converter c at [14c+13:14c]
+``cfg_valid``           in     1      register write
+``cfg_all``             in     1      write to every quadrant
+``cfg_quadrant``        in     2      target quadrant when ``cfg_all`` is 0
+``cfg_addr``            in     8      register address
+``cfg_data``            in     32     register data
+``ctl_acquire``         in     1      acquisition on (level)
+``ctl_clear``           in     1      start a clear (one-cycle pulse)
+``ctl_readout``         in     1      start a readout (one-cycle pulse)
+``ctl_drained``         out    1      drained, and not clearing, reading out or under BIST
+``ctl_busy``            out    1      clearing, reading out or under BIST
+``ctl_rejected``        out    1      one-cycle pulse: a clear, readout or BIST start was ignored
+``ctl_dropped``         out    16     dropped codes since reset, saturating
+``hist_valid``          out    1      readout word valid
+``hist_ready``          in     1      readout word taken
+``hist_data``           out    32     readout word
+``hist_last``           out    1      last word of the readout
+``bist_start``          in     1      start BIST (one-cycle pulse)
+``bist_done``           out    1      BIST finished; high until the next start
+``bist_fail``           out    4      failing banks, valid while ``bist_done`` is high
+``scan_en``             in     1      scan shift enable
+``scan_mode``           in     1      test mode
+``scan_in``             in     8      scan chain inputs
+``scan_out``            out    8      scan chain outputs
+======================  =====  =====  ==========================================================
+
+A register write applies when ``cfg_valid`` is high and either ``cfg_all`` is
+high or ``cfg_quadrant`` equals ``quadrant_id``. ``ctl_clear``,
+``ctl_readout`` and ``bist_start`` are taken only while ``ctl_drained`` is
+high; otherwise the quadrant pulses ``ctl_rejected`` and does nothing else.
+While ``ctl_busy`` is high the quadrant makes no grant, even with
+``ctl_acquire`` high.
+
+A readout sends 4,096 words: bank 0 words 0 to 1,023, then banks 1, 2 and 3.
+Word w of bank b holds pixel {w[9:6], b}: bits [15:0] are bin 2·w[5:0] and
+bits [31:16] bin 2·w[5:0]+1. ``hist_last`` is high with the 4,096th word. A
+word moves on a ``clk_core`` edge where ``hist_valid`` and ``hist_ready`` are
+both high, and ``hist_valid`` and ``hist_data`` hold until it moves.
+
+A clear writes zero to every word of the four banks and takes 1,024 cycles.
