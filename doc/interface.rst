@@ -80,11 +80,13 @@ false edge at the moment of opening. While the enable is low, ``tdc_edge`` is
 low.
 
 The code path of a converter has two register stages: the input register at
-the quadrant boundary, then the converter's two-entry queue. When a
-``tdc_valid`` is registered (cycle V, visible in V+1), in cycle V+1 the code
-is written into the queue together with the converter's arm table entry, the
-enable falls (low from cycle V+2), and the converter returns to the free set
-if its queue still has room. If the queue is full after the write, the
+the quadrant boundary, then the converter's two-entry queue. Let V be
+the cycle in which ``tdc_valid`` is high. The enable register sees the strobe
+directly, so the enable is low from cycle V+1, a full cycle before the
+converter may capture again. The input register holds the code in cycle V+1,
+and at the end of that cycle the code is written into the queue together with
+the converter's arm table entry and the converter returns to the free set if
+its queue still has room. If the queue is full after the write, the
 converter returns to the free set when the collector next takes an entry of
 its queue.
 
@@ -102,8 +104,8 @@ count. After a ``clk_core`` reset every converter starts in its guard state
 with no pixel. A code that arrives in that guard is dropped and counted,
 because the pixel it belonged to was lost in the reset.
 
-Collection. In each cycle the collector takes up to two queued codes, in
-rotating order over the converters, never two whose pixels are in the same
+Collection. In each cycle the collector takes up to ``HIT_LANES`` queued codes
+(two in this design), in rotating order over the converters, never two whose pixels are in the same
 bank (bank = pixel bits [1:0]). Each code taken is a *hit*. In the cycle of
 collection the pixel stops being armed and its dead-time counter is loaded
 with ``DEAD_TIME``. The counter counts down by one in each later cycle. The
@@ -224,18 +226,18 @@ quadrant order 0 to 3, one frame for each of its 64 pixels. Pixels come in the
 order in which the banks are read: 0, 4, 8 to 60, then 1, 5 to 61, then 2, 6
 to 62, then 3, 7 to 63.
 
-=========  ======  ================================================
-Word       Bits    Content
-=========  ======  ================================================
-header     [63:60] 0x1
-header     [59:58] quadrant
-header     [57:52] pixel
-header     [51:0]  0
-data k     [15:0]  count of bin 4k (k = 0 to 31)
-data k     [31:16] count of bin 4k+1
-data k     [47:32] count of bin 4k+2
-data k     [63:48] count of bin 4k+3
-=========  ======  ================================================
+=========  =======  ================================================
+Word       Bits     Content
+=========  =======  ================================================
+header     [63:60]  0x1
+header     [59:58]  quadrant
+header     [57:52]  pixel
+header     [51:0]   0
+data k     [15:0]   count of bin 4k (k = 0 to 31)
+data k     [31:16]  count of bin 4k+1
+data k     [47:32]  count of bin 4k+2
+data k     [63:48]  count of bin 4k+3
+=========  =======  ================================================
 
 A histogram frame is 33 words, and a readout of one quadrant is 2,112 words.
 With clear-on-read set in a quadrant, each of its counts is zero once it has
@@ -244,28 +246,28 @@ been read.
 Status frame. STATUS sends a header and three data words. If a readout is
 running, the status frame follows its last frame.
 
-=========  ========  ===========================================================
-Word       Bits      Content
-=========  ========  ===========================================================
-header     [63:60]   0x2
-header     [59:0]    0
-status 0   [8q+0]    quadrant q: acquisition on
-status 0   [8q+1]    quadrant q: drained
-status 0   [8q+2]    quadrant q: a START, CLEAR, READOUT or BIST was refused for it
-status 0   [8q+7:8q+3]  0
-status 0   [32]      an unknown opcode was received
-status 0   [33]      a READOUT was refused because a readout was running
-status 0   [34]      a readout was cut short by a ``clk_fmt`` reset
-status 0   [35]      a BIST was refused
-status 0   [36]      BIST is running
-status 0   [37]      BIST has finished, and status 1 holds its result
-status 0   [63:38]   0
-status 1   [4q+b]    BIST failed on bank b of quadrant q
-status 1   [16]      BIST failed on readout FIFO memory 0 (``readout_data[31:0]``)
-status 1   [17]      BIST failed on readout FIFO memory 1 (``readout_data[63:32]``)
-status 1   [63:18]   0
+=========  ============  ===========================================================
+Word       Bits          Content
+=========  ============  ===========================================================
+header     [63:60]       0x2
+header     [59:0]        0
+status 0   [8q+0]        quadrant q: acquisition on
+status 0   [8q+1]        quadrant q: drained
+status 0   [8q+2]        quadrant q: a START, CLEAR, READOUT or BIST was refused for it
+status 0   [8q+7:8q+3]   0
+status 0   [32]          an unknown opcode was received
+status 0   [33]          a READOUT was refused because a readout was running
+status 0   [34]          a readout was cut short by a ``clk_fmt`` reset
+status 0   [35]          a BIST was refused
+status 0   [36]          BIST is running
+status 0   [37]          BIST has finished, and status 1 holds its result
+status 0   [63:38]       0
+status 1   [4q+b]        BIST failed on bank b of quadrant q
+status 1   [16]          BIST failed on readout FIFO memory 0 (``readout_data[31:0]``)
+status 1   [17]          BIST failed on readout FIFO memory 1 (``readout_data[63:32]``)
+status 1   [63:18]       0
 status 2   [16q+15:16q]  dropped codes of quadrant q since reset, saturating at 65535
-=========  ========  ===========================================================
+=========  ============  ===========================================================
 
 The flags in bits [8q+2] and [35:32] are sticky. Each is set by its event and
 cleared when the status frame that reports it is written into the readout

@@ -1,0 +1,143 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed by reviewers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it step by step (area and pin counts against the floorplan,
+budgets across boundaries and corners, the clock and power plans and the
+design's own hazards) and recomputed its budgets. Only faults that a reviewer
+could show with a failing case were reported. The nine faults below were fixed
+in the `specification <specification.html>`__ before the RTL was written, and
+each is covered by the bench run or script named in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One converter frees per cycle while all 64 pixels request. Pixels n and
+       n+1 are granted, only n gets a converter, and the pointer moves to n+2.
+       A stepped model over 20,000 cycles armed every even pixel 625 times and
+       every odd pixel never. The unpaired pixel was also marked armed without
+       a converter and never released.
+     - high
+     - Grant 0 needs one free converter and grant 1 needs two. Only paired
+       grants set armed bits. The pointer moves past the last pixel armed.
+     - ``test=scarce`` and the reference model
+   * - R2
+     - A converter freed only when its code was collected turned over in
+       4 + L + W + Q cycles, 9 or 10 cycles at L = 3, W = 1 or 2 and
+       Q = 1. The 16
+       converters then give 1,600 to 1,780 hits per 1,000 cycles against
+       1,990. Three lanes cannot give three hits per cycle under a two-grant
+       arbiter.
+     - high
+     - A two-entry queue per converter takes the code with its arm table entry
+       and frees the converter at capture, so turnover is 3 + L + W = 7 cycles
+       in the workload. The interface bounds L at 3 cycles. A hit is a code
+       taken by the collector. ``HIT_LANES`` stays at 2.
+     - ``test=workload``, whose ``FIGURE hits_per_kcycle`` is held to the
+       goal of 1,990
+   * - R3
+     - With L = 3 and a guard of 4 cycles, a photon in the last enabled cycle
+       F gives a code captured in F+4 that waits two cycles for a lane. The
+       converter is released at the end of F+4 and re-armed to pixel 40 in
+       F+5, so pixel 12's photon is counted for pixel 40 and a converter that
+       is still steering is freed. The same happens after a ``clk_core``
+       reset with codes owed, and when a readout with clear-on-read starts
+       while codes still return after STOP.
+     - high
+     - The pixel tag travels with the code from capture. The guard lasts at
+       least L plus the two input stages (5 cycles). A converter with a code at
+       its input, in its input register or in its queue is never released.
+       Converters start in guard after reset. Readout, clear and BIST need the
+       quadrant drained.
+     - ``test=timeout``, ``test=core_reset``
+   * - R4
+     - The level check was three cycles old when the enable rose, so a pixel
+       that fired within those 30 ns gave its converter an edge at the moment
+       of opening. At one photon per 40 ns with 5 ns pulses that was about 12%
+       of codes, all in one bin. The enable fell only at timeout, so a second
+       photon after the code gave a second code for one arming.
+     - high
+     - A gate cell per converter that opens only while the steered line is low
+       (the integrated clock-gate structure), at the same depth on all 1,024
+       paths. The enable falls in the cycle after the code is registered. The
+       level synchronizers are removed.
+     - ``test=high_lines``, whose TDC model checks that every captured edge is
+       a photon edge and counts codes per arming
+   * - R5
+     - The FIFO is empty with both 9-bit pointers at 200 when ``rst_core_n``
+       alone is asserted. The write pointer's Gray code falls to zero with four
+       bits changing at once, the read side can see 312 words or any mixed
+       value, and ``readout_valid`` rises on a stale word.
+     - high
+     - Either reset resets the whole FIFO. Each side is released by its own
+       synchronizer, and no word moves until each side has seen the other out
+       of reset.
+     - ``test=core_reset``, ``test=fmt_reset``
+   * - R6
+     - BIST starts while the formatter drains 120 words. ``B_MEN`` is high
+       across the change of ``BIST_EN``, which the datasheet forbids, and
+       March C- overwrites words that the read side still streams. BIST during
+       acquisition wipes counts. With ``B_BIST_CLK`` on ``clk_core`` the
+       macro's timing model still times ``B_DOUT`` from ``B_CLK`` on
+       ``clk_fmt``, so the real BIST read path is never timed.
+     - high
+     - BIST runs only when every quadrant is drained, no readout runs and the
+       FIFO is empty, and is refused in the status frame otherwise. ``MEN`` and
+       ``BIST_MEN`` are low for a cycle around each change of ``BIST_EN``.
+       Every BIST clock pin is tied to its port's functional clock, and FIFO
+       port B is tested by a small engine on ``clk_fmt``.
+     - ``test=bist``, and timing of the FIFO ports in the ``bist`` mode at
+       sign-off
+   * - R7
+     - The edge path was split as 3.4 + 0.6 = 4.0 ns, so the 0.3 ns meant for
+       the kit update did not exist, and 450 + 150 = 600 ps is not under
+       600 ps. About half of the 1.4 mm path's delay scales with Metal2 to
+       Metal5 capacitance, so a build closed at 4.0 ns reads about 4.2 ns
+       after the update.
+     - medium
+     - The quadrant gets 3.1 ns and 400 ps and the top's legs 0.6 ns and
+       80 ps, which gives 3.7 ns and 480 ps at freeze and keeps 0.3 ns and
+       120 ps for the update.
+     - the edge-path script at every corner on the frozen and the updated
+       layouts
+   * - R8
+     - At the slow corner the macro's input hold reaches 0.94 ns, against 0.27
+       to 0.39 ns from a register on a balanced clock. At least 224 pins per
+       quadrant would each need a ``sg13g2_dlygate4sd3_1``, which the kit
+       update turns into four or five buffers. That is 672 to 896 added
+       instances, 4 to 5.3% of 17,000, before any repair for the capacitance
+       rise. The planned padding of 5 sites matched no real replacement.
+     - high
+     - The macros' clock pins are fed from a shallow branch about 0.8 ns early
+       at the slow corner. ``sg13g2_sdfrbpq_1`` gets one site of padding and
+       ``sg13g2_sdfrbp_1`` two. Registers that reset to one use reset
+       registers with an inverted output, because ``sg13g2_sdfbbp_1`` has no
+       drive-2 version.
+     - the hold-buffer script, the macros' clock arrivals against the bank
+       registers, the update's change count
+   * - R9
+     - Each FIFO macro is 702.83 x 136.97 um, and only 695.49 um lies on either
+       side of quadrant 3's column. Stacked, the pair needs 274 um of a 250 um
+       strip, and rotated each macro is 703 um tall.
+     - medium
+     - The pair sits side by side over the channel between quadrants 2 and 3,
+       between the two columns, where 1,431 um is free. The intensity bus
+       moves to the other two channels as two groups of 72 bits.
+     - the floorplan check (macros legal, every column clear) and the first
+       placed top
+
+The reviewers found these parts of the plan sound: the outline sums
+(6,324 x 1,411 um, 4.48 : 1), the quadrant's size, the SRAM read
+margin (7.96 ns derated against 9.70 ns), the macros' pin sides in R0 and MX,
+forwarding over the two writes in flight, the bank and word mapping, the
+column and channel track counts, the split of the IR drop into 2.0% and 1.0%,
+and the FIFO's bandwidth and output register. A later change to the
+architecture gets the same review.

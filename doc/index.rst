@@ -1,0 +1,15 @@
+tdca
+====
+
+``tdca`` is the shared-TDC allocator and histogram engine of a 256-zone SPAD
+ranging sensor on IHP SG13G2. It arms 64 converters for 256 macropixels and
+keeps a 128-bin histogram of arrival times for each macropixel.
+
+* `Interface <interface.html>`__: ports, registers, command and readout
+  formats, resets and the outcome where requests meet.
+* `Specification <specification.html>`__: the design, its floorplan, clocks,
+  power grid, scan, timing budgets, verification plan and the kit update.
+* `Integration notes <integration.html>`__: the hand-off views and what the
+  chip top connects and times.
+* `Design review <design_review.html>`__: the faults found in the plan before
+  design work, their fixes and the tests that cover them.

@@ -1,0 +1,197 @@
+Integration notes
+=================
+
+``tdca`` is a hard block of 6,324 x 1,411 um on IHP SG13G2. It sits between
+the SPAD array and the photon counter to the south, the TDC bank to the north,
+the sequencer's command stream to the east and the output formatter at the
+north-east corner. Inside it are four hardened quadrant partitions and the top
+level. Its ports and their behaviour are specified in the `interface
+specification <interface.html>`__, and its layout and budgets in the
+`specification <specification.html>`__.
+
+Hand-off views
+--------------
+
+The Makefile builds every view below from a clean checkout. The views are
+those of the updated kit, after the ECO on the frozen design.
+
+=========================  ==================================================================
+View                       Content
+=========================  ==================================================================
+GDS                        the block with its four quadrants merged, and the quadrant alone
+netlists                   Verilog of the top and of ``tdca_quadrant``
+LEF                        the block's outline, pins and obstructions
+Liberty                    the block's timing model at the slow corner (1.08 V, 125 C) and
+                           at the fast corner (1.32 V, -40 C)
+SPEF                       parasitics of the top and of the quadrant at each corner
+SDC                        the block's constraints for the modes ``func``, ``shift`` and ``bist``
+pin order, TDC bank side   positions of ``tdc_edge``, ``tdc_valid`` and ``tdc_code`` on the
+                           north edge
+pin order, formatter side  positions of ``readout_valid``, ``readout_data``,
+                           ``readout_ready`` and ``intensity_out`` on the north edge
+=========================  ==================================================================
+
+Instantiation
+-------------
+
+The block is hardened with two hit lanes per quadrant and takes no parameter.
+Hold ``scan_en`` and ``scan_mode`` at 0 in functional use.
+
+.. code-block:: verilog
+
+   tdca u_tdca (
+     .clk_core      (clk_core),
+     .clk_fmt       (clk_fmt),
+     .rst_core_n    (rst_core_n),
+     .rst_fmt_n     (rst_fmt_n),
+     .pixel_edge    (macropixel_edge),
+     .tdc_edge      (tdc_start),
+     .tdc_valid     (tdc_valid),
+     .tdc_code      (tdc_code),
+     .cmd_valid     (sequencer_valid),
+     .cmd_data      (sequencer_data),
+     .cmd_ready     (sequencer_ready),
+     .readout_valid (formatter_valid),
+     .readout_data  (formatter_data),
+     .readout_ready (formatter_ready),
+     .intensity_in  (counter_intensity),
+     .intensity_out (formatter_intensity),
+     .scan_en       (scan_en),
+     .scan_mode     (scan_mode),
+     .scan_in       (scan_in[7:0]),
+     .scan_out      (scan_out[7:0])
+   );
+
+Pin order
+---------
+
+The block's indices follow the quadrants from west to east.
+
+=================================  ================================================
+Signal                             Index
+=================================  ================================================
+pixel p of quadrant q              ``pixel_edge[64q+p]``
+converter c of quadrant q          n = 16q+c in ``tdc_edge[n]`` and ``tdc_valid[n]``
+code of converter n                ``tdc_code[14n+13:14n]``, least significant bit at 14n
+intensity bus west of quadrant 1   ``intensity_in[71:0]`` and ``intensity_out[71:0]``
+intensity bus east of quadrant 1   ``intensity_in[143:72]`` and ``intensity_out[143:72]``
+=================================  ================================================
+
+The 64 ``pixel_edge`` pins of a quadrant lie on the south edge under its
+centre column, and its 256 converter pins lie on the north edge above the same
+column. Within each group the pins run in index order from west to east. The
+pin-order files give the exact positions and layers. Connect the TDC bank so
+that converter n returns its own code on ``tdc_valid[n]`` and
+``tdc_code[14n+13:14n]``, because the block tags each code with the pixel that
+it armed on ``tdc_edge[n]``.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 100 MHz and ``clk_fmt`` at 80 MHz. They are asynchronous,
+so declare them as asynchronous clock groups at the chip top. Both pins are at
+the centre of the north edge. The TDC bank and the sequencer must use
+``clk_core``, and the formatter and the photon counter ``clk_fmt``. The
+block's clock insertion delay is in its Liberty, and its figure is in the
+README's results table.
+
+``rst_core_n`` and ``rst_fmt_n`` are asserted low and asynchronously, and may
+be asserted at any time, either alone or both together. Each is released
+through a two-stage synchronizer inside the block, so the release need not be
+synchronous. Keep both clocks running during and after a reset, because the
+readout FIFO leaves reset only when each side has seen the other out of
+reset. While ``rst_core_n`` is asserted ``cmd_ready`` is low, and while
+``rst_fmt_n`` is asserted ``readout_valid`` is low. After a ``clk_core``
+reset, send CLEAR before the next acquisition, because the counts keep their
+contents and a hit in flight is lost. The `interface specification
+<interface.html>`__ gives what each reset does alone.
+
+Intensity bus
+-------------
+
+The block carries the photon counter's 144-bit bus from ``intensity_in`` on
+the south edge to ``intensity_out`` on the north edge through exactly three
+registers on ``clk_fmt``. These three stages belong to the photon counter's
+pipeline, so count them in its latency. ``rst_fmt_n`` sets the stages to zero,
+and ``rst_core_n`` leaves them alone.
+
+Scan
+----
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Each
+runs through its segment in every quadrant from west to east and then through
+the top. Chains 6 and 7 also hold the ``clk_fmt`` registers, with lockup
+latches where the clock changes. Shift at 25 MHz at most, with ``scan_en`` and
+``scan_mode`` at 1 and both clocks driven by the test clock. ``scan_mode``
+holds the block's resets inactive and enables every clock gate. The macros are
+not on the chains. Test them with the BIST command on the command stream,
+which reports a result bit for each of the 18 memories. The chain lengths are
+in the README's results table.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, whose pins are TopMetal2 straps
+running east to west across the block. The memories' array supply is joined to
+VDD inside. The block uses TopMetal1 and TopMetal2 for its own grid, so the
+chip grid must connect to these pins and not route signals across the block on
+those layers.
+
+The block keeps its static drop within 3% per rail, measured from its supply
+pins. That is 1.0% in the top's grid and 2.0% in each quadrant's. The chip
+grid's drop up to the pins comes on top of this and belongs to the chip's own
+budget. The measured drops are in the README's results table.
+
+Timing at the chip top
+----------------------
+
+The block's Liberty and SDC assume these external delays at its pins, at the
+slow corner.
+
+============================================  ==============  ====================
+Ports                                         Clock           External delay
+============================================  ==============  ====================
+``tdc_valid``, ``tdc_code`` in                ``clk_core``    4.5 ns
+``cmd_valid``, ``cmd_data`` in                ``clk_core``    5.0 ns
+``cmd_ready`` out                             ``clk_core``    5.0 ns
+``readout_valid``, ``readout_data`` out       ``clk_fmt``     5.6 ns
+``readout_ready`` in                          ``clk_fmt``     5.6 ns
+``intensity_in`` in, ``intensity_out`` out    ``clk_fmt``     4.4 ns
+``scan_in`` in, ``scan_out`` out              test clock      16 ns at 25 MHz
+============================================  ==============  ====================
+
+The edge path from a ``pixel_edge`` pin to a ``tdc_edge`` pin is
+combinational. Inside the block it is held to 4.0 ns with a spread under
+600 ps over the 1,024 paths of each quadrant.
+
+=============================================  ==========  ==========
+Leg                                            Delay       Spread
+=============================================  ==========  ==========
+south leg, block pin to quadrant pin           0.2 ns
+north leg, quadrant pin to block pin           0.4 ns
+both legs                                      0.6 ns      80 ps
+quadrant pin to pin                            3.1 ns      400 ps
+block pin to pin at freeze                     3.7 ns      480 ps
+specification                                  4.0 ns      600 ps
+=============================================  ==========  ==========
+
+The chip top times its own legs outside the block: from each macropixel's
+output to its ``pixel_edge`` pin, and from each ``tdc_edge`` pin to its
+converter's input. A delay that differs from pixel to pixel is removed by that
+pixel's ``OFFSET`` register. A delay that differs from converter to converter
+is not, because a pixel is steered to any of its quadrant's 16 converters.
+Match the 16 ``tdc_edge`` wires of each quadrant to their converters for that
+reason. The measured delay and spread of the block are in the README's results
+table.
+
+Estimates
+---------
+
+These parts of the views rest on the memories' own models and are estimates:
+
+* timing inside the block around the 18 memories, which comes from the kit's
+  timing model of the macro and not from an extracted netlist
+* hold at the fast corner around the memories, whose fast model is
+  characterized at -55 C against the cells' -40 C
+* power and static IR drop, because the memories' model gives no output
+  internal power and no leakage

@@ -1,0 +1,762 @@
+Specification
+=============
+
+``tdca`` shares the 64 time-to-digital converters (TDCs) of the analog bank
+north of it among the 256 macropixels of the SPAD array south of it, and
+builds a 128-bin histogram of arrival times for every macropixel. There is one
+instance per chip, on IHP SG13G2. The block is built as four identical
+hardened quadrant partitions (``tdca_quadrant``, instances ``u_quadrant0`` to
+``u_quadrant3`` from west to east) under a top level. Each quadrant serves 64
+macropixels and 16 converters on ``clk_core`` (100 MHz). The top decodes the
+command stream, merges the readout into a dual-clock FIFO towards the output
+formatter on ``clk_fmt`` (80 MHz, asynchronous), runs the memory self-test and
+carries the photon counter's intensity bus across the block.
+
+You find the ports, registers, packet and frame formats and the behaviour at
+every port in the `interface specification <interface.html>`__, which this
+page does not repeat.
+
+Design
+------
+
+Data flow
+~~~~~~~~~
+
+A hit travels through the block as follows:
+
+#. A pixel that is enabled, unarmed and out of dead time requests a converter.
+   The arbiter of its quadrant grants it a free converter and writes the
+   pixel's number into that converter's arm table entry.
+#. The edge switch steers the pixel's line to the converter's ``tdc_edge``
+   through a gate cell. The converter captures the first rising edge.
+#. The converter returns a 14-bit code on ``tdc_valid`` and ``tdc_code``. The
+   quadrant registers it at its boundary and writes it into the converter's
+   queue together with the arm table entry, so the code carries the number of
+   its pixel from then on.
+#. The collector takes up to ``HIT_LANES`` queued codes per cycle into the hit
+   lanes, which correct, window and bin them.
+#. Each hit increments one 16-bit count in one of the quadrant's four
+   histogram memories by a read-modify-write.
+#. On READOUT the quadrant streams its memories to the top, which frames the
+   words, packs them to 64 bits and passes them through the readout FIFO to
+   the formatter.
+
+Two ideas come from the network multiplexers described in *An Open-Source
+Platform for High-Performance Non-Coherent On-Chip Communication*, section
+"Network (De)Multiplexers". The first is the round-robin arbitration tree,
+which the arbiter uses over its 64 requests. The second is the tagging of each
+transaction with its source so that the response routes home. There the
+multiplexer prepends routing information to the transaction ID. Here the arm
+table entry travels with the converter's code from the moment of capture, so a
+code is always counted for the pixel that was armed when the edge arrived, and
+never for the converter's next pixel.
+
+Quadrant units
+~~~~~~~~~~~~~~
+
+All quadrant logic runs on ``clk_core``.
+
+**Pixel state.** Each pixel has an armed bit and an 8-bit dead-time counter.
+Its enable bit is a configuration register. A pixel requests while it is
+enabled, acquisition is on, it is unarmed and its counter is zero.
+
+**Arm loop.** The arm loop is the quadrant's hardest timing path, and it is
+fixed at one cycle because re-arming must land within one SPAD dead time. It
+runs from the pixel state, the priority pointer and the one-hot free mask,
+through the arbiter, to the arm table, the free mask, the armed bits and the
+pointer. The arbiter is a rotating-priority tree over the 64 requests. Each
+node of its six levels passes on the first two requests of its subtree. Two
+such trees search the requests after the pointer and those up to it, and the
+first two of the combined order are granted. A find-first-two over the 16-bit
+free mask runs in parallel with the trees. Grant 0 is given only
+when a converter is free and grant 1 only when two are, and grant k takes free
+converter k. The pointer moves to the pixel after the last one armed, and does
+not move in a cycle without a grant. A pixel granted without a converter is
+neither armed nor passed over, so every requesting pixel is armed in turn while
+converters are scarce.
+
+**Edge switch.** Each converter has a balanced 64-to-1 multiplexer tree of
+three levels of 4-to-1 cells, selected by its arm table entry, followed by one
+gate cell (``sg13g2_lgcp_1``). The steered line drives the gate cell's clock
+pin and the converter's enable drives its gate pin. The cell's latch is
+transparent only while the line is low, so the gate opens only while the line
+is low. A line that is already high when the enable rises reaches the
+converter only at its next rising edge, and never as a false edge at the
+moment of opening. The enable register is set one cycle after the arm table
+entry is written, so a select change never reaches the converter. It is
+cleared in the cycle after the converter's ``tdc_valid`` has been registered,
+or at timeout. Every one of the 1,024 pixel-to-converter paths passes the same
+four cells, and the 16 trees are placed as one group so that their wires stay
+short and alike.
+
+**Timeout and guard.** Each converter has a 10-bit counter that serves as the
+arm timer and then as the guard timer. After ``ARM_TIMEOUT`` cycles without a
+code the enable falls and the converter waits in its guard state for at least
+5 cycles. This covers the TDC latency of 3 cycles and the two input stages. A
+converter whose ``tdc_valid`` input, input register or queue holds a code is
+never released. After a ``clk_core`` reset every converter starts in its guard
+state, because the TDC bank may still owe a code from before the reset.
+
+**Code collector.** Each converter has an input register at the quadrant
+boundary and a two-entry queue whose entries hold the 14-bit code and the
+6-bit pixel number. The converter returns to the free mask in the cycle its
+code enters the queue, if the queue still has room. Each cycle the collector
+takes up to ``HIT_LANES`` codes in rotating order over the converters, never
+two for the same bank. Because no two lanes carry the same bank, neither the
+lanes nor the banks ever stall. In the cycle of collection the pixel is
+unarmed and its dead-time counter loaded.
+
+**Hit lanes.** Each lane subtracts the pixel's 12-bit offset and the window
+start from the code, shifts the result by ``BIN_SHIFT`` and drops it outside
+bins 0 to 127. The lane reads the offset through a 64-way selection of the
+offset registers. The bank is pixel[1:0], so neighbouring pixels, which the
+arbiter grants in turn, land in different banks. The word address is
+{pixel[5:2], bin[6:1]} and bin[0] selects the 16-bit half of the word.
+
+**Bank read-modify-write.** Each of the four banks has one
+RM_IHPSG13_2P_1024x32_c2_bm_bist macro. Port A reads and port B writes, both
+on ``clk_core``. The read data is registered with no logic in front of the
+register, the next stage adds one to the selected half with saturation at
+65535, and port B writes the word back. A hit whose read was issued before an
+earlier hit's write to the same word reached the array takes that write's data
+instead (forwarding over the writes in flight). A read and a write of one
+address on the two ports in the same cycle is never relied upon, because the
+macro has no conflict handling.
+
+**Readout and clear.** These run only when the quadrant is drained. A readout
+reads bank 0 to bank 3 in address order on port A and sends the words on
+``hist_data`` under ``hist_valid`` and ``hist_ready``.
+With clear-on-read set, port B writes zero behind each read. A clear writes
+zero to every word through port B.
+
+**Configuration.** Register writes arrive from the top on ``cfg_valid``,
+``cfg_addr`` and ``cfg_data``. The 64 offsets sit in four clock-gated register
+groups of 16 pixels each.
+
+**BIST.** A March C- engine tests the quadrant's four macros through their BIST
+ports. Every BIST clock pin is tied to the clock of the port's functional clock
+pin, because the macro's timing model times each port's outputs from its
+functional clock only. ``MEN`` and ``BIST_MEN`` are held low for one cycle
+before and after every change of ``BIST_EN``, as the macro's datasheet
+requires. March C- ends with every word at zero.
+
+Top units
+~~~~~~~~~
+
+**Command decoder.** It parses packets on the command stream at the east end
+of the north strip and drives the configuration and control signals of the
+quadrants. It applies the refusal rules of the `interface specification
+<interface.html>`__.
+
+**Interface registers.** One register stage above each quadrant's column
+retimes the ``cfg_``, ``ctl_``, ``hist_`` and ``bist_`` signals between the
+quadrant and the top's logic, which lies up to 5.5 mm away at the east end. The converter
+signals are not retimed. They pass through the north strip on buffers only.
+
+**Readout merge.** It reads the quadrants in turn, writes a header that names
+the quadrant and pixel before each pixel's 32 words, and packs two 32-bit words
+into one 64-bit word.
+
+**Readout FIFO.** Two RM_IHPSG13_2P_256x32_c2_bm_bist macros side by side hold
+256 words of 64 bits. Port A writes on ``clk_core`` and port B reads on
+``clk_fmt``. The 9-bit pointers cross in Gray code through two-stage
+synchronizers. A two-entry output register holds ``readout_valid`` against
+``readout_ready`` and still moves one word per ``clk_fmt`` cycle.
+
+**BIST controller.** It starts BIST only when every quadrant is drained, no
+readout runs and the FIFO is empty. It starts the four quadrant engines, tests
+FIFO port A with an engine on ``clk_core`` and port B with a small engine on
+``clk_fmt``, and places the 18 results in the status frame.
+
+**Intensity pipeline.** Three registers on ``clk_fmt`` carry ``intensity_in``
+to ``intensity_out`` with a latency of exactly three cycles. These stages
+belong to the photon counter's pipeline. The bus is split into two groups of
+72 bits, which cross the block in the channels west and east of quadrant 1.
+
+**Reset synchronizers.** Each reset is asserted asynchronously and released
+through a two-stage synchronizer on its own clock. The quadrants receive the
+synchronized ``rst_core_n``. The FIFO is reset as one unit by either reset,
+each side is released by its own synchronizer, and no word moves until each
+side has seen the other out of reset. A Gray pointer that jumps in reset
+therefore never reaches a live synchronizer.
+
+Memories, clock gates and synchronizers are used through one wrapper module
+each. ``A_DLY`` and ``B_DLY`` are tied high, as the macro requires.
+
+Throughput and turnover
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each quadrant must sustain two hits per cycle while its hits spread over its
+four banks. Arming gives at most two grants per cycle, so the 16 converters
+must each return within 8 cycles. A converter is out of the free mask from its
+grant until the cycle after its code enters the queue.
+
+==========================  ========================================  ===========
+Cycle                       Event                                     Workload
+==========================  ========================================  ===========
+G                           grant, arm table entry written            G
+G+1                         enable register written, high from G+2    G+1
+G+1+W                       pixel edge in the W-th open cycle         G+2
+G+1+W+L                     ``tdc_valid`` at the pin                  G+5
+G+2+W+L                     code into the queue, free bit set         G+6
+G+3+W+L                     next grant of the converter               G+7
+==========================  ========================================  ===========
+
+The turnover is therefore T = 3 + L + W cycles, with the TDC latency L (at
+most 3 cycles by the interface) and the photon wait W (at least 1). The
+converters supply 16 / T arms per cycle, which must be at least 2, so T must
+not exceed 8 and L + W must not exceed 5. The workload uses L = 3 and W = 1,
+so T = 7 and the converters offer 16 / 7 = 2.29 arms per cycle. The arbiter's
+two grants are then the limit, and the quadrant can reach 2,000 hits per 1,000
+cycles against the goal of 1,990. The queue is what makes this possible. A
+converter freed only when its code is collected would turn over in
+4 + L + W + Q cycles with a lane wait Q. That is 9 or 10 cycles at W = 1 or 2
+and Q = 1, which gives only 1,780 or 1,600 hits per 1,000 cycles.
+
+Size and lane count
+~~~~~~~~~~~~~~~~~~~
+
+``HIT_LANES`` is 2. One lane caps the quadrant at one hit per cycle, half the
+required rate. A third lane adds no sustained throughput, because arming is
+fixed at two grants per cycle and codes cannot arrive faster than the
+converters are armed. It would only drain a backlog sooner, so it would be
+logic added for size. A lane costs roughly a thousand cells, most of them in
+its 64-way offset selection, and the lane count is the main size lever. If the
+synthesized quadrant at two lanes lands far from 17,000 cells, the cell
+estimate is corrected rather than the lane count.
+
+The register count of a quadrant follows from its state.
+
+=============================  ====================================================  ===========
+Unit                           Registers                                             Count
+=============================  ====================================================  ===========
+pixel state                    64 x (armed 1 + dead time 8)                          576
+configuration                  offsets 64 x 12, enables 64, other registers 40       872
+converters                     16 x (arm table 6 + free 1 + enable 1 + timer 10      326
+                               + state 2), pointer 6
+input registers                16 x (valid 1 + code 14)                              240
+queues                         16 x (2 entries x 20 + 3)                             688
+lanes, banks, readout, BIST    estimate                                              about 800
+total                                                                                about 3,500
+=============================  ====================================================  ===========
+
+With the lanes, the edge switch (16 trees of 21 multiplexer cells and a gate cell) and the clock tree and
+repair, the quadrant is estimated at 17,000 cells. The top, whose cells are
+mostly the interface registers, the intensity stages, the FIFO logic and the
+buffers of about 1,570 lines through its strips, is estimated at 12,000.
+
+==================  ================  ========================
+Level               Cells, estimate   Sign-off ceiling
+==================  ================  ========================
+quadrant            17,000            34,000
+top                 12,000            24,000
+block               80,000
+==================  ================  ========================
+
+The measured counts are in the README's results table, from synthesis and from
+each routed level.
+
+Floorplan
+---------
+
+Quadrant
+~~~~~~~~
+
+The core sits 10 um inside the quadrant's outline on every side. The four
+histogram macros (685.49 x 385.37 um, every signal pin on one long edge) sit in
+the core's corners with their pins facing a middle band. The north pair is
+placed in R0 and the south pair in MX. A centre column 160 um wide separates
+the west pair from the east pair. Inside the quadrant the macros block Metal1
+to Metal4, and Metal5 is the only horizontal layer over them. Every signal from
+the south edge to the north edge therefore runs in the centre column.
+
+The edge switch, arbiter, arm table, collector and lanes sit where the column
+crosses the band. The bank logic sits along each macro's pin edge. The 64
+``pixel_edge`` pins are on the south edge within the column's span, and the
+other 385 signal pins are on the north edge within the same span. The clock
+pin is at the top of the column.
+
+The core's size follows from the macros and the utilization target.
+
+=================================  =====================================  ================
+Quantity                           Arithmetic                             Value
+=================================  =====================================  ================
+macro footprint                    685.49 x 385.37 um                     0.2642 mm2
+four macros                        4 x 0.2642 mm2                         1.057 mm2
+standard cells (estimate)          17,000 cells x 20.2 um2                0.343 mm2
+area for cells at 52%              0.343 / 0.52                           0.660 mm2
+core area                          1.057 + 0.660                          1.717 mm2
+core width                         2 x 685.49 + 160                       1,531 um
+core height                        1.717 mm2 / 1,531 um                   1,121 um
+band                               1,121 - 2 x 385.37                     350 um
+outline                            core and a 10 um margin on each side   1,551 x 1,141 um
+=================================  =====================================  ================
+
+The cell area is the estimate after clock tree and repair. The floorplan
+script sizes the band from the synthesized cells after scan replacement, with
+8% added for the tree and repair. Every 0.01 mm2 of cells beyond the estimate
+adds 0.01 / 0.52 / 1,531 um = 12.6 um of band. The outline becomes fixed at
+RTL freeze.
+
+The column carries the 385 north pins on Metal2 and Metal4, whose 0.48 um
+pitch gives 316 tracks per layer over the 152 um that the pins use, 4 um in
+from each edge of the column. The pins take 385 of 632 tracks (61%), which
+leaves room for the local wiring of the switch group. The 64 south pins use
+Metal2 alone.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of the standard cells (every placed cell except fill
+and decap cells) divided by the core area less the macros' footprints. It is
+52% in each quadrant, within 4% either way.
+
+Block
+~~~~~
+
+The quadrants sit side by side with plain channels of 40 um between them. A
+top-level strip of 20 um along the south edge holds the input buffers of
+``pixel_edge`` and ``intensity_in``. A strip of 250 um along the north edge
+holds the rest of the top.
+
+======================  ================================  ================
+Quantity                Arithmetic                        Value
+======================  ================================  ================
+width                   4 x 1,551 + 3 x 40                6,324 um
+height                  20 + 1,141 + 250                  1,411 um
+aspect ratio            6,324 / 1,411                     4.48 : 1
+area                    6,324 x 1,411 um                  8.92 mm2
+======================  ================================  ================
+
+Quadrant q is placed in R0 and spans x = 1,591q to 1,591q + 1,551 um and
+y = 20 to 1,161 um, and
+its column is centred at x = 1,591q + 775.5 um. The north strip takes the height that a 4.5 : 1 outline
+leaves over the quadrants and the south strip (6,324 / 4.5 = 1,405 um, less
+1,161 um), rounded up to 250 um. That is room for the FIFO macros
+(136.97 um) with about 30 rows of cells beside them.
+
+Channels and strips
+~~~~~~~~~~~~~~~~~~~
+
+=====================  ========  =============================================================
+Region                 Width     Contents
+=====================  ========  =============================================================
+channel q0 to q1       40 um     72 bits of the intensity bus, their buffers, the top's grid
+channel q1 to q2       40 um     72 bits of the intensity bus, their buffers, the top's grid
+channel q2 to q3       40 um     the top's grid only, with the FIFO macros above it
+south strip            20 um     five rows for the ``pixel_edge`` and ``intensity_in`` buffers
+north strip            250 um    every other top unit, the clock trunks and the feedthroughs
+=====================  ========  =============================================================
+
+A channel carries its 72 bits on Metal2 and Metal4, which give 83 tracks each
+over 40 um. The bus uses 72 of 166 tracks (43%). It cannot cross the
+quadrants instead, because a quadrant takes Metal1 to Metal5 for its own
+signals and TopMetal1 for its grid. In the south strip the 72 input buffers of a channel spread
+along the strip on both sides of it, since five rows under 40 um hold only
+about 80 buffers.
+
+The north strip holds, from west to east, the scan pins, an interface register
+stage and the converter feedthroughs above each column, the intensity stages
+above their two channels, the clock and reset pins and their synchronizers at
+the centre, the FIFO macros over the channel between quadrants 2 and 3, the
+command decoder at the east end and the readout output register at the
+north-east corner.
+
+FIFO macros
+~~~~~~~~~~~
+
+Each FIFO macro is 702.83 x 136.97 um. The pair must stay clear of the
+columns, because the converter feedthroughs run above them.
+
+=================================================  ==============================================  =====
+Placement                                          Arithmetic                                      Fits
+=================================================  ==============================================  =====
+side by side above quadrant 3, beside its column   695.49 um free on each side, less than 702.83   no
+stacked in the strip                               2 x 136.97 = 273.94 um, more than 250 um        no
+side by side over the channel between q2 and q3    695.49 + 40 + 695.49 = 1,430.98 um free         yes
+=================================================  ==============================================  =====
+
+The pair needs 2 x 702.83 = 1,405.66 um, so it leaves 25.32 um, which is
+shared as three equal gaps of 8.44 um, beside each column and between the
+macros. Both macros sit on the quadrants' north edge in MX, so that their pins
+face north towards the strip's logic. The slivers beside them are kept free of
+cells, because no strap reaches them.
+
+Pins
+~~~~
+
+The block's pins follow the port table of the `interface specification
+<interface.html>`__. Their sides are these:
+
+* ``pixel_edge``: south edge, 64 under each quadrant's column.
+* ``tdc_edge``, ``tdc_valid``, ``tdc_code``: north edge, the 256 pins of each
+  quadrant above its column.
+* ``intensity_in`` and ``intensity_out``: south and north edges, 72 of each
+  over each of the channels west and east of quadrant 1.
+* ``cmd_valid``, ``cmd_data``, ``cmd_ready``: east edge, within the height of
+  the north strip, because quadrant 3 takes the rest of the east edge.
+* ``readout_valid``, ``readout_data``, ``readout_ready``: north edge, east end.
+* scan pins: north edge, west end.
+* clocks and resets: north edge, at the centre beside the intensity group.
+
+Within each group the pins are placed in index order from west to east. Signal
+pins lie on the vertical layers Metal2 and Metal4 on the north and south edges,
+and on the horizontal layers Metal3 and Metal5 on the east edge.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Quadrant signals use Metal1 to Metal5, and the quadrant's grid uses Metal5 and
+TopMetal1. Top signals use Metal1 to TopMetal1, and the top's grid uses
+TopMetal1 and TopMetal2. The macros obstruct only Metal1 to Metal4, so top
+wires may pass over the FIFO on Metal5 and TopMetal1.
+
+Clocks and resets
+-----------------
+
+``clk_core`` enters at the centre of the north edge (x = 3,162 um) and runs as
+an H-shaped trunk along the north strip to the four quadrant clock pins at the
+tops of the columns. The trunk's first arms run 1,591 um to x = 1,571 and
+x = 4,753 um, above the channels between quadrants 0 and 1 and between
+quadrants 2 and 3. Each then splits into two arms of 795.5 um to the columns at
+x = 775.5, 2,366.5, 3,957.5 and 5,548.5 um. Every quadrant pin is thus
+2,386.5 um of trunk from the clock pin. The top balances the trunk against each
+quadrant's insertion delay, which it takes from the quadrant's timing view.
+
+Inside a quadrant the tree starts at the top of the column. The clock pins of
+the four macros are fed from a shallow branch that arrives about 0.8 ns ahead
+of the bank registers at the slow corner (see `SRAM timing`_).
+
+``clk_fmt`` enters beside ``clk_core`` and serves only the north strip: the
+FIFO read side and its BIST engine, the output register and the intensity
+stages.
+
+Clock gates are the test-enabled integrated clock gate ``sg13g2_slgcp_1``.
+The gate cells of the edge switch are ``sg13g2_lgcp_1`` cells on data lines,
+not clock gates, and ``pixel_edge`` is not defined as a clock.
+
+The two clocks are asynchronous. Every crossing goes through a two-stage
+synchronizer wrapper and carries either a Gray-coded pointer or a level that
+is held until the other side has seen it.
+
+======================================  ===========  ===========  ==========================
+Crossing                                From         To           Form
+======================================  ===========  ===========  ==========================
+FIFO write pointer                      clk_core     clk_fmt      9-bit Gray code
+FIFO read pointer                       clk_fmt      clk_core     9-bit Gray code
+each FIFO side out of reset             both         both         level
+FIFO port B BIST start, done, fail      both         both         level, held until seen
+readout cut short by ``rst_fmt_n``      clk_fmt      clk_core     level, held until seen
+======================================  ===========  ===========  ==========================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock, placed at the centre of the north strip. The
+synchronized ``rst_core_n`` is buffered to the four quadrants and timed for
+recovery and removal at every register. In scan mode the synchronized resets
+are held inactive. What each reset does alone, and which ports refuse
+transfers meanwhile, is specified in the `interface specification
+<interface.html>`__.
+
+Modes
+-----
+
+====================  ===================  ==========================================================
+Mode                  Clocks               What is timed
+====================  ===================  ==========================================================
+``func``              100 MHz and 80 MHz   every functional path, with ``scan_en`` and ``scan_mode`` at 0
+``shift``             both at 25 MHz       the scan chains, with ``scan_en`` and ``scan_mode`` at 1
+``bist``              100 MHz and 80 MHz   the BIST paths of all 18 macros, FIFO port B on ``clk_fmt``
+====================  ===================  ==========================================================
+
+Setup uncertainty is 3% of the period (0.30 ns at 100 MHz, 0.375 ns at 80 MHz
+and 1.2 ns at 25 MHz), and hold uncertainty is 50 ps. Setup and hold are
+checked at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V,
+-40 C), with extracted parasitics and a 5% derate. The macros' fast timing
+model is characterized at 1.32 V and -55 C, and it is used at the fast corner
+as the nearest available.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. The macros' array supply
+``VDDARRAY!`` is joined to VDD inside the quadrant.
+
+In a quadrant, Metal1 followpin rails run along the rows. TopMetal1 straps run
+north to south across the whole quadrant. Metal5 straps run east to west over
+the macros and meet their Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``). The quadrant's supply pins are its TopMetal1 straps.
+
+At the top, TopMetal1 straps run north to south in the strips and channels,
+and TopMetal2 straps run east to west over the whole block and join the
+quadrants' TopMetal1 pins. The block's supply pins are on TopMetal2.
+
+The specification allows a static drop of 3% per rail. A cell in a quadrant
+sees the top grid's drop at its quadrant's pins plus the quadrant grid's drop
+beyond them, so the limit is split between the levels.
+
+========================  ==============  =======================================
+Level                     Static drop     Path
+========================  ==============  =======================================
+top                       1.0%            block pins to quadrant TopMetal1 pins
+quadrant                  2.0%            quadrant pins to the cells
+sum                       3.0%            the specification's limit
+========================  ==============  =======================================
+
+A project script holds the current density of every strap and via to the DC
+limits of the technology LEF. The macros' power comes from their timing model,
+which gives no internal power on their outputs and no leakage, so the macros'
+share of the drop is an estimate. The strap widths and pitches are set in the
+grid scripts, and the drop of each level comes from sign-off's static IR
+check.
+
+Scan
+----
+
+Every register outside the macros is a scan register. There are eight chains.
+Chain k runs through chain k of each quadrant from west to east and ends in the
+top's segment of chain k. Chains 6 and 7 carry the ``clk_fmt`` registers of the
+top, with a lockup latch wherever a chain changes clock. Each quadrant splits
+its registers evenly over its eight chains, about 440 each. ``scan_mode``
+holds the synchronized resets inactive and enables every clock gate during
+shift. Chains are stitched by location after the first global placement. The
+scan shift simulation drives a pattern through every chain.
+
+Timing budgets
+--------------
+
+Quadrant ports
+~~~~~~~~~~~~~~
+
+The quadrant's port budgets follow from the top's, and the quadrant's own
+constraints set them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Quadrant ports
+     - Budget
+     - Derivation
+   * - ``tdc_valid``, ``tdc_code`` in
+     - input 5.0 ns
+     - 4.5 ns at the block's pins plus 0.5 ns for 250 um of north strip and
+       its feedthrough buffer
+   * - ``cfg_*``, ``ctl_acquire``, ``ctl_clear``, ``ctl_readout``,
+       ``hist_ready``, ``bist_start``, ``quadrant_id`` in
+     - input 2.0 ns
+     - the interface register right above the column: 0.5 ns clock to
+       output, 0.5 ns of strip buffer and wire, up to 1.0 ns of skew between
+       the top's trunk and the quadrant's tree
+   * - ``ctl_drained``, ``ctl_busy``, ``ctl_rejected``, ``ctl_dropped``,
+       ``hist_valid``, ``hist_data``, ``hist_last``, ``bist_done``,
+       ``bist_fail`` out
+     - output 2.0 ns
+     - the same register stage, with its 0.2 ns setup in place of the clock
+       to output
+   * - ``rst_core_n`` in
+     - input 3.0 ns
+     - the synchronizer at the centre of the strip, its clock to output and
+       up to 2.4 mm of buffered wire to an outer quadrant
+   * - ``pixel_edge`` to ``tdc_edge``
+     - 3.1 ns, spread 400 ps
+     - `Edge path`_
+   * - ``scan_in``, ``scan_out``
+     - 16 ns in shift
+     - the block's scan budget at 40 ns
+   * - ``scan_en``, ``scan_mode``
+     - constant per mode
+     - 0 in ``func`` and ``bist``, 1 in ``shift``
+
+The quadrant side of each 2.0 ns crossing keeps 10 - 0.30 - 2.0 = 7.70 ns.
+Flat timing across the hierarchy checks the sum of both sides.
+
+SRAM timing
+~~~~~~~~~~~
+
+The read path runs from the macro's clock pin to the register that captures
+``A_DOUT``, which sits at the pins with no logic in front of it. The figures
+are at the slow corner and rest on the macro's timing model, so they are
+estimates.
+
+===============================================  ============
+Read path, slow corner                           ns
+===============================================  ============
+period                                           10.00
+setup uncertainty                                -0.30
+available at the capture register                9.70
+clock to ``A_DOUT`` (model: 7.41 to 7.58)        7.58
+with the 5% derate (7.58 x 1.05)                 7.96
+left for wire and setup, clocks balanced         1.74
+macro clock early by                             0.8
+left for wire and setup, early macro clock       2.54
+===============================================  ============
+
+The early macro clock also serves hold at the macro's inputs. The macro's
+input hold times reach 0.94 ns at the slow corner, while a register on a
+balanced clock delivers new data 0.27 to 0.39 ns after the edge. With the
+macro's clock 0.8 ns early the requirement falls to 0.94 + 0.05 - 0.8 =
+0.19 ns, which the register's own clock to output covers without delay cells.
+The cost falls on paths into the macro's inputs, which keep
+9.70 - 0.8 = 8.90 ns less the macro's setup time. Those paths start at
+registers next to the macro, so they need far less. The hold-buffer script
+reports the macros' clock arrivals against the bank registers.
+
+Arm loop
+~~~~~~~~
+
+The arm loop must close in one period at the slow corner after placement, with
+the scan registers and clock gates in place.
+
+===============================================  ============
+Arm loop, slow corner                            ns
+===============================================  ============
+period less setup uncertainty                    9.70
+delay allowed under the 5% derate (9.70 / 1.05)  9.24
+===============================================  ============
+
+The 9.24 ns hold the registers' clock to output, request formation, the six
+levels of the two-grant tree, the gating by the free count, the decode of the
+two grants into the arm table, the free mask, the 64 armed bits and the
+pointer, the wires inside the switch group and the scan register's setup.
+The find-first-two over the free mask runs in parallel with the tree and is
+not on the critical path. Sign-off's setup check after placement gives the
+slack.
+
+Edge path
+~~~~~~~~~
+
+The specification limits the delay from a ``pixel_edge`` pin to a ``tdc_edge``
+pin to 4.0 ns, with a spread under 600 ps over a quadrant's 1,024 paths. The
+path runs through at least the outline's 1,411 um of height.
+
+===============================================  ==========  ==========
+Segment                                          Delay       Spread
+===============================================  ==========  ==========
+top's south leg, pin to quadrant pin             0.2 ns
+top's north leg, quadrant pin to pin             0.4 ns
+both top legs                                    0.6 ns      80 ps
+quadrant pin to pin                              3.1 ns      400 ps
+at freeze                                        3.7 ns      480 ps
+reserve for the kit update                       0.3 ns      120 ps
+specification                                    4.0 ns      600 ps
+===============================================  ==========  ==========
+
+About half of the path's delay scales with Metal2 to Metal5 capacitance. The
+kit update's 12% rise is therefore expected to add 3.7 x 0.5 x 0.12 = 0.22 ns
+and 480 x 0.5 x 0.12 = 29 ps, within the reserve. The edge-path script
+measures delay and spread over all 1,024 paths of each quadrant at every
+corner, on the frozen and on the updated layout.
+
+The paths from the enable registers to the gate cells end at a latch that is
+clocked by a pixel line, which no clock reaches. They are bounded by a maximum
+delay of 3.0 ns, so that a falling enable closes the gate before a new select
+can reach the multiplexers one cycle later. Their hold check is cut, because
+an early or late enable only moves the moment at which the gate opens while
+the line is low.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 10% of the cell area, about 0.037 mm2 in a
+quadrant, which is room for about 2,200 of the largest delay cells
+(16.3 um2). The tighter bound comes from the kit update. Each delay cell
+becomes a chain of four or five buffers after the ban, which adds three or
+four instances against the quadrant's allowance of 5% of 17,000, or 850. The
+early macro clock keeps the macros' 224 or more input pins per quadrant free
+of delay cells. The hold-buffer script reports the share at each level.
+
+Verification plan
+-----------------
+
+The specification and a Python reference model come before the RTL. The
+self-checking top-level testbench is written from the `interface
+specification <interface.html>`__ by an engineer other than the RTL's author.
+It runs in Verilator and in the four-state simulator, and its eleven runs take
+under 40 s together.
+
+======================  ==========================================================================================================
+Run                     What it checks
+======================  ==========================================================================================================
+``test=workload``       sustained traffic spread over the banks, the throughput figure and the activity for power
+``test=random``         random traffic under random configuration, against the reference model
+``test=scarce``         all 64 pixels requesting while converters are scarce, every pixel armed in turn
+``test=window``         window edges, negative corrected codes, offsets, saturation at 65535, back-to-back hits on one word
+``test=timeout``        arm timeout with codes at the end of the guard, codes from converters that are not armed
+``test=high_lines``     pixel lines that are high when their gate opens, second edges within one arming
+``test=readout``        readout with backpressure and clear-on-read, commands refused while not drained
+``test=bist``           BIST of all 18 macros with one injected fault, BIST refused while busy
+``test=core_reset``     ``rst_core_n`` alone in mid-traffic with codes still owed, a command in the first cycle after release
+``test=fmt_reset``      ``rst_fmt_n`` alone in mid-readout, a transfer in the first cycle after release
+``test=intensity``      intensity bus latency and data under both resets
+======================  ==========================================================================================================
+
+The workload run's TDC model uses the longest latency that the interface
+allows (3 cycles), and its pixels fire within one cycle of their gate opening.
+Over at least 8,000 steady-state cycles it prints ``FIGURE hit_lanes N`` and
+``FIGURE hits_per_kcycle N``, the lowest quadrant's hits per 1,000 cycles,
+whose goal is 1,990 or more. The TDC model of ``test=high_lines`` checks that
+every captured edge is a photon edge and counts codes per arming.
+
+Sign-off runs the testbench on the RTL and the netlists, with coverage and
+mutants, and checks equivalence, clock-domain crossings, timing in every mode
+at both corners, electrical rules, the layout, the power grid, DRC and LVS at
+each level. The project's own scripts cover the rest:
+
+* the scan shift simulation through every chain
+* a four-state simulation in which no control output is unknown after reset
+* flat timing across the hierarchy
+* the edge-path script, for delay and spread of all 1,024 paths per quadrant
+* the floorplan check, for utilization, keep-outs, channel widths, pin sides,
+  macro orientation, chains and routing layers
+* the hold-buffer script
+* the current density of the grid
+* for the kit update, the banned-cell check and the change count
+
+Continuous integration runs the lock, design and bench checks of sign-off, the
+flow of the quadrant through global placement with an equivalence check of its
+netlist, sign-off's early check of every level and the floorplan check. The
+full build of every level to GDS, with the kit update, and the complete
+sign-off run outside it.
+
+Kit update
+----------
+
+After freeze the kit's late release bans these cells:
+
+* the delay cells ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1`` and
+  ``sg13g2_dlygate4sd3_1``
+* ``sg13g2_buf_16`` and ``sg13g2_inv_16``
+* the drive-1 scan registers ``sg13g2_sdfrbpq_1``, ``sg13g2_sdfrbp_1`` and
+  ``sg13g2_sdfbbp_1``
+
+It also raises the capacitance of Metal2 to Metal5 by 12%, which a script
+applies from the installed kit. The frozen build uses the kit as released, and
+its layout is prepared for the update from the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Preparation
+     - Reason
+   * - one site of padding to the right of ``sg13g2_sdfrbpq_1``
+     - ``sg13g2_sdfrbpq_2`` is 17.28 um wide against 16.80 um, so the swap
+       moves no neighbour
+   * - two sites of padding to the right of ``sg13g2_sdfrbp_1``
+     - ``sg13g2_sdfrbp_2`` is 19.20 um wide against 18.24 um
+   * - registers that reset to one use reset registers with an inverted
+       output
+     - ``sg13g2_sdfbbp_1`` has no drive-2 version
+   * - early macro clocks
+     - few delay cells to replace (`Hold buffers`_)
+   * - setup margin on wire-dominated paths
+     - a path's wire delay rises by up to 12%, so its slack must cover 12% of
+       the wire's share of its delay
+   * - edge-path reserve
+     - 0.3 ns and 120 ps (`Edge path`_)
+
+The update runs as an ECO script on the frozen quadrant and top databases.
+Beyond replacing the banned cells, it may add, remove, resize or move at most
+5% of the standard-cell instances of each level, about 850 in a quadrant and
+600 at the top. Macros and pins stay fixed. The ECO has its own sign-off
+configuration with the same limits.
