@@ -185,7 +185,10 @@ BIST       a quadrant is not drained or is busy, a readout is running, or the re
 =========  ===========================================================================
 
 A READOUT that names several quadrants reads those that are drained and
-flags the others. WRITE is never refused; a write during acquisition takes
+flags the others, also those that a ``clk_fmt`` reset keeps it from reaching.
+The FIFO counts as empty on the ``clk_core`` side only once the news of its
+last word has crossed the synchronizers, so a BIST that arrives within 6
+``clk_core`` cycles after the last readout word moved can be refused. WRITE is never refused; a write during acquisition takes
 effect on hits that are processed after it, and the order against hits in
 flight is free.
 

@@ -177,9 +177,8 @@ module tdca_bank (
   assign pending = fetch_valid || update_valid;
 
   // Check the port sharing
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (!(hit_valid && read_enable));
       assert (!(update_valid && zero_enable));
       assert (!(bist_a_enable && port_a_enable));

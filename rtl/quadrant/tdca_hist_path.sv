@@ -237,9 +237,8 @@ module tdca_hist_path #(
   assign op_busy = sequencer_busy || bist_phase != BIST_IDLE || bist_a_busy || bist_b_busy;
 
   // Check the collector and the start rules
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       for (int i = 0; i < HIT_LANES; i++) begin
         for (int j = i + 1; j < HIT_LANES; j++) begin
           assert (!(hit_valid[i] && hit_valid[j] && hit_pixel[6*i +: 2] == hit_pixel[6*j +: 2]));

@@ -174,9 +174,8 @@ module tdca_readout (
   assign busy = reading || clearing || zero_enable != 4'h0;
 
   // Check the buffer never overflows
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-    end else begin
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (!(arrive_valid && buffer_count == 3'(DEPTH) && !pop));
     end
   end

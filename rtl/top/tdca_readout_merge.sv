@@ -73,6 +73,8 @@ module tdca_readout_merge (
   logic        emit_status;
   logic        status_done;
   logic        last_target;
+  logic [3:0]  from_current;
+  logic [3:0]  after_current;
   logic [7:0]  count_after;
 
   assign fifo_lost = open_q && !fifo_open;
@@ -107,6 +109,10 @@ module tdca_readout_merge (
   assign emit_status = state == STATUS && can_emit && !fifo_lost;
   assign status_done = emit_status && status_index == 2'd3;
   assign last_target = quadrant == 2'd3;
+
+  // Quadrants that a cut readout leaves unread
+  assign from_current = ~((4'b0001 << quadrant) - 4'b0001);
+  assign after_current = from_current & ~(4'b0001 << quadrant);
   assign count_after = status_count - {7'd0, status_done};
 
   // The sticky flags clear on the edge that takes status word 0, so an
@@ -176,7 +182,10 @@ module tdca_readout_merge (
         end
         SELECT: begin
           if (fifo_lost) begin
+            // A target that was not drained is still refused when the
+            // readout is cut before reaching it.
             cut_short <= 1'b1;
+            refused <= targets & from_current & ~quadrant_free;
             readout_pending <= 1'b0;
             state <= IDLE;
           end else if (targets[quadrant] && quadrant_free[quadrant]) begin
@@ -197,6 +206,7 @@ module tdca_readout_merge (
         STREAM: begin
           if (fifo_lost) begin
             cut_short <= 1'b1;
+            refused <= targets & after_current & ~quadrant_free;
             state <= DRAIN;
           end else if (window != 3'd0 && rejected[quadrant] && word_count == 12'd0) begin
             quadrant <= quadrant + 2'd1;
