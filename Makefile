@@ -1,0 +1,102 @@
+# tdca build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# Sources, as the design files list them
+read_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+TOP_RTL := $(call read_json,design.json,["files"])
+QUADRANT_RTL := $(call read_json,designs/quadrant.json,["files"])
+BENCH_FILES := $(call read_json,design.json,["bench"]["files"])
+
+QUADRANT_MEMORIES := RM_IHPSG13_2P_1024x32_c2_bm_bist
+TOP_MEMORIES := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+.PHONY: all synth synth-quadrant synth-tdca equiv equiv-quadrant bench early early-quadrant early-tdca \
+  checks checks-quadrant checks-tdca clean FORCE
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# is redone for new content and never for a new date alone.
+define update_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Synthesis
+synth: synth-quadrant synth-tdca
+synth-quadrant: $(BUILD)/quadrant/synth.v
+synth-tdca: $(BUILD)/tdca/synth.v
+
+$(BUILD)/quadrant/synth.stamp: FORCE
+	$(call update_stamp,$(QUADRANT_RTL) constraints/quadrant/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(BUILD)/tdca/synth.stamp: FORCE
+	$(call update_stamp,$(TOP_RTL) constraints/tdca/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	rm -rf $(@D)/stages
+	$(call SYNTHESIZE,$*,$(@D),$(if $(filter quadrant,$*),$(QUADRANT_RTL),$(TOP_RTL))) 2>&1 | tee $(@D)/synth.log
+
+# Equivalence of the quadrant's netlist with its RTL
+equiv: equiv-quadrant
+equiv-quadrant: $(BUILD)/quadrant/equiv/passed
+
+$(BUILD)/quadrant/equiv.stamp: $(BUILD)/quadrant/synth.v FORCE
+	$(call update_stamp,$(BUILD)/quadrant/synth.v $(QUADRANT_RTL) tools/equiv.yaml tools/tools.mk)
+
+$(BUILD)/quadrant/equiv/passed: $(BUILD)/quadrant/equiv.stamp
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	cp $(BUILD)/quadrant/synth.v $(@D)/in/synth.v
+	cp -r $(BUILD)/quadrant/stages $(@D)/in/stages
+	$(call WRITE_REFERENCE,tdca_quadrant,$(QUADRANT_MEMORIES),$(@D)/in/ref.v,$(QUADRANT_RTL)) 2>&1 | tee $(@D)/reference.log
+	sed -e 's|@TOP@|tdca_quadrant|g' -e 's|@CLOCKS@|clk_core|g' -e 's|@THREADS@|$(THREADS)|g' \
+	  -e 's|@LIBERTY@|$(STDCELL_SLOW_LIB), $(call MEMORY_SLOW_LIBS,$(QUADRANT_MEMORIES))|' tools/equiv.yaml > $(@D)/job.yaml
+	$(call CHECK_EQUIVALENCE,$(@D),job.yaml) 2>&1 | tee $(@D)/equiv.log
+	touch $@
+
+# Bench, every run of design.json on the RTL
+bench: $(BUILD)/bench/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	  while read -r plusargs; do \
+	    echo "bench: $$plusargs"; \
+	    $(call SIMULATE,tdca_tb,$<,$$plusargs +period_ns=10) || exit 1; \
+	  done
+
+$(BUILD)/bench/files.f: FORCE
+	@mkdir -p $(@D)
+	printf -- '-v %s\n' $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v > $@
+	printf '%s\n' $(TOP_RTL) $(BENCH_FILES) >> $@
+
+# Early sign-off of each level's constraints, on its netlist
+early: early-quadrant early-tdca
+
+early-quadrant: $(BUILD)/quadrant/synth.v
+	signoff run signoff/quadrant.toml --early $< --out $(BUILD)/early/quadrant
+
+early-tdca: $(BUILD)/tdca/synth.v
+	signoff run signoff/tdca.toml --early $< --out $(BUILD)/early/tdca
+
+# Locked files and design description
+checks: checks-quadrant checks-tdca
+
+checks-quadrant:
+	signoff run signoff/quadrant.toml --only lock,design --out $(BUILD)/checks/quadrant
+
+checks-tdca:
+	signoff run signoff/tdca.toml --only lock,design --out $(BUILD)/checks/tdca
+
+clean:
+	rm -rf $(BUILD)/quadrant/synth* $(BUILD)/quadrant/stages $(BUILD)/quadrant/equiv \
+	  $(BUILD)/tdca/synth* $(BUILD)/tdca/stages $(BUILD)/bench $(BUILD)/early $(BUILD)/checks
+
+FORCE:

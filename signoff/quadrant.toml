@@ -1,0 +1,186 @@
+include = "signoff/quadrant.limits.toml"
+design = "designs/quadrant.json"
+
+[files]
+synth = "build/quadrant/synth.v"
+def = "build/quadrant/final.def"
+gds = "build/quadrant/final.gds"
+
+# Histogram memories
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/quadrant/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/quadrant/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/quadrant/bist.sdc"]
+
+# Port budgets at the quadrant's pins
+[[timing.port]]
+name = "tdc_valid*"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "tdc_code*"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "quadrant_id*"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_acquire"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_clear"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_readout"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "hist_ready"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "bist_start"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_drained"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_busy"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_rejected"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_dropped*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "hist_valid"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "hist_data*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "hist_last"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "bist_done"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "bist_fail*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in and stitched by the layout flow, and the RTL ties scan_out low"

@@ -1,0 +1,98 @@
+include = "signoff/tdca.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tdca/synth.v"
+def = "build/tdca/final.def"
+gds = "build/tdca/final.gds"
+
+# Memories, the quadrants' and the readout FIFO's
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+
+# Hardened quadrant
+[[macro]]
+name = "tdca_quadrant"
+lef = "build/quadrant/tdca_quadrant.lef"
+gds = "build/quadrant/final.gds"
+lib = { slow = "build/quadrant/tdca_quadrant_slow.lib", typical = "build/quadrant/tdca_quadrant_typ.lib", fast = "build/quadrant/tdca_quadrant_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tdca/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdca/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tdca/bist.sdc"]
+
+# Chain outputs in functional use
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Tester pins in shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops and stitches the chains, and the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fmt_n"]
+modes = ["func", "bist"]
+reason = "outside pins, asserted at any time and released through a two-stage synchronizer on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fmt_n"]
+modes = ["shift"]
+reason = "in shift the test mode holds every synchronized reset inactive, so the raw resets reach only the synchronizers, whose outputs are bypassed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_readout_fifo.write_gray", "u_readout_fifo.write_up"]
+reason = "the FIFO's Gray-coded write pointer and the write side's alive flag, into the read side's synchronizers on clk_fmt"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_readout_fifo.read_gray", "u_readout_fifo.read_up", "u_readout_fifo.read_busy"]
+reason = "the FIFO's Gray-coded read pointer and the read side's alive and busy flags, into the write side's synchronizers on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.request_read"]
+reason = "the BIST request level, into the read port engine's synchronizer on clk_fmt"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.u_read_port.reply", "u_bist_control.u_read_port.fail"]
+reason = "the read port engine's reply level and its two result bits, which are stable a cycle before the reply rises, into one synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.u_read_port.read_hold"]
+reason = "the read port engine's hold on the FIFO's read side, into its synchronizer on clk_core"
