@@ -1,0 +1,80 @@
+# Top power grid
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common.tcl
+source $flow_dir/settings.tcl
+
+read_db $::env(RESULTS)/1_floorplan.odb
+
+set block [ord::get_db_block]
+
+# Connect cells, quadrants and SRAMs to the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find the quadrant pitch from the placed quadrants
+set quadrant_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tdca_quadrant"} {
+    lappend quadrant_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+    set quadrant_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  }
+}
+set quadrant_x [lsort -real $quadrant_x]
+if {[llength $quadrant_x] != 4} {
+  error "expected four placed quadrants, found [llength $quadrant_x]"
+}
+set quadrant_pitch [expr {[lindex $quadrant_x 1] - [lindex $quadrant_x 0]}]
+set channel [expr {$quadrant_pitch - $quadrant_width}]
+
+# Repeat the TopMetal1 pairs with the quadrant pitch, so that one pair sits
+# in the middle of every channel and feeds its rails
+# Pitch and offset are rounded to 10 nm for the manufacturing grid, which
+# moves the pairs in the outer channels by a fraction of a micron.
+proc on_grid {value} {
+  expr {round($value * 100) / 100.0}
+}
+set pair_count [expr {round($quadrant_pitch / $topmetal1_target_pitch)}]
+set pair_pitch [on_grid [expr {$quadrant_pitch / $pair_count}]]
+set pair_spacing [on_grid [expr {$channel / 4}]]
+set pair_width [expr {2 * $topmetal1_width + $pair_spacing}]
+set first_pair [expr {[lindex $quadrant_x 0] + $quadrant_width + ($channel - $pair_width) / 2}]
+set pair_offset [on_grid [expr {fmod($first_pair, $pair_pitch)}]]
+puts [format "TopMetal1 pairs: pitch %.3f um, offset %.3f um, spacing %.2f um" \
+  $pair_pitch $pair_offset $pair_spacing]
+
+# Lay rails, TopMetal1 straps in the strips and channels, and TopMetal2
+# straps over the whole block, which carry the supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $pair_pitch \
+  -spacing $pair_spacing -offset $pair_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch \
+  -offset [expr {$topmetal2_pitch / 4}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the quadrants' TopMetal1 supply pins from the TopMetal2 straps above
+define_pdn_grid -name quadrant -macro -cells {tdca_quadrant} -halo 0
+add_pdn_connect -grid quadrant -layers {TopMetal1 TopMetal2}
+
+# Cross the FIFO SRAMs' Metal4 supply pins with east-west Metal5 straps
+define_pdn_grid -name fifo -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist} -halo $row_halo_x
+add_pdn_stripe -grid fifo -layer Metal5 -width $fifo_strap_width -pitch $fifo_strap_pitch \
+  -offset [expr {$fifo_strap_pitch / 4}]
+add_pdn_connect -grid fifo -layers {Metal4 Metal5}
+add_pdn_connect -grid fifo -layers {Metal5 TopMetal1}
+add_pdn_connect -grid fifo -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Check that every shape, macro pins included, joins the pins
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_pdn

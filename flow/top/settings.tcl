@@ -1,0 +1,47 @@
+# Top settings
+
+# Floorplan
+set channel_width 40.0
+set south_strip 20.0
+set north_strip 250.0
+set column_width 160.0
+set core_margin 1.0
+set row_halo_x 1.0
+set row_halo_y 3.0
+set row_min_width 20.0
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set fifo_pin_band 20.0
+set fifo_pin_density 50.0
+
+# Interface and intensity stage regions in the north strip
+set stage_region_width 400.0
+set intensity_region_width 240.0
+
+# Pins
+set corner_margin 20.0
+set scan_pin_span 120.0
+set readout_pin_span 240.0
+set clock_pin_span 12.0
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3 Metal5}
+
+# Scan
+set scan_chains 8
+set fmt_chains {6 7}
+set lockup_master sg13g2_dllrq_1
+set scan_padding {sg13g2_sdfrbpq_1 1 sg13g2_sdfrbp_1 2}
+
+# Power grid
+set rail_width 0.44
+set topmetal1_width 3.0
+set topmetal1_target_pitch 75.0
+set topmetal2_width 10.0
+set topmetal2_pitch 50.0
+set fifo_strap_width 3.0
+set fifo_strap_pitch 40.0
+
+# Placement
+set place_density 0.55
+set port_buffer sg13g2_buf_4
+set setup_margin 0.0
