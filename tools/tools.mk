@@ -22,3 +22,8 @@ SIMULATE = poppy sim --threads $(THREADS) --top $(1) -f $(2) $(3)
 
 # Router, for the layout flow's include
 ROUTER = laypnr -exit -no_splash -threads $(THREADS)
+
+# Equivalence reference without some outputs: top, memories, output file, ports, sources
+WRITE_REFERENCE_WITHOUT = gatesyn ref --top $(1) --threads $(THREADS) --lib $(STDCELL_SLOW_LIB) \
+  $(addprefix --lib ,$(call MEMORY_SLOW_LIBS,$(2))) $(addprefix --remove-port ,$(4)) \
+  -o $(3) --findings $(3).findings $(5)
