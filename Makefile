@@ -9,7 +9,10 @@ BUILD := build
 all: synth
 
 include tools/tools.mk
+include tools/sim_checks.mk
 -include flow/flow.mk
+include scripts/checks.mk
+include scripts/scan_checks.mk
 
 # Sources, as the design files list them
 read_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -94,6 +97,81 @@ checks-quadrant:
 
 checks-tdca:
 	signoff run signoff/tdca.toml --only lock,design --out $(BUILD)/checks/tdca
+
+# Stage checks of the placed quadrant
+# The stage fails on a constraint that matches nothing, an unconstrained
+# endpoint or input, a supply pin on no net or a macro out of place.
+STAGE_CHECK_FAIL := 'not found|does nothing|^Warning: There (is|are)|^check: FAIL'
+
+stage-check-quadrant: $(BUILD)/quadrant/4_place.odb
+	@mkdir -p $(BUILD)/checks/stage
+	@for mode in func shift bist; do \
+	  echo "stage-check: quadrant $$mode"; \
+	  STAGE_DB=$< STAGE_SDC=constraints/quadrant/$$mode.sdc RESULTS=$(BUILD)/checks/stage \
+	    $(ROUTER) flow/check_stage.tcl > $(BUILD)/checks/stage/quadrant_$$mode.log 2>&1 || exit 1; \
+	  if grep -E $(STAGE_CHECK_FAIL) $(BUILD)/checks/stage/quadrant_$$mode.log; then \
+	    echo "stage-check: quadrant $$mode failed"; exit 1; fi; \
+	done
+	@echo "stage-check: quadrant passed in every mode"
+
+# Equivalence of the placed quadrant's netlist with its RTL, scan held off
+equiv-placed: $(BUILD)/quadrant/equiv_placed/passed
+
+$(BUILD)/quadrant/equiv_placed/passed: $(BUILD)/quadrant/4_place.odb $(BUILD)/quadrant/synth.v
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	STAGE_DB=$< NETLIST=$(@D)/placed_full.v $(ROUTER) flow/write_netlist.tcl > $(@D)/netlist.log 2>&1
+	python3 scripts/drop_ports.py $(@D)/placed_full.v $(@D)/in/placed.v --port scan_out
+	cp -r $(BUILD)/quadrant/stages $(@D)/in/stages
+	$(call WRITE_REFERENCE_WITHOUT,tdca_quadrant,$(QUADRANT_MEMORIES),$(@D)/in/ref.v,scan_out,$(QUADRANT_RTL)) \
+	  > $(@D)/reference.log 2>&1
+	sed -e 's|@TOP@|tdca_quadrant|g' -e 's|@CLOCKS@|clk_core|g' -e 's|@THREADS@|$(THREADS)|g' \
+	  -e 's|@LIBERTY@|$(STDCELL_SLOW_LIB), $(call MEMORY_SLOW_LIBS,$(QUADRANT_MEMORIES))|' \
+	  tools/equiv_placed.yaml > $(@D)/job.yaml
+	$(call CHECK_EQUIVALENCE,$(@D),job.yaml) > $(@D)/equiv.log 2>&1 || { tail -n 20 $(@D)/equiv.log; exit 1; }
+	tail -n 3 $(@D)/equiv.log
+	touch $@
+
+# Early sign-off of the placed quadrant
+early-placed: $(BUILD)/quadrant/4_place.odb
+	signoff run signoff/quadrant.toml --early $(BUILD)/quadrant/4_place.def --out $(BUILD)/early/quadrant_placed
+
+# Bad inputs that the project's own checks must refuse
+stage-check-case: $(BUILD)/quadrant/4_place.odb
+	@mkdir -p $(BUILD)/checks/stage
+	STAGE_DB=$< STAGE_SDC=tests/cases/unmatched_constraint.sdc RESULTS=$(BUILD)/checks/stage \
+	  $(ROUTER) flow/check_stage.tcl > $(BUILD)/checks/stage/bad_case.log 2>&1 || true
+	@if grep -E $(STAGE_CHECK_FAIL) $(BUILD)/checks/stage/bad_case.log; then \
+	  echo "stage-check: bad constraint refused, as it must be"; \
+	else echo "stage-check: bad constraint was not refused"; exit 1; fi
+
+floorplan-check-case: $(BUILD)/quadrant/4_place.odb
+	@mkdir -p $(BUILD)/checks/floorplan
+	python3 tests/cases/flipped_sram.py --def $(BUILD)/quadrant/4_place.def \
+	  --out $(BUILD)/checks/floorplan/flipped.def
+
+# Continuous integration
+# The function checks judge RTL and bench alone; the flow runs through
+# placement of the quadrant, whose netlist is proved against the RTL.
+CI_CORES ?= 6
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-function-quadrant:
+	signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/quadrant
+
+ci-function-tdca:
+	signoff run signoff/tdca.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/tdca
+
+ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca
+
+ci-cases: stage-check-case floorplan-check-case
+
+ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca
+	@echo "ci: every step passed"
+
+.PHONY: stage-check-quadrant equiv-placed early-placed stage-check-case floorplan-check-case \
+  ci ci-model ci-function-quadrant ci-function-tdca ci-flow ci-cases
 
 clean:
 	rm -rf $(BUILD)/quadrant/synth* $(BUILD)/quadrant/stages $(BUILD)/quadrant/equiv \

@@ -18,7 +18,7 @@ STAMPS := $(QUADRANT_RESULTS)/stamps
 # Stamp an input by its content, so that a touched but unchanged file reruns nothing
 stamps = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 
-$(STAMPS)/%.sha256: FORCE
+$(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
 	@test -f $* || { echo "flow: missing input $*"; exit 1; }
 	@sha256sum $* > $@.new

@@ -14,6 +14,10 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# Hold the scan inputs too. They reach only scan data pins, which scan_en
+# holds off, and carry no meaning in functional use.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

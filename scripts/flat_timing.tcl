@@ -1,0 +1,129 @@
+# Flat timing across the hierarchy
+
+proc fail {message} {
+  puts "flat_timing: FAIL $message"
+  exit 1
+}
+
+proc env_or {name default} {
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+proc need_file {name} {
+  set path [env_or $name ""]
+  if {$path eq ""} {
+    fail "$name is not set"
+  }
+  if {![file readable $path]} {
+    fail "cannot read $name $path"
+  }
+  return $path
+}
+
+# Read the corner's libraries
+if {[info commands set_thread_count] eq ""} {
+  interp alias {} set_thread_count {} sta::set_thread_count
+}
+if {[catch {source flow/common.tcl} message]} {
+  fail "platform set-up: $message"
+}
+set mode [env_or MODE func]
+puts "flat_timing: mode $mode, corner $corner"
+
+# Read both levels and link the top
+set quadrant_netlist [need_file QUADRANT_NETLIST]
+set top_netlist [need_file TOP_NETLIST]
+if {[catch {
+  read_verilog $quadrant_netlist
+  read_verilog $top_netlist
+
+  # OpenROAD links into its database, which needs the cells' LEF, and keeps
+  # the hierarchy only when asked, which read_spef -path needs
+  if {[info commands read_lef] ne ""} {
+    read_platform_lef
+    link_design -hier tdca
+  } else {
+    link_design tdca
+  }
+} message]} {
+  fail "linking tdca: $message"
+}
+set quadrants {u_quadrant0 u_quadrant1 u_quadrant2 u_quadrant3}
+foreach quadrant $quadrants {
+  if {[get_cells -quiet $quadrant/*] eq ""} {
+    fail "$quadrant has no cells after linking"
+  }
+}
+puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
+
+# Apply the mode's constraints
+set sdc constraints/tdca/$mode.sdc
+if {![file readable $sdc]} {
+  fail "cannot read $sdc"
+}
+if {[catch {read_sdc $sdc} message]} {
+  fail "read_sdc $sdc: $message"
+}
+
+# Time the built clock trees
+# Placement data has no tree yet, and propagating its unbuffered clock nets
+# would swamp every slack, so such a run asks for ideal clocks.
+if {[env_or FLAT_IDEAL_CLOCKS 0]} {
+  puts "flat_timing: clocks ideal"
+} else {
+  set_propagated_clock [all_clocks]
+}
+
+# Annotate each level
+# The SPEF comes after the SDC because a load set later is timed wrongly
+# until the parasitics are read again.
+set top_spef [need_file TOP_SPEF]
+set quadrant_spef [need_file QUADRANT_SPEF]
+if {[catch {read_spef $top_spef} message]} {
+  fail "read_spef $top_spef: $message"
+}
+foreach quadrant $quadrants {
+  if {[catch {read_spef -path $quadrant $quadrant_spef} message]} {
+    fail "read_spef -path $quadrant $quadrant_spef: $message"
+  }
+}
+
+# Count drivers without parasitics
+sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+  puts $report
+  fail "cannot parse the parasitic annotation report"
+}
+set problems {}
+if {$unannotated > 0 || $partial > 0} {
+  puts $report
+  lappend problems "$unannotated drivers without parasitics and $partial partly annotated"
+} else {
+  puts "flat_timing: every driver annotated"
+}
+
+# Report slack
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    fail "no constrained path to report"
+  }
+}
+puts [format "flat_timing: %s %s setup WNS %.3f ns TNS %.3f ns" $mode $corner $setup_wns $setup_tns]
+puts [format "flat_timing: %s %s hold WNS %.3f ns TNS %.3f ns" $mode $corner $hold_wns $hold_tns]
+if {$setup_wns < 0 || $hold_wns < 0} {
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay min_max -fields {slew cap} -digits 3
+  lappend problems "negative slack"
+}
+
+if {[llength $problems] > 0} {
+  fail "$mode $corner: [join $problems {, }]"
+}
+puts "flat_timing: PASS $mode $corner"
+exit 0

@@ -1,0 +1,38 @@
+# Scan shift and reset checks beyond sign-off
+
+
+# Scan shift through every chain, on the placed quadrant and then the placed top
+SCAN_WORK := $(BUILD)/checks/scan
+.PHONY: scan-shift scan-shift-quadrant scan-shift-tdca reset-x reset-x-rtl reset-x-netlist check-cases
+
+scan-shift: scan-shift-quadrant scan-shift-tdca
+
+scan-shift-quadrant:
+	python3 scripts/scan_shift.py --def $(BUILD)/quadrant/4_place.def --top tdca_quadrant \
+	  --segment-order own --work $(SCAN_WORK)/quadrant
+
+scan-shift-tdca: scan-shift-quadrant
+	python3 scripts/scan_shift.py --def $(BUILD)/tdca/3_place.def --lef $(BUILD)/quadrant/tdca_quadrant.lef \
+	  --netlist $(SCAN_WORK)/quadrant/tdca_quadrant_scan.v --top tdca --late clk_fmt=5 \
+	  --segment-order u_quadrant0,u_quadrant1,u_quadrant2,u_quadrant3,own --work $(SCAN_WORK)/tdca
+
+# Control outputs known after reset, on the RTL and on the synthesis netlists
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	python3 scripts/reset_x_check.py --level rtl --work $(BUILD)/checks/reset_x/rtl
+
+reset-x-netlist: $(BUILD)/tdca/synth.v $(BUILD)/quadrant/synth.v
+	python3 scripts/reset_x_check.py --level netlist --netlist $(BUILD)/tdca/synth.v --netlist $(BUILD)/quadrant/synth.v \
+	  --work $(BUILD)/checks/reset_x/netlist
+
+# Each check must fail on its bad input, and for the reason planted
+check-cases: scan-shift-quadrant
+	python3 tests/cases/cut_scan_chain.py $(SCAN_WORK)/quadrant/tdca_quadrant_scan.v $(SCAN_WORK)/cut/tdca_quadrant_cut.v
+	if python3 scripts/scan_shift.py --netlist $(SCAN_WORK)/cut/tdca_quadrant_cut.v --top tdca_quadrant \
+	  --work $(SCAN_WORK)/cut > $(SCAN_WORK)/cut/run.log 2>&1; then exit 1; fi
+	grep 'fault: chain .*chain broken after' $(SCAN_WORK)/cut/run.log
+	python3 tests/cases/drop_reset.py $(BUILD)/checks/reset_x/drop_reset/rtl
+	if python3 scripts/reset_x_check.py --level rtl --rtl-root $(BUILD)/checks/reset_x/drop_reset/rtl \
+	  --work $(BUILD)/checks/reset_x/drop_reset/work > $(BUILD)/checks/reset_x/drop_reset/run.log 2>&1; then exit 1; fi
+	grep 'unknown readout_valid' $(BUILD)/checks/reset_x/drop_reset/run.log
