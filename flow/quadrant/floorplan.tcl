@@ -40,10 +40,28 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$cell getWidth]] * [ord::dbu_to_microns [$cell getHeight]]}]
 }
 set free_area [expr {$cell_area * (1 + $cell_growth) / ($utilization_target / 100.0)}]
+
+# Share the free area between column and band so that four quadrants, their
+# channels and the top's strips keep the block's aspect ratio. Bisect on the
+# core height, since the free area grows with it once the aspect fixes the width.
+set sram_area [expr {4 * $sram_width * $sram_height}]
+set low [expr {2 * $sram_height}]
+set high [expr {2 * $sram_height + 4000.0}]
+for {set step 0} {$step < 60} {incr step} {
+  set height [expr {($low + $high) / 2}]
+  set width [expr {($block_aspect * ($height + 2 * $core_margin + $north_strip + $south_strip) \
+    - 3 * $channel_width) / 4 - 2 * $core_margin}]
+  if {$width * $height - $sram_area > $free_area} {
+    set high $height
+  } else {
+    set low $height
+  }
+}
+set column_width [expr {max($column_width, $width - 2 * $sram_width)}]
 set core_width [expr {2 * $sram_width + $column_width}]
 set band_height [expr {($free_area - 2 * $sram_height * $column_width) / $core_width}]
-puts [format "cells %.0f um2 after scan swap, %.0f um2 free for %.0f%%, band %.1f um" \
-  $cell_area $free_area $utilization_target $band_height]
+puts [format "cells %.0f um2 after scan swap, %.0f um2 free for %.0f%%, column %.1f um, band %.1f um" \
+  $cell_area $free_area $utilization_target $column_width $band_height]
 
 # Size the core from two SRAMs, the column and the band
 foreach lib [$db getLibs] {

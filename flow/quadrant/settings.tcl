@@ -1,7 +1,12 @@
 # Quadrant settings
 
 # Floorplan
+# The column is at least this wide, and widens to keep the block's aspect ratio.
 set column_width 160.0
+set block_aspect 4.5
+set channel_width 40.0
+set north_strip 250.0
+set south_strip 20.0
 set core_margin 10.0
 set macro_halo 10.0
 set pin_edge_margin 4.0
