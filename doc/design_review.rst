@@ -141,3 +141,8 @@ forwarding over the two writes in flight, the bank and word mapping, the
 column and channel track counts, the split of the IR drop into 2.0% and 1.0%,
 and the FIFO's bandwidth and output register. A later change to the
 architecture gets the same review.
+
+The outline has since grown to about 6,710 x 1,502 um, because the
+synthesized quadrant came out a quarter above the cell estimate. The aspect
+ratio and the 52% utilization are kept, and the column widened to about 256 um,
+which relieves the pin tracks that the review counted.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``tdca`` is a hard block of 6,324 x 1,411 um on IHP SG13G2. It sits between
+``tdca`` is a hard block of about 6,710 x 1,502 um on IHP SG13G2 (the exact outline is in the README's results table). It sits between
 the SPAD array and the photon counter to the south, the TDC bank to the north,
 the sequencer's command stream to the east and the output formatter at the
 north-east corner. Inside it are four hardened quadrant partitions and the top

@@ -240,21 +240,27 @@ lanes, banks, readout, BIST    estimate                                         
 total                                                                                about 3,500
 =============================  ====================================================  ===========
 
-With the lanes, the edge switch (16 trees of 21 multiplexer cells and a gate cell) and the clock tree and
-repair, the quadrant is estimated at 17,000 cells. The top, whose cells are
-mostly the interface registers, the intensity stages, the FIFO logic and the
-buffers of about 1,570 lines through its strips, is estimated at 12,000.
+The first syntheses at two lanes came out well away from the estimates of
+17,000 cells for a quadrant and 12,000 for the top, so the planned sizes are
+corrected from them, and the lane count stays at two. The quadrant holds
+4,075 registers against the 3,500 estimated, mostly in the queues, the
+dead-time counters and the bank pipelines, and its load enables and the
+release decoding onto 64 pixels add about four gates a register. The top's
+own logic is smaller than estimated, and its port and feedthrough buffers are
+added in layout.
 
-==================  ================  ========================
-Level               Cells, estimate   Sign-off ceiling
-==================  ================  ========================
-quadrant            17,000            34,000
-top                 12,000            24,000
-block               80,000
-==================  ================  ========================
+==================  ===========  ===================  ================  ==================
+Level               Estimate     Synthesized          Placed            Sign-off ceiling
+==================  ===========  ===================  ================  ==================
+quadrant            17,000       22,353 (4 macros)    about 25,900      34,000
+top                 12,000       5,205 (6 macros)     about 9,000       24,000
+block               80,000                            about 113,000
+==================  ===========  ===================  ================  ==================
 
-The measured counts are in the README's results table, from synthesis and from
-each routed level.
+The corrected plan is 26,000 placed cells for a quadrant and 9,000 for the top.
+The synthesized counts are from the first runs of the synthesis script on the
+RTL of this release, and the placed counts from the placement runs recorded in
+runs/. The ceilings are the specification's limits and are not changed.
 
 Floorplan
 ---------
@@ -265,7 +271,7 @@ Quadrant
 The core sits 10 um inside the quadrant's outline on every side. The four
 histogram macros (685.49 x 385.37 um, every signal pin on one long edge) sit in
 the core's corners with their pins facing a middle band. The north pair is
-placed in R0 and the south pair in MX. A centre column 160 um wide separates
+placed in R0 and the south pair in MX. A centre column about 256 um wide separates
 the west pair from the east pair. Inside the quadrant the macros block Metal1
 to Metal4, and Metal5 is the only horizontal layer over them. Every signal from
 the south edge to the north edge therefore runs in the centre column.
@@ -276,33 +282,32 @@ crosses the band. The bank logic sits along each macro's pin edge. The 64
 other 385 signal pins are on the north edge within the same span. The clock
 pin is at the top of the column.
 
-The core's size follows from the macros and the utilization target.
+The core's size follows from the macros, the utilization target and the
+block's aspect ratio. The free area must hold the cells at 52%, and four
+quadrants with their channels and the top's strips must keep 4.5 : 1, so the
+floorplan script widens the column and sets the band together.
 
-=================================  =====================================  ================
-Quantity                           Arithmetic                             Value
-=================================  =====================================  ================
-macro footprint                    685.49 x 385.37 um                     0.2642 mm2
-four macros                        4 x 0.2642 mm2                         1.057 mm2
-standard cells (estimate)          17,000 cells x 20.2 um2                0.343 mm2
-area for cells at 52%              0.343 / 0.52                           0.660 mm2
-core area                          1.057 + 0.660                          1.717 mm2
-core width                         2 x 685.49 + 160                       1,531 um
-core height                        1.717 mm2 / 1,531 um                   1,121 um
-band                               1,121 - 2 x 385.37                     350 um
-outline                            core and a 10 um margin on each side   1,551 x 1,141 um
-=================================  =====================================  ================
+=================================  ================================================  ================
+Quantity                           Arithmetic                                        Value
+=================================  ================================================  ================
+macro footprint                    685.49 x 385.37 um                                0.2642 mm2
+four macros                        4 x 0.2642 mm2                                    1.057 mm2
+standard cells after scan swap     synthesized netlist, placement run                0.432 mm2
+area for cells at 52%              0.432 x 1.08 / 0.52                               0.896 mm2
+core, from area and aspect         (4 (w + 20) + 120) / (h + 20 + 270) = 4.5         1,627 x 1,210 um
+column                             1,627 - 2 x 685.49                                256 um
+band                               1,210 - 2 x 385.37                                439 um
+outline                            core and a 10 um margin on each side              about 1,647 x 1,232 um
+=================================  ================================================  ================
 
-The cell area is the estimate after clock tree and repair. The floorplan
-script sizes the band from the synthesized cells after scan replacement, with
-8% added for the tree and repair. Every 0.01 mm2 of cells beyond the estimate
-adds 0.01 / 0.52 / 1,531 um = 12.6 um of band. The outline becomes fixed at
-RTL freeze.
+The 8% added to the cell area covers the clock tree and repair. The band is
+rounded up to whole steps of five rows, so that small changes of the netlist
+leave the outline alone. The outline becomes fixed at RTL freeze.
 
 The column carries the 385 north pins on Metal2 and Metal4, whose 0.48 um
-pitch gives 316 tracks per layer over the 152 um that the pins use, 4 um in
-from each edge of the column. The pins take 385 of 632 tracks (61%), which
-leaves room for the local wiring of the switch group. The 64 south pins use
-Metal2 alone.
+pitch gives about 530 tracks per layer over the column. The pins take 385 of
+about 1,060 tracks (36%), which leaves room for the local wiring of the switch
+group. The 64 south pins use Metal2 alone.
 
 Utilization
 ~~~~~~~~~~~
@@ -322,18 +327,17 @@ holds the rest of the top.
 ======================  ================================  ================
 Quantity                Arithmetic                        Value
 ======================  ================================  ================
-width                   4 x 1,551 + 3 x 40                6,324 um
-height                  20 + 1,141 + 250                  1,411 um
-aspect ratio            6,324 / 1,411                     4.48 : 1
-area                    6,324 x 1,411 um                  8.92 mm2
+width                   4 x 1,647 + 3 x 40                about 6,710 um
+height                  20 + 1,232 + 250                  about 1,502 um
+aspect ratio            6,710 / 1,502                     4.47 : 1
+area                    6,710 x 1,502 um                  about 10.1 mm2
 ======================  ================================  ================
 
-Quadrant q is placed in R0 and spans x = 1,591q to 1,591q + 1,551 um and
-y = 20 to 1,161 um, and
-its column is centred at x = 1,591q + 775.5 um. The north strip takes the height that a 4.5 : 1 outline
-leaves over the quadrants and the south strip (6,324 / 4.5 = 1,405 um, less
-1,161 um), rounded up to 250 um. That is room for the FIFO macros
-(136.97 um) with about 30 rows of cells beside them.
+Quadrant q is placed in R0 at x = 1,687q um from the west edge, 20 um above
+the south edge, and its column is centred about 823 um from its west edge.
+The north strip keeps its planned 250 um, which is room for the FIFO macros
+(136.97 um) with about 30 rows of cells beside them. The exact figures come
+from the quadrant's abstract, which the top's floorplan reads.
 
 Channels and strips
 ~~~~~~~~~~~~~~~~~~~
@@ -627,7 +631,7 @@ Edge path
 
 The specification limits the delay from a ``pixel_edge`` pin to a ``tdc_edge``
 pin to 4.0 ns, with a spread under 600 ps over a quadrant's 1,024 paths. The
-path runs through at least the outline's 1,411 um of height.
+path runs through at least the outline's 1,502 um of height.
 
 ===============================================  ==========  ==========
 Segment                                          Delay       Spread
