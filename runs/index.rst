@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are in ns at the slow
+corner (setup) and the fast corner (hold where a tree exists), from the
+router's own timing unless the row names sign-off. Area is standard-cell area.
+The records beside this page give the paths and reasons.
+
+=====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
+Run                    Commit    Stage reached        WNS      TNS     Hold     Overflow  DRC    Area (mm2)      Record
+=====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
+quadrant synth 1       dd826b7   synthesis            -1.34    -235.5  n/a      n/a       n/a    0.379           `synthesis <synthesis.rst>`__
+top synth 1            dd826b7   synthesis            +1.95    0       n/a      n/a       n/a    0.118           `synthesis <synthesis.rst>`__
+quadrant place 1       e20adb2   placement            +1.12    0       -0.37    n/a       n/a    0.459           `placement <placement.rst>`__
+top place 1            e20adb2   placement            +1.14    0       n/a      3 edges   n/a    0.201           `placement <placement.rst>`__
+quadrant place 2       667e94e   placement            +0.74    0       -0.34    n/a       n/a    0.460           `placement <placement.rst>`__
+=====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================

@@ -1,0 +1,48 @@
+First placements
+================
+
+Quadrant
+--------
+
+The first placement (commit e20adb2, build of the RTL of commit 4c85f29) put
+the four SRAMs in the corners and the logic in the band and the column, as
+planned. Setup met at the slow corner with +1.12 ns, by placement estimates
+and ideal clocks. Hold read -0.37 ns before any tree, which the clock tree
+stage repairs.
+
+Its outline had grown to 1,551 x 1,308 um, because the floorplan sized the
+band alone for 52% utilization and the cells came out above the plan. Four
+such quadrants made a 4.0 : 1 block against the 4.5 : 1 required. The
+floorplan now widens the column and sets the band together (commit
+667e94e): column 256 um, band 439 um, quadrant about 1,647 x 1,232 um,
+utilization 50.5% of 0.912 mm2. The second placement met setup with +0.74 ns.
+
+================  ====================  ====================
+Figure            place 1               place 2
+================  ====================  ====================
+outline           1,551 x 1,308 um      1,647 x 1,232 um
+block aspect      4.0 : 1               4.47 : 1
+utilization       50.3%                 50.5%
+setup WNS         +1.12 ns              +0.74 ns
+hold WNS          -0.37 ns              -0.34 ns
+================  ====================  ====================
+
+The first path reported in both runs is the reset's recovery path, through a
+long chain of buffers that timing repair strung on the reset net. It meets,
+but the reset net needs a proper tree, which the clock tree stage builds.
+
+The placed edge paths, by placement estimates, are 2.09 ns long at the slow
+corner with a spread of 226 ps over the 1,024 paths, against 3.1 ns and
+400 ps (scripts/edge_paths.py on place 1).
+
+.. image:: quadrant_placed.png
+
+Top
+---
+
+The first top placement (commit e20adb2) met setup with +1.14 ns on clk_core
+and +2.44 ns on clk_fmt, and the edge paths' bound of 3.7 ns with +1.35 ns.
+Global routing left 3 gcell edges short of tracks, all in the 20 um south
+strip, where the pixel lines of quadrant 2 cross the strip beside their input
+buffers. It was placed against the outline of quadrant place 1 and is redone
+against the new outline.
