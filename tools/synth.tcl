@@ -5,6 +5,7 @@ set sources [lrange $argv 3 end]
 puts "synth: $level into $out_dir, [llength $sources] sources, $threads threads"
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set top [expr {$level eq "quadrant" ? "tdca_quadrant" : "tdca"}]
 
 # Pick the level's memories
@@ -13,15 +14,15 @@ if {$level eq "tdca"} {
   lappend memories RM_IHPSG13_2P_256x32_c2_bm_bist
 }
 
-# Read the slow corner, with the memories' Liberty last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Read the slow corner of the platform's cells, with the memories' Liberty last
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach memory $memories {
   read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
 }
 
-# Read the kit's LEF for wire estimates
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Read the platform's views, which layout and sign-off read too, for wire estimates
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach memory $memories {
   read_lef $kit/sg13g2_sram/lef/$memory.lef
 }

@@ -1,7 +1,7 @@
 # Tool commands
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-STDCELL_SLOW_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STDCELL_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MEMORY_SLOW_LIBS = $(foreach memory,$(1),$(KIT_REF)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 
 THREADS ?= 4
