@@ -11,6 +11,8 @@ all: synth
 include tools/tools.mk
 include tools/sim_checks.mk
 -include flow/flow.mk
+-include flow/route.mk
+-include flow/top_route.mk
 include scripts/checks.mk
 include scripts/scan_checks.mk
 

@@ -56,12 +56,12 @@ $(QUADRANT_RESULTS)/4_place.odb: $(QUADRANT_RESULTS)/3_pdn.odb \
   $(call stamps,$(QUADRANT_SETUP) $(QUADRANT_FLOW)/place.tcl $(QUADRANT_FLOW)/scan_stitch.tcl $(QUADRANT_SDC))
 	$(call quadrant_stage,place)
 
-# Views for the top, each timing view in a session of its own
-$(QUADRANT_RESULTS)/tdca_quadrant.lef: $(QUADRANT_RESULTS)/4_place.odb \
+# Views of the placed quadrant, for early work on the top, each timing view in a session of its own
+$(QUADRANT_RESULTS)/tdca_quadrant_placed.lef: $(QUADRANT_RESULTS)/4_place.odb \
   $(call stamps,flow/common.tcl $(QUADRANT_FLOW)/abstract.tcl)
 	$(call quadrant_stage,abstract,VIEW=lef,_lef)
 
-$(QUADRANT_RESULTS)/tdca_quadrant_%.lib: $(QUADRANT_RESULTS)/4_place.odb \
+$(QUADRANT_RESULTS)/tdca_quadrant_placed_%.lib: $(QUADRANT_RESULTS)/4_place.odb \
   $(call stamps,flow/common.tcl $(QUADRANT_FLOW)/abstract.tcl $(QUADRANT_SDC))
 	$(call quadrant_stage,abstract,VIEW=lib CORNER=$*,_$*)
 
@@ -80,8 +80,8 @@ $(QUADRANT_PICTURE): $(QUADRANT_RESULTS)/4_place.odb $(call stamps,scripts/pictu
 quadrant-floorplan: $(QUADRANT_RESULTS)/1_floorplan.odb
 quadrant-pdn: $(QUADRANT_RESULTS)/3_pdn.odb
 quadrant-place: $(QUADRANT_RESULTS)/4_place.odb
-quadrant-abstract: $(QUADRANT_RESULTS)/tdca_quadrant.lef \
-  $(foreach corner,$(QUADRANT_CORNERS),$(QUADRANT_RESULTS)/tdca_quadrant_$(corner).lib)
+quadrant-abstract: $(QUADRANT_RESULTS)/tdca_quadrant_placed.lef \
+  $(foreach corner,$(QUADRANT_CORNERS),$(QUADRANT_RESULTS)/tdca_quadrant_placed_$(corner).lib)
 quadrant-check: $(QUADRANT_RESULTS)/4_place.check
 quadrant-picture: $(QUADRANT_PICTURE)
 

@@ -1,4 +1,4 @@
-# Quadrant abstract and timing view
+# Quadrant abstract and timing view of the placed layout
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
@@ -7,7 +7,7 @@ read_db $::env(RESULTS)/4_place.odb
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "lib"}]
 
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/tdca_quadrant.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/tdca_quadrant_placed.lef
 } else {
   # Drop the driving cells, which would count the slow library's port driver into every arc
   set sdc_in [open $::env(QUADRANT_SDC)]
@@ -29,5 +29,5 @@ if {$view eq "lef"} {
   read_sdc $sdc_path
   set_platform_rc
   estimate_parasitics -placement
-  write_timing_model -library_name tdca_quadrant_$corner $::env(RESULTS)/tdca_quadrant_$corner.lib
+  write_timing_model -library_name tdca_quadrant_$corner $::env(RESULTS)/tdca_quadrant_placed_$corner.lib
 }
