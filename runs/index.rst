@@ -14,4 +14,5 @@ top synth 1            dd826b7   synthesis            +1.95    0       n/a      
 quadrant place 1       e20adb2   placement            +1.12    0       -0.37    n/a       n/a    0.459           `placement <placement.rst>`__
 top place 1            e20adb2   placement            +1.14    0       n/a      3 edges   n/a    0.201           `placement <placement.rst>`__
 quadrant place 2       667e94e   placement            +0.74    0       -0.34    n/a       n/a    0.460           `placement <placement.rst>`__
+top place 2            e396928   placement            +1.67    0       n/a      0         n/a    0.203           `placement <placement.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================

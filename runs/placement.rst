@@ -44,5 +44,29 @@ The first top placement (commit e20adb2) met setup with +1.14 ns on clk_core
 and +2.44 ns on clk_fmt, and the edge paths' bound of 3.7 ns with +1.35 ns.
 Global routing left 3 gcell edges short of tracks, all in the 20 um south
 strip, where the pixel lines of quadrant 2 cross the strip beside their input
-buffers. It was placed against the outline of quadrant place 1 and is redone
-against the new outline.
+buffers. It was placed against the outline of quadrant place 1.
+
+The second top placement (commit e396928) read the abstract of quadrant place
+2. Each port buffer now joins the placement group of the quadrant or stage it
+serves, which brought the pixel lines' input buffers from 107 um on average
+(275 um at most) to 4.4 um from their pins and cleared the south strip's
+overflow. The reset to the quadrants got its own branch from the
+synchronizer, and rows keep 3 um from the quadrants, where the grid generator
+had refused rails beside their TopMetal1 obstruction.
+
+================  ==================  ==================
+Figure            top place 1         top place 2
+================  ==================  ==================
+die               6,324 x 1,578 um    6,709 x 1,502 um
+clk_core WNS      +1.14 ns            +1.67 ns
+clk_fmt WNS       +2.44 ns            +2.18 ns
+edge paths        +1.35 ns of 3.7     +1.45 ns of 3.7
+overflow          3 gcell edges       0
+cells             8,976               9,052
+================  ==================  ==================
+
+The worst clk_core path is ``cfg_valid`` from the command decoder at the east
+end to quadrant 0's interface stage, 5.4 mm in one cycle, which the interface
+register stages were placed to break. The channels measure 39.84 um.
+
+.. image:: top_placed.png

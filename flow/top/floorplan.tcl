@@ -50,6 +50,27 @@ puts "quadrants west to east: [lmap inst $quadrants {$inst getName}]"
 set quadrant_master [[lindex $quadrants 0] getMaster]
 set quadrant_width [um [$quadrant_master getWidth]]
 set quadrant_height [um [$quadrant_master getHeight]]
+# Take each column's span from the quadrant's signal pins
+# The pins sit on the north and south edges within the column, and the FIFO
+# SRAMs and the pixel buffers' boxes must clear them.
+set pin_lx $quadrant_width
+set pin_ux 0.0
+foreach mterm [$quadrant_master getMTerms] {
+  if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_lx [expr {min($pin_lx, [um [$box xMin]])}]
+      set pin_ux [expr {max($pin_ux, [um [$box xMax]])}]
+    }
+  }
+}
+set column_offset [expr {($pin_lx + $pin_ux) / 2}]
+set column_width [expr {$pin_ux - $pin_lx + 2 * $column_margin}]
+puts [format "columns: pins from %.2f to %.2f um of the quadrant, column %.2f um wide" \
+  $pin_lx $pin_ux $column_width]
+
 set fifo_master [[lindex $fifos 0] getMaster]
 set fifo_width [um [$fifo_master getWidth]]
 set fifo_height [um [$fifo_master getHeight]]
@@ -91,7 +112,7 @@ foreach inst $quadrants {
   set x [expr {$index * $quadrant_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $quadrant_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  lappend columns [expr {$x + $quadrant_width / 2}]
+  lappend columns [expr {$x + $column_offset}]
   puts [format "placed %s at %.2f %.2f" [$inst getName] $x $quadrant_y]
   incr index
 }

@@ -79,19 +79,36 @@ foreach bterm [$block getBTerms] {
 }
 puts "fenced $fenced port buffers"
 
-# Give the quadrants' reset pins a branch of their own
+# Give the quadrants' reset pins a branch of their own, beside its driver
 # The synchronized reset also reaches every register of the strip, and a tree
 # built for slew alone passes through those loads on its way to the outer
-# quadrants, which left 3.7 ns of the quadrants' 3.0 ns reset budget used up.
+# quadrants, which used up more than the quadrants' 3.0 ns reset budget. The
+# strip's loads get a second branch, so that the driver sees two loads only.
 set reset_nets [dict create]
 foreach quadrant $quadrants {
   set iterm [$quadrant findITerm rst_core_n]
-  dict lappend reset_nets [[$iterm getNet] getName] "[$quadrant getName]/rst_core_n"
+  dict lappend reset_nets [$iterm getNet] "[$quadrant getName]/rst_core_n"
 }
 dict for {net pins} $reset_nets {
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+  set driver ""
+  set strip_pins {}
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {$name ni $pins} {
+      lappend strip_pins $name
+    }
+  }
+  set box [$driver getBBox]
+  set at [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  insert_buffer -buffer_cell $reset_buffer -load_pins [get_pins $pins] -location $at \
     -buffer_name quadrant_reset -net_name quadrant_reset
-  puts "quadrant reset: [llength $pins] pins split off $net"
+  if {[llength $strip_pins]} {
+    insert_buffer -buffer_cell $reset_buffer -load_pins [get_pins $strip_pins] -location $at \
+      -buffer_name strip_reset -net_name strip_reset
+  }
+  puts "reset branches: [llength $pins] quadrant pins and [llength $strip_pins] strip pins off [$net getName]"
 }
 
 # Repair slew, load and fanout

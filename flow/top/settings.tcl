@@ -4,7 +4,7 @@
 set channel_width 40.0
 set south_strip 20.0
 set north_strip 250.0
-set column_width 160.0
+set column_margin 4.0
 set core_margin 1.0
 set row_halo_x 1.0
 set row_halo_y 3.0
@@ -44,4 +44,25 @@ set fifo_strap_pitch 40.0
 # Placement
 set place_density 0.55
 set port_buffer sg13g2_buf_4
+set reset_buffer sg13g2_buf_8
 set setup_margin 0.0
+
+# Cells that no repair may use
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
+
+# Clock trees
+set clock_root_buffer sg13g2_buf_8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_max_skew 0.10
+set clock_delay_buffer sg13g2_buf_4
+set clock_step 0.12
+set hold_margin 0.08
+set drv_margin 10
+
+# Routing
+set layer_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.05 Metal5 0.1 TopMetal1 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set droute_time_limit 3600
