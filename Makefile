@@ -137,6 +137,11 @@ $(BUILD)/quadrant/equiv_placed/passed: $(BUILD)/quadrant/4_place.odb $(BUILD)/qu
 early-placed: $(BUILD)/quadrant/4_place.odb
 	signoff run signoff/quadrant.toml --early $(BUILD)/quadrant/4_place.def --out $(BUILD)/early/quadrant_placed
 
+# Early sign-off of the top, timing the quadrants by their placed views
+early-tdca-placed: $(BUILD)/tdca/synth.v quadrant-abstract
+	signoff run signoff/tdca.toml --early $(BUILD)/tdca/synth.v -D quadrant_view=tdca_quadrant_placed \
+	  --out $(BUILD)/early/tdca_placed
+
 # Bad inputs that the project's own checks must refuse
 stage-check-case: $(BUILD)/quadrant/4_place.odb
 	@mkdir -p $(BUILD)/checks/stage
@@ -165,14 +170,14 @@ ci-function-quadrant:
 ci-function-tdca:
 	signoff run signoff/tdca.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/tdca
 
-ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca
+ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
 ci-cases: stage-check-case floorplan-check-case
 
 ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca
 	@echo "ci: every step passed"
 
-.PHONY: stage-check-quadrant equiv-placed early-placed stage-check-case floorplan-check-case \
+.PHONY: stage-check-quadrant equiv-placed early-placed early-tdca-placed stage-check-case floorplan-check-case \
   ci ci-model ci-function-quadrant ci-function-tdca ci-flow ci-cases
 
 clean:

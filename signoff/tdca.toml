@@ -16,11 +16,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # Hardened quadrant
+# The views are the routed quadrant's; an early run before routing takes the
+# placed quadrant's with -D quadrant_view=tdca_quadrant_placed.
+[vars]
+quadrant_view = "tdca_quadrant"
+
 [[macro]]
 name = "tdca_quadrant"
-lef = "build/quadrant/tdca_quadrant.lef"
+lef = "build/quadrant/${quadrant_view}.lef"
 gds = "build/quadrant/final.gds"
-lib = { slow = "build/quadrant/tdca_quadrant_slow.lib", typical = "build/quadrant/tdca_quadrant_typ.lib", fast = "build/quadrant/tdca_quadrant_fast.lib" }
+lib = { slow = "build/quadrant/${quadrant_view}_slow.lib", typical = "build/quadrant/${quadrant_view}_typ.lib", fast = "build/quadrant/${quadrant_view}_fast.lib" }
 
 # Modes
 [[mode]]
