@@ -157,7 +157,7 @@ floorplan-check-case: $(BUILD)/quadrant/4_place.odb
 	  --out $(BUILD)/checks/floorplan/flipped.def
 
 # Continuous integration
-# The function checks judge RTL and bench alone; the flow runs through
+# The function checks (bench, coverage, mutants) judge RTL and bench alone; the flow runs through
 # placement of the quadrant, whose netlist is proved against the RTL.
 CI_CORES ?= 6
 
@@ -165,10 +165,10 @@ ci-model:
 	python3 -m pytest -q tests/test_model.py
 
 ci-function-quadrant:
-	signoff run signoff/quadrant.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/quadrant
+	signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/quadrant
 
 ci-function-tdca:
-	signoff run signoff/tdca.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/tdca
+	signoff run signoff/tdca.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/tdca
 
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
