@@ -115,6 +115,49 @@ foreach flop $capture_flops {
 }
 source $flow_dir/scan_stitch.tcl
 
+# Rebuild the reset trees by fan-out
+# The placer's timing repair strings long chains of buffers (5 ns deep) on the reset nets.
+# Remove every buffer that serves only reset pins, and repair_design then builds trees.
+set reset_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    dict set reset_buffers $inst 1
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {inst _} $reset_buffers {
+    set net [[$inst findITerm X] getNet]
+    set keep [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}]
+    if {$keep} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] ne "RESET_B" && ![dict exists $reset_buffers [$iterm getInst]]} {
+          set keep 0
+          break
+        }
+      }
+    }
+    if {!$keep} {
+      dict unset reset_buffers $inst
+      set changed 1
+    }
+  }
+}
+set names {}
+foreach inst [dict keys $reset_buffers] {
+  lappend names [$inst getName]
+}
+puts "reset trees: removing [llength $names] buffers"
+
+# Guard the call, because remove_buffers without an argument strips every buffer in the design
+if {[llength $names] > 0} {
+  remove_buffers {*}[get_cells $names]
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -169,7 +169,8 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   $buffer setLocation {*}[$tail getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block scan_tail_$k]
+  # Give the net a name of its own, since a netlist reader refuses a wire named like an instance
+  set net [odb::dbNet_create $block scan_tail_${k}_out]
   [$buffer findITerm X] connect $net
   $output connect $net
 

@@ -1,0 +1,61 @@
+# Layout flow of the quadrant from placement to the final layout
+
+KLAYOUT ?= klayout
+QUADRANT_PLATFORM := $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2)
+QUADRANT_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+QUADRANT_SRAM := RM_IHPSG13_2P_1024x32_c2_bm_bist
+QUADRANT_FINAL_PICTURE ?= $(QUADRANT_RESULTS)/final.png
+QUADRANT_TREES := $(QUADRANT_FLOW)/corners.tcl $(QUADRANT_FLOW)/fanout_tree.tcl
+
+# Clock tree, reset and scan enable trees, repair
+$(QUADRANT_RESULTS)/5_cts.odb: $(QUADRANT_RESULTS)/4_place.odb \
+  $(call stamps,$(QUADRANT_SETUP) $(QUADRANT_TREES) $(QUADRANT_FLOW)/cts.tcl $(QUADRANT_SDC))
+	$(call quadrant_stage,cts)
+
+# Global route, antenna repair, fill and detailed route
+$(QUADRANT_RESULTS)/6_route.odb: $(QUADRANT_RESULTS)/5_cts.odb \
+  $(call stamps,$(QUADRANT_SETUP) $(QUADRANT_FLOW)/corners.tcl $(QUADRANT_FLOW)/route.tcl $(QUADRANT_SDC))
+	$(call quadrant_stage,route)
+
+# Final database and DEF, written before any extraction
+$(QUADRANT_RESULTS)/final.def: $(QUADRANT_RESULTS)/final.odb
+$(QUADRANT_RESULTS)/final.odb: $(QUADRANT_RESULTS)/6_route.odb \
+  $(call stamps,$(QUADRANT_SETUP) $(QUADRANT_FLOW)/finish.tcl)
+	$(call quadrant_stage,finish)
+
+# GDS from the platform's cell layouts and the kit's SRAM
+$(QUADRANT_RESULTS)/final.gds: $(QUADRANT_RESULTS)/final.def $(call stamps,$(QUADRANT_FLOW)/gds.py)
+	@echo "quadrant: gds started"
+	@start=$$(date +%s); \
+	$(KLAYOUT) -zz -rd def_file=$(QUADRANT_RESULTS)/final.def -rd gds_file=$@.new \
+	  -rd map=$(QUADRANT_PLATFORM)/sg13g2.map \
+	  -rd lefs="$(QUADRANT_PLATFORM)/lef/sg13g2_tech.lef $(QUADRANT_PLATFORM)/lef/sg13g2_stdcell.lef $(QUADRANT_SRAM_DIR)/lef/$(QUADRANT_SRAM).lef" \
+	  -rd cells="$(QUADRANT_PLATFORM)/gds/sg13g2_stdcell.gds $(QUADRANT_SRAM_DIR)/gds/$(QUADRANT_SRAM).gds" \
+	  -r $(QUADRANT_FLOW)/gds.py > $(QUADRANT_RESULTS)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(QUADRANT_RESULTS)/logs/gds.log; echo "quadrant: gds failed"; exit 1; }; \
+	mv $@.new $@; \
+	echo "quadrant: gds done in $$(( $$(date +%s) - start )) s" | tee -a $(QUADRANT_RESULTS)/logs/times.log
+
+# Picture of the routed layout
+$(QUADRANT_FINAL_PICTURE): $(QUADRANT_RESULTS)/final.def $(call stamps,scripts/picture.tcl)
+	DEF=$(QUADRANT_RESULTS)/final.def PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash -threads 4 scripts/picture.tcl > $(QUADRANT_RESULTS)/logs/final_picture.log 2>&1
+
+# Views of the routed quadrant for the top, each timing view in a session of its own
+QUADRANT_VIEWS := $(QUADRANT_RESULTS)/tdca_quadrant.lef \
+  $(foreach corner,$(QUADRANT_CORNERS),$(QUADRANT_RESULTS)/tdca_quadrant_$(corner).lib)
+
+$(QUADRANT_RESULTS)/tdca_quadrant.lef: $(QUADRANT_RESULTS)/final.odb \
+  $(call stamps,flow/common.tcl $(QUADRANT_FLOW)/views.tcl)
+	$(call quadrant_stage,views,VIEW=lef,_lef)
+
+$(QUADRANT_RESULTS)/tdca_quadrant_slow.lib $(QUADRANT_RESULTS)/tdca_quadrant_typ.lib \
+  $(QUADRANT_RESULTS)/tdca_quadrant_fast.lib: $(QUADRANT_RESULTS)/final.odb \
+  $(call stamps,flow/common.tcl $(QUADRANT_FLOW)/views.tcl $(QUADRANT_SDC))
+	$(call quadrant_stage,views,VIEW=lib CORNER=$(patsubst tdca_quadrant_%.lib,%,$(@F)),_$(patsubst tdca_quadrant_%.lib,%,$(@F)))
+
+.PHONY: quadrant-cts quadrant-route quadrant-final quadrant-views
+quadrant-cts: $(QUADRANT_RESULTS)/5_cts.odb
+quadrant-route: $(QUADRANT_RESULTS)/6_route.odb
+quadrant-views: $(QUADRANT_VIEWS)
+quadrant-final: $(QUADRANT_RESULTS)/final.odb $(QUADRANT_RESULTS)/final.gds $(QUADRANT_FINAL_PICTURE) $(QUADRANT_VIEWS)
