@@ -184,3 +184,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
+
+# Decks
+# The first whole runs of this layout ran the kit's extra rules too and
+# found nothing; later runs leave them out, as a release does above 10,000 cells.
+[decks]
+extra_rules = false
