@@ -101,3 +101,9 @@ reason = "the read port engine's reply level and its two result bits, which are 
 scheme = "synchroniser"
 from = ["u_bist_control.u_read_port.read_hold"]
 reason = "the read port engine's hold on the FIFO's read side, into its synchronizer on clk_core"
+
+# Lockup latches where chains 6 and 7 pass from clk_core flops to clk_fmt flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_6", "scan_lockup_7"]
+reason = "scan lockup latches, open while clk_core is low, so a clk_fmt flop later in the chain never takes the data of the same shift edge"
