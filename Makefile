@@ -13,6 +13,8 @@ include tools/sim_checks.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/top_route.mk
+-include flow/handoff.mk
+-include flow/signoff.mk
 include scripts/checks.mk
 include scripts/scan_checks.mk
 

@@ -10,18 +10,33 @@ SIGNOFF_RESULTS ?= build/signoff
 CHECK_RESULTS ?= build/timing_checks
 
 QUADRANT_PLACED_DEF ?= $(QUADRANT_RESULTS)/4_place.def
-TOP_PLACED_DEF ?= $(TOP_RESULTS)/4_place.def
+TOP_PLACED_DEF ?= $(TOP_RESULTS)/3_place.def
 QUADRANT_FINAL_DEF ?= $(QUADRANT_RESULTS)/final.def
 TOP_FINAL_DEF ?= $(TOP_RESULTS)/final.def
 
-# Sign-off outputs of each level
-QUADRANT_SIGNOFF := $(SIGNOFF_RESULTS)/quadrant/OUT
-TOP_SIGNOFF := $(SIGNOFF_RESULTS)/tdca/OUT
+# Sign-off outputs of each level, written straight into its --out folder
+QUADRANT_SIGNOFF := $(SIGNOFF_RESULTS)/quadrant
+TOP_SIGNOFF := $(SIGNOFF_RESULTS)/tdca
 QUADRANT_FINAL_NETLIST ?= $(QUADRANT_SIGNOFF)/layout/final.v
 TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 
 CHECK_CORNERS := slow typ fast
 CHECK_MODES := func shift bist
+
+# Sign-off names its parasitics by the kit's corner (slow_1p08V_125C.spef),
+# so the checks read them through links named by the flow's corner.
+SIGNOFF_SPEF_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+QUADRANT_CHECK_SPEF := $(CHECK_RESULTS)/spef/quadrant
+TOP_CHECK_SPEF := $(CHECK_RESULTS)/spef/tdca
+
+.PHONY: signoff-spef-quadrant signoff-spef-tdca
+signoff-spef-quadrant signoff-spef-tdca: signoff-spef-%:
+	@mkdir -p $(CHECK_RESULTS)/spef/$*
+	@for pair in $(SIGNOFF_SPEF_NAMES); do \
+	  source=$(SIGNOFF_RESULTS)/$*/parasitics/$${pair#*:}.spef; \
+	  test -s $$source || { echo "timing checks: FAIL, no $$source"; exit 1; }; \
+	  ln -sfn $$(realpath $$source) $(CHECK_RESULTS)/spef/$*/$${pair%%:*}.spef; \
+	done
 
 # A netlist with parasitics needs no LEF, so these runs take the plain timer
 OPENROAD_SESSION := $(OPENROAD) -no_splash -exit -threads 4
@@ -38,20 +53,20 @@ edge-paths-placed:
 	  --tool "$(OPENROAD_SESSION)" --log-dir $(CHECK_RESULTS)/placed
 
 # Edge switch on the routed quadrant and flat at the top
-edge-paths-quadrant:
+edge-paths-quadrant: signoff-spef-quadrant
 	$(PYTHON) scripts/edge_paths.py --level quadrant --quadrant-netlist $(QUADRANT_FINAL_NETLIST) \
-	  --spef '$(QUADRANT_SIGNOFF)/parasitics/{corner}.spef' \
+	  --spef '$(QUADRANT_CHECK_SPEF)/{corner}.spef' \
 	  --tool "$(FLAT_TIMER)" --log-dir $(CHECK_RESULTS)/quadrant
 
-edge-paths-top:
+edge-paths-top: signoff-spef-quadrant signoff-spef-tdca
 	$(PYTHON) scripts/edge_paths.py --level top \
 	  --quadrant-netlist $(QUADRANT_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
-	  --spef '$(QUADRANT_SIGNOFF)/parasitics/{corner}.spef' --top-spef '$(TOP_SIGNOFF)/parasitics/{corner}.spef' \
+	  --spef '$(QUADRANT_CHECK_SPEF)/{corner}.spef' --top-spef '$(TOP_CHECK_SPEF)/{corner}.spef' \
 	  --tool "$(FLAT_TIMER)" --log-dir $(CHECK_RESULTS)/top
 
 # Flat timing, one session for each mode and corner
 # Every session runs before the verdict, so that one report shows all misses.
-flat-timing:
+flat-timing: signoff-spef-quadrant signoff-spef-tdca
 	@mkdir -p $(CHECK_RESULTS)/flat
 	@failed=""; \
 	for corner in $(CHECK_CORNERS); do \
@@ -60,7 +75,7 @@ flat-timing:
 	    echo "flat_timing: $$mode at $$corner, log $$log"; \
 	    CORNER=$$corner MODE=$$mode \
 	    QUADRANT_NETLIST=$(QUADRANT_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
-	    QUADRANT_SPEF=$(QUADRANT_SIGNOFF)/parasitics/$$corner.spef TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	    QUADRANT_SPEF=$(QUADRANT_CHECK_SPEF)/$$corner.spef TOP_SPEF=$(TOP_CHECK_SPEF)/$$corner.spef \
 	      $(FLAT_TIMER) scripts/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
 	    grep '^flat_timing:' $$log | sed 's/^/  /' || failed="$$failed $$mode/$$corner"; \
 	  done; \

@@ -57,6 +57,11 @@ foreach quadrant $quadrants {
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
 
 # Apply the mode's constraints
+# With the trees built, the port budgets count from the registers' mean clock
+# arrival, as in sign-off, so the flag must be set before the SDC is read.
+if {![env_or FLAT_IDEAL_CLOCKS 0]} {
+  set ::clock_tree_built 1
+}
 set sdc constraints/tdca/$mode.sdc
 if {![file readable $sdc]} {
   fail "cannot read $sdc"
