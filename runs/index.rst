@@ -14,5 +14,9 @@ top synth 1            dd826b7   synthesis            +1.95    0       n/a      
 quadrant place 1       e20adb2   placement            +1.12    0       -0.37    n/a       n/a    0.459           `placement <placement.rst>`__
 top place 1            e20adb2   placement            +1.14    0       n/a      3 edges   n/a    0.201           `placement <placement.rst>`__
 quadrant place 2       667e94e   placement            +0.74    0       -0.34    n/a       n/a    0.460           `placement <placement.rst>`__
-top place 2            e396928   placement            +1.67    0       n/a      0         n/a    0.203           `placement <placement.rst>`__
+top place 2            c51ab2c   placement            +1.67    0       n/a      0         n/a    0.203           `placement <placement.rst>`__
+quadrant route 1       d78a638   detailed route       +1.22    0       +0.09    2158      0      0.468           `quadrant route <quadrant_route.rst>`__
+quadrant route 4       d78a638   sign-off             +1.10    0       +0.09    0         0      0.475           `quadrant route <quadrant_route.rst>`__
+top route 4            5fc7b49   partial sign-off     +1.01    0       -0.148   0         0      0.228           `top route <top_route.rst>`__
+top route 5            5fc7b49   partial sign-off     +1.08    0       +0.041   0         0      0.228           `top route <top_route.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================

@@ -46,7 +46,7 @@ Global routing left 3 gcell edges short of tracks, all in the 20 um south
 strip, where the pixel lines of quadrant 2 cross the strip beside their input
 buffers. It was placed against the outline of quadrant place 1.
 
-The second top placement (commit e396928) read the abstract of quadrant place
+The second top placement (commit c51ab2c) read the abstract of quadrant place
 2. Each port buffer now joins the placement group of the quadrant or stage it
 serves, which brought the pixel lines' input buffers from 107 um on average
 (275 um at most) to 4.4 um from their pins and cleared the south strip's

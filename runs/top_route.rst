@@ -119,7 +119,7 @@ top route 1    detailed route      +0.75     0      +0.04     0         0      n
 top route 2    partial sign-off    +0.54     0      +0.039    0         0      0.224
 top route 3    partial sign-off    +0.45     0      +0.047    0         0      n/a
 top route 4    partial sign-off    +1.01     0      -0.148    0         0      0.228
-top route 5    whole sign-off      +1.08     0      +0.041    0         0      0.228
+top route 5    partial sign-off    +1.08     0      +0.041    0         0      0.228
 =============  ==================  ========  =====  ========  ========  =====  ==========
 
 Route 1 spread the edge path's legs over 87 to 124 ps. Route 2 kept the port
