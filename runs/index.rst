@@ -19,4 +19,5 @@ quadrant route 1       d78a638   detailed route       +1.22    0       +0.09    
 quadrant route 4       d78a638   sign-off             +1.10    0       +0.09    0         0      0.475           `quadrant route <quadrant_route.rst>`__
 top route 4            5fc7b49   partial sign-off     +1.01    0       -0.148   0         0      0.228           `top route <top_route.rst>`__
 top route 5            5fc7b49   partial sign-off     +1.08    0       +0.041   0         0      0.228           `top route <top_route.rst>`__
+quadrant sign-off      d78a638   SIGNOFF PASS         +1.10    0       +0.088   0         0      0.475           `sign-off <signoff.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================

@@ -16,9 +16,11 @@ The placed top is in [runs/placement.rst](runs/placement.rst).
 
 ## Status
 
-- **The block is not signed off.** The quadrant's whole sign-off run is listed
-  below; the top's whole run was not finished in this release. What is open
-  stands in `signoff/pending` and in the table below.
+- **The block is not signed off.** The quadrant is: its whole sign-off run
+  ends SIGNOFF PASS (28 checks, layout of commit d78a638, recorded in
+  `runs/signoff.csv`, excerpt in `runs/signoff_quadrant.txt`). The top's whole
+  run was not finished in this release. What is open stands in
+  `signoff/pending` and in the table below.
 - Both levels are routed to GDS, with hand-off views (`make handoff`).
 - The RTL is frozen at commit 4c85f29. A later RTL change needs a reason from
   a report, a review or a failing test. One is known: the quadrant's
@@ -49,7 +51,7 @@ Figures name the run and commit that made them. "Sign-off" is a run of the
 | Static IR drop | 2.0% quadrant, 1.0% top | 0.05% quadrant, 0.16% top | sign-off quadrant d78a638, top routing record 5fc7b49 |
 | Current density | technology LEF's DC limits | worst 0.10 of limit (quadrant), 0.24 (top, VDD) | own current density, 3a68750 |
 | Hold buffers | under 10% of cell area | 0.61% quadrant, 4.43% top | own hold buffers, 3a68750 |
-| DRC, LVS, antennas | no violation | clean at the quadrant | sign-off quadrant, d78a638 |
+| DRC, LVS, antennas | no violation | clean at the quadrant; at the top, routing and antennas clean, DRC and LVS not finished | sign-off quadrant, d78a638; top routing record, 5fc7b49 |
 | Coverage | 90% lines and branches | 96.9% and 95.8% | sign-off coverage, 6b1f386 |
 | Mutants | 85% and 70% caught | quadrant 90% and 85%, top 93% and 95% | sign-off mutants, f90ff3f |
 | Kit update by ECO | no banned cell, 5% changes | not started | |
