@@ -107,3 +107,9 @@ reason = "the read port engine's hold on the FIFO's read side, into its synchron
 what = "latch"
 names = ["scan_lockup_6", "scan_lockup_7"]
 reason = "scan lockup latches, open while clk_core is low, so a clk_fmt flop later in the chain never takes the data of the same shift edge"
+
+# Decks
+# The kit's extra rules take most of a whole run here; a release leaves them
+# out above 10,000 cells as well.
+[decks]
+extra_rules = false
