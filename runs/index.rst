@@ -20,4 +20,5 @@ quadrant route 4       d78a638   sign-off             +1.10    0       +0.09    
 top route 4            5fc7b49   partial sign-off     +1.01    0       -0.148   0         0      0.228           `top route <top_route.rst>`__
 top route 5            5fc7b49   partial sign-off     +1.08    0       +0.041   0         0      0.228           `top route <top_route.rst>`__
 quadrant sign-off      d78a638   SIGNOFF PASS         +1.10    0       +0.088   0         0      0.475           `sign-off <signoff.rst>`__
+top sign-off           5fc7b49   SIGNOFF FAIL         +1.08    0       +0.041   0         61     0.229           `sign-off <signoff.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================

@@ -34,10 +34,26 @@ synthesized cells           22,257
 Top
 ---
 
-The top's whole run on the layout of commit 5fc7b49 did not finish in this
-release: its first attempt stopped in the kit's extra DRC rules, and a
-second, without them, was started after the quadrant passed. The groups
-that have run pass, except gatesim, which stops at a concurrent assertion of
-the quadrant's RTL evaluated from a random start before reset acts (listed as
-``tdca:gatesim``), and levels and record, which need a passing quadrant run
-and a whole top run.
+The first whole run of the top stopped in the kit's extra DRC rules. The
+second, without them, on the layout of commit 5fc7b49, ends SIGNOFF FAIL with
+27 checks passed, among them slack (setup +1.076 ns, hold +0.041 ns at
+worst), clocks, electrical, routing, antenna, LVS, IR (0.16%), crossings,
+equivalence, coverage and mutants. Its output lines are in signoff_top.txt.
+
+========  =================================================================
+Check     Failing items
+========  =================================================================
+drc       NW.b1 36, NBL.d 20 and NBL.c 4 markers along x = 5,747 um,
+          y = 1,290 to 1,390 um, where standard-cell wells meet the east
+          FIFO SRAM's edge; TM2.bR 1 at (3,353.5, 9.3) um, a TopMetal2
+          strap end near the south edge
+gatesim   every run from random starts, at the quadrant's concurrent
+          assertions, which the top simulates as RTL and which are
+          evaluated before reset has acted
+levels    only the stale pending row, since the quadrant's run passes
+record    only the stale pending row; the figures were written
+========  =================================================================
+
+The DRC markers need a keep-out around the FIFO macros and a shorter
+TopMetal2 strap at the south edge, and the assertions a reset guard. Neither
+was done in this release.
