@@ -26,6 +26,7 @@ Port                   Dir    Width      Clock   Function
 ``cmd_ready``          out    1          core    command stream ready
 ``readout_valid``      out    1          fmt     readout stream
 ``readout_data``       out    64         fmt     readout stream word
+``readout_first``      out    1          fmt     readout stream: first word of a frame
 ``readout_ready``      in     1          fmt     readout stream ready
 ``intensity_in``       in     144        fmt     photon-counter intensity bus
 ``intensity_out``      out    144        fmt     the same bus, three ``clk_fmt`` cycles later
@@ -77,7 +78,10 @@ with one restriction: the gate opens only while the pixel line is low. A pixel
 line that is already high when the enable rises reaches ``tdc_edge`` only after
 it has fallen, so the converter sees the pixel's next rising edge and never a
 false edge at the moment of opening. While the enable is low, ``tdc_edge`` is
-low.
+low, also when the pixel line is still high at the moment the enable falls.
+To achieve this, the steered line is held low for the first cycle in which the
+enable is low, so the gate closes before the converter can be given to another
+pixel.
 
 The code path of a converter has two register stages: the input register at
 the quadrant boundary, then the converter's two-entry queue. Let V be
@@ -101,8 +105,10 @@ register or its queue holds a code.
 Codes that are not expected. A code from a converter that is neither armed nor
 in its guard state is dropped and counted in the quadrant's dropped-code
 count. After a ``clk_core`` reset every converter starts in its guard state
-with no pixel. A code that arrives in that guard is dropped and counted,
-because the pixel it belonged to was lost in the reset.
+with no pixel, for 5 cycles. A code that arrives in that guard is dropped and
+counted, because the pixel it belonged to was lost in the reset. A code whose
+strobe comes while the quadrant is still held in reset is lost without a
+count. A code is never counted as a hit of another pixel.
 
 Collection. In each cycle the collector takes up to ``HIT_LANES`` queued codes
 (two in this design), in rotating order over the converters, never two whose pixels are in the same
@@ -222,7 +228,14 @@ A word moves on a rising edge of ``clk_fmt`` where ``readout_valid`` and
 ``readout_data`` hold until the word moves. The stream can move one word in
 every ``clk_fmt`` cycle. ``readout_valid`` is low while the ``clk_fmt`` side
 of the FIFO is in reset. The stream carries frames. The first word of a frame
-is a header, whose bits [63:60] give its type.
+is a header, whose bits [63:60] give its type. ``readout_first`` is high with
+the header and low with every other word. It is timed like ``readout_data``
+and holds with it.
+
+A frame is complete unless a reset cuts it short (see Resets). The words that
+follow a cut start with a new frame, whose header comes with ``readout_first``
+high, so a receiver that sees ``readout_first`` before the end of the frame it
+is taking must discard that frame.
 
 Histogram frame. A READOUT sends, for each target quadrant that is drained, in
 quadrant order 0 to 3, one frame for each of its 64 pixels. Pixels come in the
@@ -284,8 +297,13 @@ histogram memories from both ports, and each readout FIFO memory from its
 write port on ``clk_core`` and its read port on ``clk_fmt``. BIST leaves every
 word at zero, so after it every count reads zero and the FIFO is empty. It
 takes about 21,000 ``clk_core`` cycles. While it runs, the quadrants are
-busy. The result stays valid until the next BIST starts. A ``clk_fmt`` reset
-during BIST fails the two FIFO memories.
+busy. The result stays valid until the next BIST starts.
+
+A ``clk_fmt`` reset during BIST fails the two FIFO memories (status 1 bits 16
+and 17), and BIST still finishes and reports. A ``clk_core`` reset during BIST
+ends it with no result. The ``clk_fmt`` engine of FIFO port B then finishes
+its pass, which takes up to about 2,600 ``clk_fmt`` cycles, and the FIFO takes
+and sends no word until it has. A STATUS in that time waits for it.
 
 Intensity bus
 -------------
@@ -302,23 +320,33 @@ synchronizer on its own clock. In scan mode the synchronized resets are held
 inactive.
 
 ``rst_core_n`` alone resets the quadrants (every register, the configuration
-registers to their reset values), the command decoder, the readout merge and
-the ``clk_core`` side of BIST. The count memories keep their contents, but a
-hit that was on its way into a bank is lost, so clear the counts before the
-next acquisition. Codes that the converters still owe are dropped and counted
-(see guard above). ``cmd_ready`` is low until the reset has been released.
+registers to their reset values), the command decoder, the readout merge, the
+``clk_core`` side of the readout FIFO and the ``clk_core`` side of BIST. The
+count memories keep their contents, but a hit that was on its way into a bank
+is lost, so clear the counts before the next acquisition. Codes that the
+converters still owe are dropped (see Acquisition). ``cmd_ready`` is low until
+the reset has been released. The ``clk_fmt`` side of the FIFO empties itself
+on ``clk_fmt`` edges: the words in the FIFO are lost, except for up to two
+that have already reached its output register. These are still sent, and
+``readout_valid`` never falls before its word has moved.
 
 ``rst_fmt_n`` alone resets the ``clk_fmt`` side: the FIFO read side, the output
-register, the intensity stages and the ``clk_fmt`` BIST engine. A readout in
-progress is cut short: the words in the FIFO are lost, the remaining words of
-that READOUT are discarded, and the next status frame flags it. Acquisition
-and configuration are not affected.
+register, the intensity stages and the ``clk_fmt`` BIST engine. The
+``clk_core`` side of the FIFO empties itself on ``clk_core`` edges. A readout
+in progress is cut short: the words in the FIFO are lost, the quadrant being
+read stops, and the READOUT's remaining words are not sent. Words that the
+quadrant had read before it stopped are lost, and with clear-on-read they are
+zero. Every word that it had not read, and every word of the targets that were
+not reached, keeps its count, so a later READOUT returns it. The next status
+frame flags the cut (status 0 bit 34). A status frame that was being sent is
+sent again from its header. Acquisition and configuration are not affected.
 
-The readout FIFO is reset as one unit by either reset. Each side is released
-by its own synchronizer, and no word is written or read until each side has
-seen the other out of reset. A STATUS or READOUT whose words find the FIFO in
-reset wait for it, so no word is lost to a reset that was over before the
-command.
+Each side of the readout FIFO is reset only by the reset of its own clock, and
+empties itself on its own clock when it sees that the other side was reset.
+Neither side writes or reads again until both have emptied, which takes about
+ten cycles of the slower clock after the later release. A STATUS or READOUT
+whose words find the FIFO emptying wait for it, so no word is lost to a reset
+that was over before the command.
 
 Order where requests meet
 -------------------------
@@ -337,7 +365,8 @@ command while a quadrant is not drained          refused and flagged (table abov
 BIST while busy                                  refused and flagged
 STATUS during a readout                          sent after the readout
 WRITE during acquisition                         applies from some hit on; the order against hits in flight is free
-readout and a ``clk_fmt`` reset                  readout cut short and flagged
+readout and a ``clk_fmt`` reset                  readout cut short and flagged, unread counts kept
+BIST and a reset of either clock                 as in BIST above
 ===============================================  ==================================================================
 
 Quadrant partition
@@ -364,6 +393,7 @@ Port                    Dir    Width  Function
 ``ctl_acquire``         in     1      acquisition on (level)
 ``ctl_clear``           in     1      start a clear (one-cycle pulse)
 ``ctl_readout``         in     1      start a readout (one-cycle pulse)
+``ctl_abort``           in     1      end a running readout (one-cycle pulse)
 ``ctl_drained``         out    1      drained, and not clearing, reading out or under BIST
 ``ctl_busy``            out    1      clearing, reading out or under BIST
 ``ctl_rejected``        out    1      one-cycle pulse: a clear, readout or BIST start was ignored
@@ -387,6 +417,12 @@ high or ``cfg_quadrant`` equals ``quadrant_id``. ``ctl_clear``,
 high; otherwise the quadrant pulses ``ctl_rejected`` and does nothing else.
 While ``ctl_busy`` is high the quadrant makes no grant, even with
 ``ctl_acquire`` high.
+
+``ctl_abort`` in cycle A ends a running readout. ``hist_valid`` is low from
+cycle A+1, the words that the quadrant has read from its banks and not sent
+are dropped, and no further word is read. With clear-on-read, the words read
+up to cycle A are zero. The quadrant is drained again by cycle A+4.
+``ctl_abort`` outside a readout does nothing.
 
 A readout sends 4,096 words: bank 0 words 0 to 1,023, then banks 1, 2 and 3.
 Word w of bank b holds pixel {w[9:6], b}: bits [15:0] are bin 2·w[5:0] and
