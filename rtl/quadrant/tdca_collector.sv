@@ -129,7 +129,7 @@ module tdca_collector #(
   // check that lanes never share a bank
   for (genvar a = 0; a < HIT_LANES; a++) begin : g_check
     for (genvar b = a + 1; b < HIT_LANES; b++) begin : g_pair
-      assert property (@(posedge clk)
+      assert property (@(posedge clk) disable iff (!rst_n)
         take[a] & take[b] |-> take_pixel[6*a +: 2] != take_pixel[6*b +: 2]);
     end
   end

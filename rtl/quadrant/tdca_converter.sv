@@ -12,6 +12,7 @@ module tdca_converter (
   input  logic        pop,
   output logic        free,
   output logic        gate_enable,
+  output logic        line_open,
   output logic [5:0]  select,
   output logic        head_valid,
   output logic [5:0]  head_pixel,
@@ -76,14 +77,19 @@ module tdca_converter (
   assign release_valid = (state == GUARD) & owned & last_count & ~waiting;
 
   // step the arm state
+  // Wherever the enable falls, line_open falls with it for one cycle, which
+  // holds the steered line low so that the gate's latch closes even on a
+  // pixel line that is still high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= GUARD;
       owned       <= 1'b0;
       count       <= RESET_GUARD;
       gate_enable <= 1'b0;
+      line_open   <= 1'b0;
       select      <= '0;
     end else begin
+      line_open <= 1'b1;
       case (state)
         FREE: begin
           if (arm) begin
@@ -102,12 +108,14 @@ module tdca_converter (
             // Close the gate on the raw strobe. The converter may capture
             // again from the second cycle after it, so this leaves a cycle.
             gate_enable <= 1'b0;
+            line_open   <= 1'b0;
           end else if (!gate_enable) begin
             // Open the gate a cycle after the select is written, so the
             // switch has settled before the gate latch can pass it.
             gate_enable <= 1'b1;
           end else if (last_count) begin
             gate_enable <= 1'b0;
+            line_open   <= 1'b0;
             state       <= GUARD;
             count       <= 10'(guard);
           end else begin
@@ -183,8 +191,8 @@ module tdca_converter (
   assign active     = (state != FREE) | input_valid | head_valid;
 
   // check queue use
-  assert property (@(posedge clk) push & ~pop |-> level != 2'd2);
-  assert property (@(posedge clk) pop |-> head_valid);
-  assert property (@(posedge clk) arm |-> state == FREE);
+  assert property (@(posedge clk) disable iff (!rst_n) push & ~pop |-> level != 2'd2);
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) arm |-> state == FREE);
 
 endmodule

@@ -3,6 +3,7 @@
 module tdca_edge_switch (
   input  logic [63:0]     pixel_edge,
   input  logic [16*6-1:0] select,
+  input  logic [15:0]     line_open,
   input  logic [15:0]     enable,
   output logic [15:0]     tdc_edge
 );
@@ -44,9 +45,10 @@ module tdca_edge_switch (
 
     // gate toward the converter
     tdca_edge_gate u_gate (
-      .line     (steered),
-      .enable   (enable[c]),
-      .edge_out (tdc_edge[c])
+      .line      (steered),
+      .line_open (line_open[c]),
+      .enable    (enable[c]),
+      .edge_out  (tdc_edge[c])
     );
   end
 

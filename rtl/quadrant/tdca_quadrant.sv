@@ -18,6 +18,7 @@ module tdca_quadrant #(
   input  logic         ctl_acquire,
   input  logic         ctl_clear,
   input  logic         ctl_readout,
+  input  logic         ctl_abort,
   output logic         ctl_drained,
   output logic         ctl_busy,
   output logic         ctl_rejected,
@@ -63,6 +64,7 @@ module tdca_quadrant #(
   logic [15:0]     arm;
   logic [16*6-1:0] arm_pixel;
   logic [15:0]     gate_enable;
+  logic [15:0]     line_open;
   logic [16*6-1:0] select;
   logic [15:0]     head_valid;
   logic [16*6-1:0] head_pixel;
@@ -172,6 +174,7 @@ module tdca_quadrant #(
       .pop           (pop[c]),
       .free          (free[c]),
       .gate_enable   (gate_enable[c]),
+      .line_open     (line_open[c]),
       .select        (select[6*c +: 6]),
       .head_valid    (head_valid[c]),
       .head_pixel    (head_pixel[6*c +: 6]),
@@ -185,6 +188,7 @@ module tdca_quadrant #(
   tdca_edge_switch u_edge_switch (
     .pixel_edge (pixel_edge),
     .select     (select),
+    .line_open  (line_open),
     .enable     (gate_enable),
     .tdc_edge   (tdc_edge)
   );
@@ -229,6 +233,7 @@ module tdca_quadrant #(
     .clear_on_read (clear_on_read),
     .clear_start   (ctl_clear & ctl_drained),
     .readout_start (ctl_readout & ctl_drained),
+    .readout_abort (ctl_abort),
     .bist_start    (bist_start & ctl_drained),
     .hits_pending  (hits_pending),
     .op_busy       (op_busy),

@@ -5,6 +5,7 @@ module tdca_readout (
   input  logic         rst_n,
   input  logic         clear_start,
   input  logic         readout_start,
+  input  logic         readout_abort,
   input  logic         clear_on_read,
   output logic         busy,
 
@@ -53,7 +54,7 @@ module tdca_readout (
   // Count the words buffered or on their way, so a stalled stream never overflows the buffer
   assign pop = hist_valid && hist_ready;
   assign occupancy = buffer_count + 3'(request_valid) + 3'(fetch_valid) + 3'(arrive_valid);
-  assign issue = issuing && (occupancy < 3'(DEPTH) || (pop && occupancy == 3'(DEPTH)));
+  assign issue = issuing && !readout_abort && (occupancy < 3'(DEPTH) || (pop && occupancy == 3'(DEPTH)));
 
   // Walk banks 0 to 3, words 0 to 1023
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,6 +73,9 @@ module tdca_readout (
         issuing <= 1'b1;
         clear_after_read <= clear_on_read;
         read_count <= '0;
+      end else if (readout_abort) begin
+        reading <= 1'b0;
+        issuing <= 1'b0;
       end else if (issue) begin
         read_count <= read_count + 12'd1;
         if (read_count == 12'hFFF) begin
@@ -94,7 +98,8 @@ module tdca_readout (
     assign read_enable[b] = request_valid && request_bank == 2'(b);
   end
 
-  // Follow each read to the bank's output register
+  // Follow each read to the bank's output register, and drop the reads in
+  // flight on an abort
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
@@ -104,10 +109,10 @@ module tdca_readout (
       arrive_bank <= '0;
       arrive_last <= 1'b0;
     end else begin
-      fetch_valid <= request_valid;
+      fetch_valid <= request_valid && !readout_abort;
       fetch_bank <= request_bank;
       fetch_last <= request_last;
-      arrive_valid <= fetch_valid;
+      arrive_valid <= fetch_valid && !readout_abort;
       arrive_bank <= fetch_bank;
       arrive_last <= fetch_last;
     end
@@ -122,6 +127,10 @@ module tdca_readout (
         buffer_data[i] <= '0;
         buffer_last[i] <= 1'b0;
       end
+      write_pointer <= '0;
+      read_pointer <= '0;
+      buffer_count <= '0;
+    end else if (readout_abort) begin
       write_pointer <= '0;
       read_pointer <= '0;
       buffer_count <= '0;

@@ -14,6 +14,7 @@ module tdca (
   output logic         cmd_ready,
   output logic         readout_valid,
   output logic [63:0]  readout_data,
+  output logic         readout_first,
   input  logic         readout_ready,
   input  logic [143:0] intensity_in,
   output logic [143:0] intensity_out,
@@ -27,12 +28,6 @@ module tdca (
 
   logic core_rst_n;
   logic fmt_rst_n;
-  logic fifo_rst_in_n;
-  logic fifo_write_rst_n;
-  logic fifo_read_rst_n;
-
-  // Either reset clears the whole FIFO. Each side is released on its own clock.
-  assign fifo_rst_in_n = rst_core_n & rst_fmt_n;
 
   tdca_reset_sync u_reset_core (
     .clk       (clk_core),
@@ -46,20 +41,6 @@ module tdca (
     .rst_in_n  (rst_fmt_n),
     .scan_mode (scan_mode),
     .rst_out_n (fmt_rst_n)
-  );
-
-  tdca_reset_sync u_reset_fifo_write (
-    .clk       (clk_core),
-    .rst_in_n  (fifo_rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (fifo_write_rst_n)
-  );
-
-  tdca_reset_sync u_reset_fifo_read (
-    .clk       (clk_fmt),
-    .rst_in_n  (fifo_rst_in_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (fifo_read_rst_n)
   );
 
   // Command decoder
@@ -110,6 +91,7 @@ module tdca (
   // Quadrants, each behind its interface register stage
 
   logic [3:0]   ctl_readout;
+  logic [3:0]   ctl_abort;
   logic         bist_start;
   logic [3:0]   drained;
   logic [3:0]   busy;
@@ -134,6 +116,7 @@ module tdca (
   logic [3:0]   q_acquire;
   logic [3:0]   q_clear;
   logic [3:0]   q_readout;
+  logic [3:0]   q_abort;
   logic [3:0]   q_bist_start;
   logic [3:0]   q_drained;
   logic [3:0]   q_busy;
@@ -162,10 +145,12 @@ module tdca (
     .acquire_in       (acquire[0]),
     .clear_in         (clear[0]),
     .readout_in       (ctl_readout[0]),
+    .abort_in         (ctl_abort[0]),
     .bist_start_in    (bist_start),
     .acquire_out      (q_acquire[0]),
     .clear_out        (q_clear[0]),
     .readout_out      (q_readout[0]),
+    .abort_out        (q_abort[0]),
     .bist_start_out   (q_bist_start[0]),
     .drained_in       (q_drained[0]),
     .busy_in          (q_busy[0]),
@@ -205,6 +190,7 @@ module tdca (
     .ctl_acquire  (q_acquire[0]),
     .ctl_clear    (q_clear[0]),
     .ctl_readout  (q_readout[0]),
+    .ctl_abort    (q_abort[0]),
     .ctl_drained  (q_drained[0]),
     .ctl_busy     (q_busy[0]),
     .ctl_rejected (q_rejected[0]),
@@ -238,10 +224,12 @@ module tdca (
     .acquire_in       (acquire[1]),
     .clear_in         (clear[1]),
     .readout_in       (ctl_readout[1]),
+    .abort_in         (ctl_abort[1]),
     .bist_start_in    (bist_start),
     .acquire_out      (q_acquire[1]),
     .clear_out        (q_clear[1]),
     .readout_out      (q_readout[1]),
+    .abort_out        (q_abort[1]),
     .bist_start_out   (q_bist_start[1]),
     .drained_in       (q_drained[1]),
     .busy_in          (q_busy[1]),
@@ -281,6 +269,7 @@ module tdca (
     .ctl_acquire  (q_acquire[1]),
     .ctl_clear    (q_clear[1]),
     .ctl_readout  (q_readout[1]),
+    .ctl_abort    (q_abort[1]),
     .ctl_drained  (q_drained[1]),
     .ctl_busy     (q_busy[1]),
     .ctl_rejected (q_rejected[1]),
@@ -314,10 +303,12 @@ module tdca (
     .acquire_in       (acquire[2]),
     .clear_in         (clear[2]),
     .readout_in       (ctl_readout[2]),
+    .abort_in         (ctl_abort[2]),
     .bist_start_in    (bist_start),
     .acquire_out      (q_acquire[2]),
     .clear_out        (q_clear[2]),
     .readout_out      (q_readout[2]),
+    .abort_out        (q_abort[2]),
     .bist_start_out   (q_bist_start[2]),
     .drained_in       (q_drained[2]),
     .busy_in          (q_busy[2]),
@@ -357,6 +348,7 @@ module tdca (
     .ctl_acquire  (q_acquire[2]),
     .ctl_clear    (q_clear[2]),
     .ctl_readout  (q_readout[2]),
+    .ctl_abort    (q_abort[2]),
     .ctl_drained  (q_drained[2]),
     .ctl_busy     (q_busy[2]),
     .ctl_rejected (q_rejected[2]),
@@ -390,10 +382,12 @@ module tdca (
     .acquire_in       (acquire[3]),
     .clear_in         (clear[3]),
     .readout_in       (ctl_readout[3]),
+    .abort_in         (ctl_abort[3]),
     .bist_start_in    (bist_start),
     .acquire_out      (q_acquire[3]),
     .clear_out        (q_clear[3]),
     .readout_out      (q_readout[3]),
+    .abort_out        (q_abort[3]),
     .bist_start_out   (q_bist_start[3]),
     .drained_in       (q_drained[3]),
     .busy_in          (q_busy[3]),
@@ -433,6 +427,7 @@ module tdca (
     .ctl_acquire  (q_acquire[3]),
     .ctl_clear    (q_clear[3]),
     .ctl_readout  (q_readout[3]),
+    .ctl_abort    (q_abort[3]),
     .ctl_drained  (q_drained[3]),
     .ctl_busy     (q_busy[3]),
     .ctl_rejected (q_rejected[3]),
@@ -500,16 +495,6 @@ module tdca (
   logic [63:0] fifo_data;
   logic        fifo_ready;
   logic        fifo_open;
-  logic        fifo_open_core;
-
-  // The write side's open flag is cleared asynchronously by a formatter
-  // reset, so it is synchronized before the merge and BIST use it.
-  tdca_sync #(.WIDTH(1)) u_sync_fifo_open (
-    .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     (fifo_open),
-    .q     (fifo_open_core)
-  );
 
   tdca_readout_merge u_readout_merge (
     .clk             (clk_core),
@@ -522,6 +507,7 @@ module tdca (
     .quadrant_free   (quadrant_free),
     .rejected        (rejected),
     .ctl_readout     (ctl_readout),
+    .ctl_abort       (ctl_abort),
     .refused         (merge_refused),
     .cut_short       (readout_cut),
     .hist_valid      (hist_valid),
@@ -531,7 +517,7 @@ module tdca (
     .fifo_valid      (fifo_valid),
     .fifo_data       (fifo_data),
     .fifo_ready      (fifo_ready),
-    .fifo_open       (fifo_open_core),
+    .fifo_open       (fifo_open),
     .status_word0    (status_word0),
     .status_word1    (status_word1),
     .status_word2    (status_word2),
@@ -561,9 +547,8 @@ module tdca (
   tdca_readout_fifo u_readout_fifo (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
-    .write_rst_n   (fifo_write_rst_n),
     .clk_fmt       (clk_fmt),
-    .read_rst_n    (fifo_read_rst_n),
+    .fmt_rst_n     (fmt_rst_n),
     .write_valid   (fifo_valid),
     .write_data    (fifo_data),
     .write_ready   (fifo_ready),
@@ -572,6 +557,7 @@ module tdca (
     .holding       (fifo_holding),
     .readout_valid (readout_valid),
     .readout_data  (readout_data),
+    .readout_first (readout_first),
     .readout_ready (readout_ready),
     .read_hold     (read_hold),
     .a_bist_en     (a_bist_en),
@@ -599,7 +585,7 @@ module tdca (
     .quadrant_free    (quadrant_free),
     .merge_idle       (merge_idle),
     .fifo_holding     (fifo_holding),
-    .fifo_open        (fifo_open_core),
+    .fifo_open        (fifo_open),
     .bist_start       (bist_start),
     .quadrant_done    (bist_done),
     .quadrant_fail    (bist_fail),

@@ -18,10 +18,12 @@ module tdca_quadrant_port (
   input  logic        acquire_in,
   input  logic        clear_in,
   input  logic        readout_in,
+  input  logic        abort_in,
   input  logic        bist_start_in,
   output logic        acquire_out,
   output logic        clear_out,
   output logic        readout_out,
+  output logic        abort_out,
   output logic        bist_start_out,
 
   input  logic        drained_in,
@@ -58,6 +60,7 @@ module tdca_quadrant_port (
       acquire_out <= 1'b0;
       clear_out <= 1'b0;
       readout_out <= 1'b0;
+      abort_out <= 1'b0;
       bist_start_out <= 1'b0;
     end else begin
       cfg_valid_out <= cfg_valid_in;
@@ -68,6 +71,7 @@ module tdca_quadrant_port (
       acquire_out <= acquire_in;
       clear_out <= clear_in;
       readout_out <= readout_in;
+      abort_out <= abort_in;
       bist_start_out <= bist_start_in;
     end
   end
@@ -91,10 +95,11 @@ module tdca_quadrant_port (
     end
   end
 
-  // Histogram stream
+  // Histogram stream, emptied while an abort is on its way to the quadrant
   tdca_stream_register #(.WIDTH(33)) u_hist (
     .clk       (clk),
     .rst_n     (rst_n),
+    .flush     (abort_in || abort_out),
     .in_valid  (hist_valid_in),
     .in_ready  (hist_ready_in),
     .in_data   ({hist_last_in, hist_data_in}),

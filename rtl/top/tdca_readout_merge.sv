@@ -13,6 +13,7 @@ module tdca_readout_merge (
   input  logic [3:0]   quadrant_free,
   input  logic [3:0]   rejected,
   output logic [3:0]   ctl_readout,
+  output logic [3:0]   ctl_abort,
   output logic [3:0]   refused,
   output logic         cut_short,
 
@@ -32,12 +33,11 @@ module tdca_readout_merge (
   output logic         status_written
 );
 
-  typedef enum logic [2:0] {
-    IDLE   = 3'd0,
-    SELECT = 3'd1,
-    STREAM = 3'd2,
-    DRAIN  = 3'd3,
-    STATUS = 3'd4
+  typedef enum logic [1:0] {
+    IDLE   = 2'd0,
+    SELECT = 2'd1,
+    STREAM = 2'd2,
+    STATUS = 2'd3
   } state_t;
 
   localparam logic [2:0] REJECT_WINDOW = 3'd7;
@@ -82,7 +82,7 @@ module tdca_readout_merge (
 
   // Take the current quadrant's stream into a local register stage, so the
   // long wires from the quadrant columns run between flops in both directions.
-  assign listening = state == STREAM || state == DRAIN;
+  assign listening = state == STREAM;
 
   always_comb begin
     hist_ready = '0;
@@ -92,6 +92,7 @@ module tdca_readout_merge (
   tdca_stream_register #(.WIDTH(33)) u_hist (
     .clk       (clk),
     .rst_n     (rst_n),
+    .flush     (!listening),
     .in_valid  (listening && hist_valid[quadrant]),
     .in_ready  (local_ready),
     .in_data   ({hist_last[quadrant], hist_data[32*quadrant +: 32]}),
@@ -100,10 +101,12 @@ module tdca_readout_merge (
     .out_data  ({in_last, in_data})
   );
 
-  // Pack two words into one, after a header at the start of each pixel
+  // Pack two words into one, after a header at the start of each pixel. The
+  // header goes out with the pixel's first word, so a quadrant that refuses
+  // the start leaves no header behind.
   assign need_header = word_count[5:0] == 6'd0 && !header_sent;
   assign pack_ready = low_valid ? can_emit : (!need_header || can_emit);
-  assign emit_header = state == STREAM && need_header && can_emit && !fifo_lost;
+  assign emit_header = state == STREAM && need_header && in_valid && can_emit && !fifo_lost;
   assign take = state == STREAM && in_valid && pack_ready && !fifo_lost;
   assign emit_pair = take && low_valid;
   assign emit_status = state == STATUS && can_emit && !fifo_lost;
@@ -119,7 +122,7 @@ module tdca_readout_merge (
   // event in that cycle stays for the next frame.
   assign status_written = emit_status && status_index == 2'd1;
 
-  assign local_pop = (state == STREAM && pack_ready && !fifo_lost) || state == DRAIN;
+  assign local_pop = state == STREAM && pack_ready && !fifo_lost;
 
   assign readout_running = readout_pending;
   assign idle = state == IDLE && !readout_pending && status_count == 8'd0 && !fifo_valid;
@@ -156,11 +159,13 @@ module tdca_readout_merge (
       header_sent <= 1'b0;
       window <= '0;
       ctl_readout <= '0;
+      ctl_abort <= '0;
       refused <= '0;
       cut_short <= 1'b0;
     end else begin
       open_q <= fifo_open;
       ctl_readout <= '0;
+      ctl_abort <= '0;
       refused <= '0;
       cut_short <= 1'b0;
       if (window != 3'd0) begin
@@ -205,9 +210,12 @@ module tdca_readout_merge (
         end
         STREAM: begin
           if (fifo_lost) begin
+            // Stop the quadrant, so that its unread words keep their counts
+            ctl_abort[quadrant] <= 1'b1;
             cut_short <= 1'b1;
             refused <= targets & after_current & ~quadrant_free;
-            state <= DRAIN;
+            readout_pending <= 1'b0;
+            state <= IDLE;
           end else if (window != 3'd0 && rejected[quadrant] && word_count == 12'd0) begin
             quadrant <= quadrant + 2'd1;
             state <= last_target ? IDLE : SELECT;
@@ -227,15 +235,6 @@ module tdca_readout_merge (
                 readout_pending <= !last_target;
               end
             end
-          end
-        end
-        DRAIN: begin
-          if (in_valid && in_last) begin
-            readout_pending <= 1'b0;
-            state <= IDLE;
-          end else if (window != 3'd0 && rejected[quadrant] && word_count == 12'd0) begin
-            readout_pending <= 1'b0;
-            state <= IDLE;
           end
         end
         STATUS: begin

@@ -5,6 +5,7 @@ module tdca_stream_register #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             flush,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -30,6 +31,9 @@ module tdca_stream_register #(
       out_data <= '0;
       spare_valid <= 1'b0;
       spare_data <= '0;
+    end else if (flush) begin
+      out_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       if (pop || !out_valid) begin
         out_valid <= spare_valid || push;
