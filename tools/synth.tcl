@@ -44,9 +44,12 @@ if {$level eq "tdca"} {
   read_rtl -top $top -arrays registers $sources
 }
 
-# Keep the clock gates and edge gates as instantiated
+# Keep the clock gates and edge gates as instantiated, with the cell that
+# holds each edge gate's line low
 set gates [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_1" *]
-puts "synth: keeping [llength $gates] instantiated gate cells"
+set holds [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1" *u_hold]
+set gates [concat $gates $holds]
+puts "synth: keeping [llength $gates] instantiated gate cells, [llength $holds] of them line holds"
 if {[llength $gates]} {
   set_dont_touch $gates
 }
