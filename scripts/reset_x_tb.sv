@@ -19,6 +19,7 @@ module reset_x_tb;
   wire          cmd_ready;
   wire          readout_valid;
   wire  [63:0]  readout_data;
+  wire          readout_first;
   logic         readout_ready = 1'b1;
   logic [143:0] intensity_in = '0;
   wire  [143:0] intensity_out;
@@ -48,6 +49,7 @@ module reset_x_tb;
     .cmd_ready     (cmd_ready),
     .readout_valid (readout_valid),
     .readout_data  (readout_data),
+    .readout_first (readout_first),
     .readout_ready (readout_ready),
     .intensity_in  (intensity_in),
     .intensity_out (intensity_out),
@@ -87,6 +89,8 @@ module reset_x_tb;
       report("intensity_out", $sformatf("%b", intensity_out));
     if (readout_valid === 1'b1 && $isunknown(readout_data))
       report("readout_data", $sformatf("%b", readout_data));
+    if (readout_valid === 1'b1 && $isunknown(readout_first))
+      report("readout_first", $sformatf("%b", readout_first));
     if (readout_valid === 1'b0 && $isunknown(readout_data))
       data_unknown_idle++;
   endtask

@@ -82,6 +82,13 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
+name = "ctl_abort"
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
 name = "hist_ready"
 modes = ["func", "bist"]
 input_ns = [0.0, 2.0]

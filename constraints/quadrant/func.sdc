@@ -37,7 +37,7 @@ set_input_delay {*}$core -min 0.0 $codes
 # Its clock-to-output (about 0.5 ns at the slow corner), a strip buffer and
 # wire (about 0.5 ns) and up to 1.0 ns of skew between the top's trunk and
 # this tree give 2.0 ns outside, and 8.0 ns are left inside.
-set control_in [get_ports {quadrant_id[*] cfg_* ctl_acquire ctl_clear ctl_readout hist_ready bist_start}]
+set control_in [get_ports {quadrant_id[*] cfg_* ctl_acquire ctl_clear ctl_readout ctl_abort hist_ready bist_start}]
 set_input_delay {*}$core -max 2.0 $control_in
 set_input_delay {*}$core -min 0.0 $control_in
 
@@ -77,3 +77,14 @@ set gate_pins [get_pins -of_objects $edge_gates -filter "name == GATE"]
 set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk_core] -to $gate_pins
 # The same crossing has no hold relation to clk_core.
 set_false_path -hold -from [get_clocks clk_core] -to $gate_pins
+
+# The hold cell ahead of each gate pulls the steered line low for the cycle
+# in which the enable falls, and so closes the latch before a new select can
+# arrive two cycles later. Bound its clk_core input like the enable. Its hold
+# check is cut for the same reason, since an early or late release only moves
+# the moment at which the closed latch sees the line again.
+set hold_cells [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1" *u_hold]
+set hold_pins [get_pins -of_objects $hold_cells -filter "name == B"]
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk_core] -to $hold_pins
+# The same crossing has no hold relation to clk_core.
+set_false_path -hold -from [get_clocks clk_core] -to $hold_pins

@@ -45,3 +45,14 @@ set gate_pins [get_pins -of_objects $edge_gates -filter "name == GATE"]
 set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk_core] -to $gate_pins
 # The same crossing has no hold relation to clk_core.
 set_false_path -hold -from [get_clocks clk_core] -to $gate_pins
+
+# The hold cell ahead of each gate pulls the steered line low for the cycle
+# in which the enable falls, and so closes the latch before a new select can
+# arrive two cycles later. Bound its clk_core input like the enable. Its hold
+# check is cut for the same reason, since an early or late release only moves
+# the moment at which the closed latch sees the line again.
+set hold_cells [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1" *u_hold]
+set hold_pins [get_pins -of_objects $hold_cells -filter "name == B"]
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk_core] -to $hold_pins
+# The same crossing has no hold relation to clk_core.
+set_false_path -hold -from [get_clocks clk_core] -to $hold_pins

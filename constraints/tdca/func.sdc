@@ -42,8 +42,8 @@ set_output_delay {*}$core -max 5.0 [get_ports cmd_ready]
 set_output_delay {*}$core -min 0.0 [get_ports cmd_ready]
 
 # Readout stream
-set_output_delay {*}$fmt -max 5.6 [get_ports {readout_valid readout_data[*]}]
-set_output_delay {*}$fmt -min 0.0 [get_ports {readout_valid readout_data[*]}]
+set_output_delay {*}$fmt -max 5.6 [get_ports {readout_valid readout_data[*] readout_first}]
+set_output_delay {*}$fmt -min 0.0 [get_ports {readout_valid readout_data[*] readout_first}]
 set_input_delay {*}$fmt -max 5.6 [get_ports readout_ready]
 set_input_delay {*}$fmt -min 0.0 [get_ports readout_ready]
 

@@ -33,7 +33,7 @@ set fmt [at_mean_arrival clk_fmt]
 set core_in [get_ports {tdc_valid[*] tdc_code[*] cmd_valid cmd_data[*] scan_in[*]}]
 set core_out [get_ports {cmd_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set fmt_in [get_ports {readout_ready intensity_in[*]}]
-set fmt_out [get_ports {readout_valid readout_data[*] intensity_out[*] scan_out[6] scan_out[7]}]
+set fmt_out [get_ports {readout_valid readout_data[*] readout_first intensity_out[*] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max 16.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in
 set_output_delay {*}$core -max 16.0 $core_out

@@ -191,7 +191,7 @@ set north [concat \
   [ports_matching $ports {^scan_(en|mode)$}] \
   [ports_matching $ports {^quadrant_id$}] \
   [ports_matching $ports {^cfg_}] \
-  [ports_matching $ports {^ctl_(acquire|clear|readout)$}] \
+  [ports_matching $ports {^ctl_(acquire|clear|readout|abort)$}] \
   {*}[lrange $converters 0 [expr {$half - 1}]] \
   [ports_matching $ports {^clk_core$}] \
   [ports_matching $ports {^rst_core_n$}] \
