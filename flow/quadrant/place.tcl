@@ -42,7 +42,8 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $i
   }
 }
 set edge_buffers [concat $input_buffers $output_buffers $fanout_buffers]
-set data_pins [get_pins -of_objects $switch_cells -filter "name != S0 && name != S1 && name != GATE"]
+# Leave out the selects, the enables and the line-hold inputs, which are clk_core logic
+set data_pins [get_pins -of_objects $switch_cells -filter "name != S0 && name != S1 && name != GATE && name != B"]
 set_dont_touch $edge_buffers
 set_dont_touch [get_nets -of_objects [concat $data_pins [get_pins -of_objects $edge_buffers]]]
 puts "edge switch: [llength $switch_cells] cells, [llength $edge_buffers] edge buffers kept as placed"
