@@ -28,7 +28,8 @@ SDC                        the block's constraints for the modes ``func``, ``shi
 pin order, TDC bank side   positions of ``tdc_edge``, ``tdc_valid`` and ``tdc_code`` on the
                            north edge
 pin order, formatter side  positions of ``readout_valid``, ``readout_data``,
-                           ``readout_ready`` and ``intensity_out`` on the north edge
+                           ``readout_first``, ``readout_ready`` and ``intensity_out`` on
+                           the north edge
 =========================  ==================================================================
 
 Instantiation
@@ -53,6 +54,7 @@ Hold ``scan_en`` and ``scan_mode`` at 0 in functional use.
      .cmd_ready     (sequencer_ready),
      .readout_valid (formatter_valid),
      .readout_data  (formatter_data),
+     .readout_first (formatter_first),
      .readout_ready (formatter_ready),
      .intensity_in  (counter_intensity),
      .intensity_out (formatter_intensity),
@@ -98,10 +100,14 @@ README's results table.
 ``rst_core_n`` and ``rst_fmt_n`` are asserted low and asynchronously, and may
 be asserted at any time, either alone or both together. Each is released
 through a two-stage synchronizer inside the block, so the release need not be
-synchronous. Keep both clocks running during and after a reset, because the
-readout FIFO leaves reset only when each side has seen the other out of
-reset. While ``rst_core_n`` is asserted ``cmd_ready`` is low, and while
-``rst_fmt_n`` is asserted ``readout_valid`` is low. After a ``clk_core``
+synchronous. Keep both clocks running during and after a reset, because each
+side of the readout FIFO empties itself on its own clock after the other
+side's reset, and no word moves until both have done so. While ``rst_core_n``
+is asserted ``cmd_ready`` is low, and while ``rst_fmt_n`` is asserted
+``readout_valid`` is low. A ``rst_core_n`` alone never changes
+``readout_valid`` between ``clk_fmt`` edges, but it can cut a frame short.
+The formatter must therefore take ``readout_first`` as the start of a frame
+and discard a frame that it has not finished when ``readout_first`` comes. After a ``clk_core``
 reset, send CLEAR before the next acquisition, because the counts keep their
 contents and a hit in flight is lost. The `interface specification
 <interface.html>`__ gives what each reset does alone.
@@ -154,7 +160,8 @@ Ports                                         Clock           External delay
 ``tdc_valid``, ``tdc_code`` in                ``clk_core``    4.5 ns
 ``cmd_valid``, ``cmd_data`` in                ``clk_core``    5.0 ns
 ``cmd_ready`` out                             ``clk_core``    5.0 ns
-``readout_valid``, ``readout_data`` out       ``clk_fmt``     5.6 ns
+``readout_valid``, ``readout_data``,          ``clk_fmt``     5.6 ns
+``readout_first`` out
 ``readout_ready`` in                          ``clk_fmt``     5.6 ns
 ``intensity_in`` in, ``intensity_out`` out    ``clk_fmt``     4.4 ns
 ``scan_in`` in, ``scan_out`` out              test clock      16 ns at 25 MHz

@@ -76,17 +76,23 @@ neither armed nor passed over, so every requesting pixel is armed in turn while
 converters are scarce.
 
 **Edge switch.** Each converter has a balanced 64-to-1 multiplexer tree of
-three levels of 4-to-1 cells, selected by its arm table entry, followed by one
-gate cell (``sg13g2_lgcp_1``). The steered line drives the gate cell's clock
-pin and the converter's enable drives its gate pin. The cell's latch is
+three levels of 4-to-1 cells, selected by its arm table entry, followed by a
+line-hold cell (``sg13g2_and2_1``) and one gate cell (``sg13g2_lgcp_1``). The
+steered line drives the gate cell's clock pin through the line-hold cell, and
+the converter's enable drives its gate pin. The cell's latch is
 transparent only while the line is low, so the gate opens only while the line
 is low. A line that is already high when the enable rises reaches the
 converter only at its next rising edge, and never as a false edge at the
 moment of opening. The enable register is set one cycle after the arm table
 entry is written, so a select change never reaches the converter. It is
-cleared in the cycle after the converter's ``tdc_valid`` has been registered,
-or at timeout. Every one of the 1,024 pixel-to-converter paths passes the same
-four cells, and the 16 trees are placed as one group so that their wires stay
+cleared on the edge after the converter's ``tdc_valid``, or at timeout. On
+the same edge a register of the converter pulls the line-hold cell's second
+input low for one cycle. The gate's latch then sees a low line and takes the
+low enable, even while the pixel line stays high. Without it the latch would
+hold the high enable until the pixel line fell, and a new select could then
+pass a glitch and a false rising edge to the converter. The select changes two
+cycles later at the earliest. Every one of the 1,024 pixel-to-converter paths
+passes the same five cells, and the 16 trees are placed as one group so that their wires stay
 short and alike.
 
 **Timeout and guard.** Each converter has a 10-bit counter that serves as the
@@ -95,7 +101,9 @@ code the enable falls and the converter waits in its guard state for at least
 5 cycles. This covers the TDC latency of 3 cycles and the two input stages. A
 converter whose ``tdc_valid`` input, input register or queue holds a code is
 never released. After a ``clk_core`` reset every converter starts in its guard
-state, because the TDC bank may still owe a code from before the reset.
+state with no pixel, because the TDC bank may still owe a code from before the
+reset. Such a code is dropped and counted, so it never counts for the pixel
+that the arm table held before the reset.
 
 **Code collector.** Each converter has an input register at the quadrant
 boundary and a two-entry queue whose entries hold the 14-bit code and the
@@ -127,7 +135,9 @@ macro has no conflict handling.
 reads bank 0 to bank 3 in address order on port A and sends the words on
 ``hist_data`` under ``hist_valid`` and ``hist_ready``.
 With clear-on-read set, port B writes zero behind each read. A clear writes
-zero to every word through port B.
+zero to every word through port B. ``ctl_abort`` stops a readout: the reads in
+flight and the output buffer are dropped, and no further word is read, so the
+words not yet read keep their counts.
 
 **Configuration.** Register writes arrive from the top on ``cfg_valid``,
 ``cfg_addr`` and ``cfg_data``. The 64 offsets sit in four clock-gated register
@@ -155,13 +165,19 @@ signals are not retimed. They pass through the north strip on buffers only.
 
 **Readout merge.** It reads the quadrants in turn, writes a header that names
 the quadrant and pixel before each pixel's 32 words, and packs two 32-bit words
-into one 64-bit word.
+into one 64-bit word. The header is written together with the pixel's first
+word, so a quadrant that refuses a readout start leaves no header without
+data. When the FIFO's write side starts to empty after a formatter reset, the
+merge sends ``ctl_abort`` to the quadrant it is reading, empties its own and
+that quadrant's interface register, and ends the READOUT.
 
 **Readout FIFO.** Two RM_IHPSG13_2P_256x32_c2_bm_bist macros side by side hold
 256 words of 64 bits. Port A writes on ``clk_core`` and port B reads on
 ``clk_fmt``. The 9-bit pointers cross in Gray code through two-stage
 synchronizers. A two-entry output register holds ``readout_valid`` against
-``readout_ready`` and still moves one word per ``clk_fmt`` cycle.
+``readout_ready`` and still moves one word per ``clk_fmt`` cycle. The read
+side counts the words of each frame from its header's type (33 or 4 words)
+and drives ``readout_first`` with each header.
 
 **BIST controller.** It starts BIST only when every quadrant is drained, no
 readout runs and the FIFO is empty. It starts the four quadrant engines, tests
@@ -175,10 +191,16 @@ belong to the photon counter's pipeline. The bus is split into two groups of
 
 **Reset synchronizers.** Each reset is asserted asynchronously and released
 through a two-stage synchronizer on its own clock. The quadrants receive the
-synchronized ``rst_core_n``. The FIFO is reset as one unit by either reset,
-each side is released by its own synchronizer, and no word moves until each
-side has seen the other out of reset. A Gray pointer that jumps in reset
-therefore never reaches a live synchronizer.
+synchronized ``rst_core_n``. Each FIFO side is reset by its own clock's reset
+alone, so no register of one clock domain changes asynchronously under logic
+of the other. A side that comes out of reset raises a flush request, and the
+other side empties itself on its own clock (pointers to zero, reads or writes
+in flight dropped) and acknowledges. Both four-phase handshakes must end
+before either side moves a word again. Each side uses the other's
+synchronized pointer one cycle after the flush request that travels beside
+it, so a pointer caught in its asynchronous jump to zero is never used. The
+read side keeps its output register through a flush, so ``readout_valid``
+changes only on ``clk_fmt`` edges while ``rst_fmt_n`` is high.
 
 Memories, clock gates and synchronizers are used through one wrapper module
 each. ``A_DLY`` and ``B_DLY`` are tied high, as the macro requires.
@@ -448,7 +470,7 @@ Crossing                                From         To           Form
 ======================================  ===========  ===========  ==========================
 FIFO write pointer                      clk_core     clk_fmt      9-bit Gray code
 FIFO read pointer                       clk_fmt      clk_core     9-bit Gray code
-each FIFO side out of reset             both         both         level
+FIFO flush request and acknowledge      both         both         four-phase handshake
 FIFO port B BIST start, done, fail      both         both         level, held until seen
 readout cut short by ``rst_fmt_n``      clk_fmt      clk_core     level, held until seen
 ======================================  ===========  ===========  ==========================
@@ -654,9 +676,12 @@ corner, on the frozen and on the updated layout.
 The paths from the enable registers to the gate cells end at a latch that is
 clocked by a pixel line, which no clock reaches. They are bounded by a maximum
 delay of 3.0 ns, so that a falling enable closes the gate before a new select
-can reach the multiplexers one cycle later. Their hold check is cut, because
-an early or late enable only moves the moment at which the gate opens while
-the line is low.
+can reach the multiplexers two cycles later. The paths from the line-hold
+registers to the line-hold cells get the same bound, so that the line is held
+low from at most 3.0 ns after the edge on which the enable falls until the
+next edge. The latch then takes the low enable within that cycle. Their hold
+checks are cut, because an early or late enable or release only moves the
+moment at which the gate opens or the closed latch sees the line again.
 
 Hold buffers
 ~~~~~~~~~~~~
