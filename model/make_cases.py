@@ -71,6 +71,22 @@ def preload_words(rng):
     return words
 
 
+def cuts_preload_words():
+    """Counts of the cuts run: every count non-zero and every word different."""
+    return [(0x400 + 2 * word) | (0x401 + 2 * word) << 16 for word in range(1024)]
+
+
+def loaded_histograms(preload):
+    """Counts of a quadrant whose four memories hold the preload words."""
+    histograms = Histograms()
+    for word, value in enumerate(preload):
+        for bank in range(4):
+            pixel = 4 * (word >> 6) + bank
+            histograms.count[pixel][2 * (word & 63)] = value & 0xFFFF
+            histograms.count[pixel][2 * (word & 63) + 1] = value >> 16
+    return histograms
+
+
 def main():
     rng = random.Random(20261219)
     CASES.mkdir(parents=True, exist_ok=True)
@@ -82,12 +98,7 @@ def main():
     readout = []
     for quadrant, config in enumerate(configs):
         registers += config.registers()
-        histograms = Histograms()
-        for word, value in enumerate(preload):
-            for bank in range(4):
-                pixel = 4 * (word >> 6) + bank
-                histograms.count[pixel][2 * (word & 63)] = value & 0xFFFF
-                histograms.count[pixel][2 * (word & 63) + 1] = value >> 16
+        histograms = loaded_histograms(preload)
         for pixel in range(PIXELS):
             pixel_codes = edge_codes(config, pixel, rng)
             codes += pixel_codes
@@ -99,6 +110,10 @@ def main():
     write_hex("window_codes.hex", codes, 4)
     write_hex("window_preload.hex", preload, 8)
     write_hex("window_readout.hex", readout, 16)
+
+    cuts_preload = cuts_preload_words()
+    write_hex("cuts_preload.hex", cuts_preload, 8)
+    write_hex("cuts_readout.hex", histogram_frames(0, loaded_histograms(cuts_preload)), 16)
 
 
 if __name__ == "__main__":

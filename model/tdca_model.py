@@ -7,6 +7,8 @@ QUADRANTS = 4
 BINS = 128
 COUNT_MAX = 65535
 FRAME_WORDS = 33
+STATUS_WORDS = 4
+BANK_WORDS = 1024
 
 OP_WRITE = 0x1
 OP_START = 0x2
@@ -119,6 +121,25 @@ class Histograms:
         for row in self.count:
             row[:] = [0] * BINS
 
+    def cut_readout(self, clear_on_read, words_read):
+        """Stop a readout after the quadrant read words_read bank words.
+
+        The words it read are lost, and zero with clear-on-read. Every word
+        that it had not read keeps its count for a later READOUT.
+        """
+        if not clear_on_read:
+            return
+        for index in range(words_read):
+            pixel, first_bin = bank_word_place(index)
+            self.count[pixel][first_bin] = 0
+            self.count[pixel][first_bin + 1] = 0
+
+
+def bank_word_place(index):
+    """Pixel and first bin of the index-th bank word that a readout reads."""
+    bank, word = divmod(index, BANK_WORDS)
+    return 4 * (word >> 6) + bank, 2 * (word & 63)
+
 
 # Stream formats
 
@@ -144,6 +165,48 @@ def histogram_frames(quadrant, histograms):
                 word |= counts[4 * k + lane] << (16 * lane)
             words.append(word)
     return words
+
+
+def frame_length(header):
+    return FRAME_WORDS if header >> 60 == 0x1 else STATUS_WORDS
+
+
+def first_marks(words):
+    """readout_first of each word of whole frames: high with every header."""
+    marks = []
+    while len(marks) < len(words):
+        length = frame_length(words[len(marks)])
+        marks += [True] + [False] * (length - 1)
+    return marks
+
+
+def complete_frames(stream):
+    """The whole frames of a stream of (readout_first, word) pairs.
+
+    A receiver starts a frame only on readout_first, and drops a frame that
+    the next readout_first cuts short, as a reset can.
+    """
+    frames = []
+    current = None
+    for first, word in stream:
+        if first:
+            current = [word]
+        elif current is not None:
+            current.append(word)
+        if current is not None and len(current) == frame_length(current[0]):
+            frames.append(current)
+            current = None
+    return frames
+
+
+def owed_code_counted(strobe_cycle, release_cycle):
+    """Whether a code owed across a clk_core reset counts as dropped.
+
+    release_cycle is the first cycle out of reset, two clk_core edges after
+    the reset input rises. The code is never a hit. Its strobe counts in the
+    dropped-code count from the release on, and is lost before it.
+    """
+    return strobe_cycle >= release_cycle
 
 
 @dataclass

@@ -99,3 +99,49 @@ def test_two_grants_take_the_lowest_converters():
     assert arbiter.pointer == 2
     assert arbiter.step(set()) == []
     assert arbiter.pointer == 2
+
+
+def test_readout_first_marks_each_header():
+    histograms = model.Histograms()
+    words = model.histogram_frames(1, histograms)[:66] + model.Status().frame()
+    marks = model.first_marks(words)
+    assert [index for index, mark in enumerate(marks) if mark] == [0, 33, 66]
+    assert len(marks) == len(words)
+
+
+def test_receiver_drops_a_frame_cut_short():
+    histograms = model.Histograms()
+    histograms.count[0][0] = 5
+    frames = model.histogram_frames(0, histograms)
+    status = model.Status(readout_cut=True).frame()
+    stream = list(zip(model.first_marks(frames[:33]), frames[:33]))
+    # the second frame is cut after its header and two data words
+    stream += [(True, frames[33]), (False, frames[34]), (False, frames[35])]
+    stream += list(zip(model.first_marks(status), status))
+    received = model.complete_frames(stream)
+    assert received == [frames[:33], status]
+
+
+def test_cut_readout_keeps_unread_counts():
+    histograms = model.Histograms()
+    for pixel in range(model.PIXELS):
+        histograms.count[pixel] = [1000 + pixel] * model.BINS
+    # bank 0 word 64 is pixel 4, bins 0 and 1
+    assert model.bank_word_place(64) == (4, 0)
+    assert model.bank_word_place(1024 + 65) == (5, 2)
+    histograms.cut_readout(clear_on_read=True, words_read=65)
+    assert histograms.count[0] == [0] * model.BINS
+    assert histograms.count[4][:2] == [0, 0]
+    assert histograms.count[4][2:] == [1004] * (model.BINS - 2)
+    assert histograms.count[1] == [1001] * model.BINS
+    kept = model.Histograms()
+    kept.count[4][0] = 9
+    kept.cut_readout(clear_on_read=False, words_read=4096)
+    assert kept.count[4][0] == 9
+
+
+def test_code_owed_across_core_reset():
+    # reset input rises in cycle 10, so the quadrant is out of reset from cycle 12
+    assert not model.owed_code_counted(11, 12)
+    assert model.owed_code_counted(12, 12)
+    assert model.owed_code_counted(13, 12)
