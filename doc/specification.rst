@@ -700,7 +700,7 @@ Verification plan
 The specification and a Python reference model come before the RTL. The
 self-checking top-level testbench is written from the `interface
 specification <interface.html>`__ by an engineer other than the RTL's author.
-It runs in Verilator and in the four-state simulator, and its eleven runs take
+It runs in Verilator and in the four-state simulator, and its twelve runs take
 under 40 s together.
 
 ======================  ==========================================================================================================
@@ -713,10 +713,12 @@ Run                     What it checks
 ``test=timeout``        arm timeout with codes at the end of the guard, codes from converters that are not armed
 ``test=high_lines``     pixel lines that are high when their gate opens, second edges within one arming
 ``test=readout``        readout with backpressure and clear-on-read, commands refused while not drained
-``test=bist``           BIST of all 18 macros with one injected fault, BIST refused while busy
+``test=bist``           BIST of all 18 macros with one injected fault, BIST refused while busy, BIST ended by ``rst_core_n``
 ``test=core_reset``     ``rst_core_n`` alone in mid-traffic with codes still owed, a command in the first cycle after release
 ``test=fmt_reset``      ``rst_fmt_n`` alone in mid-readout, a transfer in the first cycle after release
 ``test=intensity``      intensity bus latency and data under both resets
+``test=cuts``           frames cut by either reset, gates closing on high lines, codes owed across ``rst_core_n``, unread
+                        counts kept by a cut readout, READOUT followed by START, BIST under ``rst_fmt_n``
 ======================  ==========================================================================================================
 
 The workload run's TDC model uses the longest latency that the interface
@@ -725,6 +727,11 @@ Over at least 8,000 steady-state cycles it prints ``FIGURE hit_lanes N`` and
 ``FIGURE hits_per_kcycle N``, the lowest quadrant's hits per 1,000 cycles,
 whose goal is 1,990 or more. The TDC model of ``test=high_lines`` checks that
 every captured edge is a photon edge and counts codes per arming.
+
+Two monitors work in every run. The frame parser starts a frame only where
+``readout_first`` is high, and accepts a frame cut short only after a reset.
+The TDC model checks that each converter's ``tdc_edge`` is low at the end of
+the cycle after its code strobe, also while the pixel line is still high.
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage and
 mutants, and checks equivalence, clock-domain crossings, timing in every mode
