@@ -79,13 +79,13 @@ reason = "in shift the test mode holds every synchronized reset inactive, so the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_readout_fifo.write_gray", "u_readout_fifo.write_up"]
-reason = "the FIFO's Gray-coded write pointer and the write side's alive flag, into the read side's synchronizers on clk_fmt"
+from = ["u_readout_fifo.write_gray", "u_readout_fifo.write_request", "u_readout_fifo.write_ack"]
+reason = "the FIFO's Gray-coded write pointer and the write side's flush request and acknowledge levels, into the read side's synchronizers on clk_fmt"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_readout_fifo.read_gray", "u_readout_fifo.read_up", "u_readout_fifo.read_busy"]
-reason = "the FIFO's Gray-coded read pointer and the read side's alive and busy flags, into the write side's synchronizers on clk_core"
+from = ["u_readout_fifo.read_gray", "u_readout_fifo.read_request", "u_readout_fifo.read_ack", "u_readout_fifo.read_busy"]
+reason = "the FIFO's Gray-coded read pointer and the read side's flush request, acknowledge and busy levels, into the write side's synchronizers on clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
