@@ -146,3 +146,73 @@ The outline has since grown to about 6,710 x 1,502 um, because the
 synthesized quadrant came out a quarter above the cell estimate. The aspect
 ratio and the 52% utilization are kept, and the column widened to about 256 um,
 which relieves the pin tracks that the review counted.
+
+Second review
+-------------
+
+A second review of the plan, made by reading the plan and the requirements
+against the design as built, raised six cases. Four held and were fixed in the
+RTL and the specification. Each fix is shown by the bench run named in the
+last column, whose check failed on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - Either reset cleared the whole readout FIFO asynchronously. A
+       ``rst_core_n`` alone cleared ``readout_valid`` and the output register
+       at any moment against ``clk_fmt``, under the formatter's live logic,
+       and a ``rst_fmt_n`` alone cleared the write pointer under the merge.
+       Static timing does not check that path and RTL simulation shows a
+       clean change.
+     - high
+     - Each FIFO side is reset by its own clock's reset alone. The other side
+       empties itself on its own clock through a flush handshake, and the
+       output register keeps its words, so ``readout_valid`` changes only on
+       ``clk_fmt`` edges.
+     - ``test=cuts`` (``rst_core_n`` pulses at several phases of
+       ``clk_fmt`` during a readout), the crossings check
+   * - R11
+     - A converter's enable falls while its pixel's line is still high. The
+       gate latch is transparent only while the line is low, so it keeps the
+       high enable. Two cycles later the converter is given to another pixel
+       and the select changes. A glitch low on the steered line then opens the
+       latch briefly and a false rising edge reaches the converter.
+     - high
+     - A line-hold cell ahead of each gate holds the steered line low in the
+       cycle in which the enable falls, so the latch closes before the select
+       can change. Every edge path passes the same five cells.
+     - ``test=cuts`` (``tdc_edge`` low from the cycle after the strobe with the
+       line still high), the edge-path script
+   * - R12
+     - A ``rst_core_n`` alone cuts a histogram frame short. The stream had
+       only valid, ready and data, so the formatter took the next header as
+       bin counts and misread every later frame.
+     - high
+     - A new output ``readout_first`` marks each frame's header. The
+       formatter discards an unfinished frame when it comes.
+     - every run (the bench's frame parser restarts only on
+       ``readout_first``)
+   * - R13
+     - A ``rst_fmt_n`` alone cut a readout with clear-on-read. The merge then
+       drained the quadrant to its last word, which erased about 3,600 words
+       of counts that never left the block.
+     - high
+     - The merge sends ``ctl_abort`` to the quadrant, which drops the words
+       it has read and stops. Unread words keep their counts.
+     - ``test=cuts`` (a later READOUT returns every unread count)
+
+Two cases did not hold for the design as built. A code that a converter owes
+across a ``clk_core`` reset cannot count for the pixel of the old arm table,
+because the converters leave reset in their guard state with no pixel and
+drop such a code. A reset of either clock during BIST neither hangs the
+controller nor lets the FIFO's port B engine write under new data. A
+``clk_fmt`` reset ends the FIFO test as failed and BIST still reports, and
+after a ``clk_core`` reset the FIFO takes no word until the port B engine has
+finished. Both cases are now checked in ``test=cuts``.

@@ -191,9 +191,10 @@ BIST       a quadrant is not drained or is busy, a readout is running, or the re
 =========  ===========================================================================
 
 A READOUT that names several quadrants reads those that are drained and
-flags the others, also those that a ``clk_fmt`` reset keeps it from reaching.
+flags the others. Targets that a ``clk_fmt`` reset keeps it from reaching are
+not read, and are flagged only if they are not drained.
 The FIFO counts as empty on the ``clk_core`` side only once the news of its
-last word has crossed the synchronizers, so a BIST that arrives within 6
+last word has crossed the synchronizers, so a BIST that arrives within 7
 ``clk_core`` cycles after the last readout word moved can be refused. WRITE is never refused; a write during acquisition takes
 effect on hits that are processed after it, and the order against hits in
 flight is free.
@@ -297,7 +298,8 @@ histogram memories from both ports, and each readout FIFO memory from its
 write port on ``clk_core`` and its read port on ``clk_fmt``. BIST leaves every
 word at zero, so after it every count reads zero and the FIFO is empty. It
 takes about 21,000 ``clk_core`` cycles. While it runs, the quadrants are
-busy. The result stays valid until the next BIST starts.
+busy. The result stays valid until the next BIST starts or a ``clk_core``
+reset.
 
 A ``clk_fmt`` reset during BIST fails the two FIFO memories (status 1 bits 16
 and 17), and BIST still finishes and reports. A ``clk_core`` reset during BIST
@@ -326,9 +328,11 @@ count memories keep their contents, but a hit that was on its way into a bank
 is lost, so clear the counts before the next acquisition. Codes that the
 converters still owe are dropped (see Acquisition). ``cmd_ready`` is low until
 the reset has been released. The ``clk_fmt`` side of the FIFO empties itself
-on ``clk_fmt`` edges: the words in the FIFO are lost, except for up to two
-that have already reached its output register. These are still sent, and
-``readout_valid`` never falls before its word has moved.
+on ``clk_fmt`` edges once it has seen the reset, within three ``clk_fmt``
+cycles. The words in the FIFO are then lost, except for up to two that have
+already reached its output register. These are still sent, and
+``readout_valid`` never falls before its word has moved. Up to five words of
+the cut frame can therefore follow the assertion of ``rst_core_n``.
 
 ``rst_fmt_n`` alone resets the ``clk_fmt`` side: the FIFO read side, the output
 register, the intensity stages and the ``clk_fmt`` BIST engine. The
@@ -364,6 +368,8 @@ code during an arm's guard                       taken as a normal hit
 command while a quadrant is not drained          refused and flagged (table above)
 BIST while busy                                  refused and flagged
 STATUS during a readout                          sent after the readout
+START of a target 1 to 6 cycles after READOUT    the START is taken, that quadrant's READOUT refused and flagged
+START of a target from 7 cycles after READOUT    the readout runs, and the START is refused and flagged
 WRITE during acquisition                         applies from some hit on; the order against hits in flight is free
 readout and a ``clk_fmt`` reset                  readout cut short and flagged, unread counts kept
 BIST and a reset of either clock                 as in BIST above

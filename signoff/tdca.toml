@@ -40,6 +40,14 @@ sdc = ["constraints/tdca/shift.sdc"]
 name = "bist"
 sdc = ["constraints/tdca/bist.sdc"]
 
+# Frame mark of the readout stream, held to the stream's budget
+[[timing.port]]
+name = "readout_first"
+modes = ["func", "bist"]
+output_ns = [0.0, 5.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # Chain outputs in functional use
 [[timing.port]]
 name = "scan_out*"
