@@ -140,6 +140,15 @@ foreach inst $fifos {
 puts [format "FIFO SRAMs: %.2f um of %.2f um between the columns, gaps of %.2f um" \
   [expr {2 * $fifo_width}] [expr {$span_ux - $span_lx}] $gap]
 
+# Give the FIFO SRAMs the wider keep-out that their edge wells need
+# cut_rows takes a macro's own halo, where it has one, in place of the widths
+# given to it.
+foreach inst $fifos {
+  odb::dbBox_create $inst [dbu $fifo_halo_x] [dbu $row_halo_y] [dbu $fifo_halo_x] [dbu $row_halo_y]
+}
+puts [format "FIFO SRAMs: rows kept %.2f um from the west and east edges, %.2f um from the others" \
+  $fifo_halo_x $row_halo_y]
+
 # Cut the rows around the macros and drop the slivers beside the FIFO SRAMs
 # Rows keep 3 um from the quadrants' north and south edges, because the
 # TopMetal1 straps stop short of the quadrants' TopMetal1 obstruction and

@@ -14,6 +14,18 @@ set max_routing_layer TopMetal1
 set fifo_pin_band 20.0
 set fifo_pin_density 50.0
 
+# FIFO SRAM keep-out
+# The SRAM's N-well reaches its west and east edges, and a cell's N-well
+# overhangs its row end by 0.24 um. NW.b1 asks 1.8 um of P-well between
+# N-wells on different nets. NBL.c (3.2 um) and NBL.d (2.2 um) ask less here,
+# because the deck derives the buried layer 1.0 um inside each wide N-well.
+# Rows therefore stop 2.04 um short of those edges. To the north the SRAM's
+# N-well reaches 0.225 um past its outline and the cells' 0.39 um past their
+# row, and the 3.0 um row halo covers the 2.42 um that NW.b1 needs there.
+set nwell_space 1.8
+set cell_nwell_overhang 0.24
+set fifo_halo_x [expr {$nwell_space + $cell_nwell_overhang}]
+
 # Interface and intensity stage regions in the north strip
 set stage_region_width 400.0
 set intensity_region_width 240.0
