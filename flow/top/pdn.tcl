@@ -54,8 +54,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $pair_pitch \
   -spacing $pair_spacing -offset $pair_offset
+
+# Start the TopMetal2 straps flush with the core's south edge
+# pdngen centres the first strap at the offset and fills any room below it
+# with a narrow strap of the other net. An offset of 12.5 um left a 2.5 um
+# strap 4.03 um below the first 10 um one along the whole die, and TM2.bR
+# asks 5.0 um beside a line over 5.0 um wide where they run together for over
+# 50 um.
 add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch \
-  -offset [expr {$topmetal2_pitch / 4}]
+  -offset [expr {$topmetal2_width / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
