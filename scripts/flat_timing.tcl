@@ -56,6 +56,26 @@ foreach quadrant $quadrants {
 }
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
 
+# Annotate each level ahead of the constraints
+# The SDC picks the register nearest the trees' mean arrival as each port's
+# reference, which needs the wire delays in the trees, as in sign-off.
+set top_spef [need_file TOP_SPEF]
+set quadrant_spef [need_file QUADRANT_SPEF]
+
+proc read_parasitics {} {
+  global top_spef quadrant_spef quadrants
+  if {[catch {read_spef $top_spef} message]} {
+    fail "read_spef $top_spef: $message"
+  }
+  foreach quadrant $quadrants {
+    if {[catch {read_spef -path $quadrant $quadrant_spef} message]} {
+      fail "read_spef -path $quadrant $quadrant_spef: $message"
+    }
+  }
+  puts "flat_timing: parasitics read"
+}
+read_parasitics
+
 # Apply the mode's constraints
 # With the trees built, the port budgets count from the registers' mean clock
 # arrival, as in sign-off, so the flag must be set before the SDC is read.
@@ -79,19 +99,10 @@ if {[env_or FLAT_IDEAL_CLOCKS 0]} {
   set_propagated_clock [all_clocks]
 }
 
-# Annotate each level
-# The SPEF comes after the SDC because a load set later is timed wrongly
-# until the parasitics are read again.
-set top_spef [need_file TOP_SPEF]
-set quadrant_spef [need_file QUADRANT_SPEF]
-if {[catch {read_spef $top_spef} message]} {
-  fail "read_spef $top_spef: $message"
-}
-foreach quadrant $quadrants {
-  if {[catch {read_spef -path $quadrant $quadrant_spef} message]} {
-    fail "read_spef -path $quadrant $quadrant_spef: $message"
-  }
-}
+# Annotate both levels again
+# A load or driving cell that the SDC set after the first reading is timed
+# wrongly until the parasitics are read again.
+read_parasitics
 
 # Count drivers without parasitics
 sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}

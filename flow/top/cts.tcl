@@ -88,6 +88,7 @@ report_clock_balance
 # take a chain of hold buffers on almost every input pin, and their read
 # data has the time to spare.
 set sram_clock_pins 0
+set vacated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $fifo_master} {
     continue
@@ -97,6 +98,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
       continue
     }
+    lappend vacated_nets [$net getName]
     for {set level 0} {$level < $sram_clock_levels} {incr level} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
@@ -110,6 +112,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "FIFO SRAM clock pins moved $sram_clock_levels levels up the tree: $sram_clock_pins"
+
+# Remove the clock buffers that the moved pins left without a load
+# Such a buffer's net gets no wire, so extraction writes no parasitics for it
+# and every later timer finds its driver unannotated.
+set unloaded {}
+foreach name [lsort -unique $vacated_nets] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set output [lindex [$net getITerms] 0]
+    set driver [$output getInst]
+    set input [$driver findITerm A]
+    if {![$output isOutputSignal] || $input eq "NULL"} {
+      break
+    }
+    lappend unloaded [$driver getName]
+    set next [$input getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+puts "clock buffers left without a load and removed: [llength $unloaded] ([join $unloaded {, }])"
 estimate_parasitics -placement
 
 # Delay the quadrants' clock pins and the clk_fmt root by whole buffers
