@@ -55,14 +55,18 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $pair_pitch \
   -spacing $pair_spacing -offset $pair_offset
 
-# Start the TopMetal2 straps flush with the core's south edge
-# pdngen centres the first strap at the offset and fills any room below it
-# with a narrow strap of the other net. An offset of 12.5 um left a 2.5 um
-# strap 4.03 um below the first 10 um one along the whole die, and TM2.bR
-# asks 5.0 um beside a line over 5.0 um wide where they run together for over
-# 50 um.
+# Feed the south strip's rails from a pair of narrow TopMetal2 straps, then
+# start the wide straps above them
+# The strip below the quadrants has room for one 10 um strap, which left the
+# other supply's rails there fed only from the channels (1.7% drop at the top
+# of quadrant 0's span). Straps of 4.8 um stay under the 5 um width above
+# which TM2.bR asks 5 um of space beside a run of over 50 um, so both fit, and
+# the first wide strap keeps 5 um from them.
+set south_pair_height [expr {2 * $south_strap_width + $south_strap_spacing}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $south_strap_width -spacing $south_strap_spacing \
+  -pitch $topmetal2_pitch -offset [expr {$south_strap_width / 2}] -number_of_straps 1
 add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_width -pitch $topmetal2_pitch \
-  -offset [expr {$topmetal2_width / 2}]
+  -offset [expr {$south_pair_height + $topmetal2_wide_space + $topmetal2_width / 2}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

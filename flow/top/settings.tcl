@@ -50,6 +50,9 @@ set topmetal1_width 3.0
 set topmetal1_target_pitch 75.0
 set topmetal2_width 10.0
 set topmetal2_pitch 50.0
+set topmetal2_wide_space 5.2
+set south_strap_width 4.8
+set south_strap_spacing 2.4
 set fifo_strap_width 3.0
 set fifo_strap_pitch 40.0
 
