@@ -11,8 +11,10 @@ set row_halo_y 3.0
 set row_min_width 20.0
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
-set fifo_pin_band 20.0
-set fifo_pin_density 50.0
+# The FIFO SRAMs' pin edges were the tightest spot of global routing at
+# 113 to 114% with a 20 um band at 50%, so the band is deeper and thinner.
+set fifo_pin_band 30.0
+set fifo_pin_density 40.0
 
 # FIFO SRAM keep-out
 # The SRAM's N-well reaches its west and east edges, and a cell's N-well
@@ -83,7 +85,9 @@ set sram_clock_levels 4
 # extraction read the clock at the outer quadrants up to 0.06 ns later.
 set hold_margin 0.05
 set route_hold_margin 0.08
-set drv_margin 10
+# Sign-off's slow corner takes the extracted capacitance times 1.12, so the
+# slew and capacitance repair keeps 30% in hand, as the quadrant does.
+set drv_margin 30
 
 # Routing
 set layer_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
