@@ -15,19 +15,19 @@ quadrant,setup_slack_ns,0.96854
 quadrant,synth_cells,22625
 quadrant,timed_endpoints,34234
 quadrant,wire_length_um,1.86969e+06
-tdca,bench_cycles,13865
+tdca,bench_cycles,12766
 tdca,bench_hit_lanes,2
 tdca,bench_hits_per_kcycle,2000
-tdca,cell_area_um2,228729
-tdca,core_area_um2,1.00396e+07
-tdca,die_area_um2,1.00759e+07
-tdca,excepted_endpoints,352
+tdca,cell_area_um2,231748
+tdca,core_area_um2,1.00569e+07
+tdca,die_area_um2,1.00932e+07
+tdca,excepted_endpoints,336
 tdca,exceptions,15
-tdca,hold_slack_ns,0.041036
+tdca,hold_slack_ns,0.027232
 tdca,max_delays_ns,7.7
 tdca,period_ns,10
-tdca,power_mw,126.946
-tdca,setup_slack_ns,1.07599
-tdca,synth_cells,5179
-tdca,timed_endpoints,21567
-tdca,wire_length_um,2.35427e+06
+tdca,power_mw,127.818
+tdca,setup_slack_ns,1.11534
+tdca,synth_cells,5492
+tdca,timed_endpoints,21870
+tdca,wire_length_um,2.23366e+06
