@@ -21,4 +21,8 @@ top route 4            5fc7b49   partial sign-off     +1.01    0       -0.148   
 top route 5            5fc7b49   partial sign-off     +1.08    0       +0.041   0         0      0.228           `top route <top_route.rst>`__
 quadrant sign-off      d78a638   SIGNOFF PASS         +1.10    0       +0.088   0         0      0.475           `sign-off <signoff.rst>`__
 top sign-off           5fc7b49   SIGNOFF FAIL         +1.08    0       +0.041   0         61     0.229           `sign-off <signoff.rst>`__
+quadrant sign-off 2    322f567   SIGNOFF PASS         +0.97    0       +0.097   0         0      0.479           `cuts <cuts.rst>`__
+top sign-off 2         12b05f4   SIGNOFF FAIL         +1.19    0       +0.038   0         0      0.230           `top fixes <top_fixes.rst>`__
+top route 6            69457d9   detailed route       +1.26    0       +0.042   0         0      0.232           `top fixes <top_fixes.rst>`__
+top sign-off 3         69457d9   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `top fixes <top_fixes.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================

@@ -135,13 +135,9 @@ Route 5 holds 12,758 cells besides fill: 9,224 of logic and port buffers,
 shift simulation passes on its routed netlist with every chain whole, and
 chains 6 and 7 pass one lockup latch each and end on clk_fmt registers.
 
-Not judged yet
---------------
+Later runs
+----------
 
-The kit's DRC deck with its extra rules, and LVS, were still running in the
-whole sign-off run when this record was written. The top's ``levels`` check
-waits for a passing whole run of the quadrant. Flat timing across the
-hierarchy (``make flat-timing``) gives no verdict yet, because
-``scripts/flat_timing.tcl`` reads the constraints before setting
-``::clock_tree_built``, so the port budgets count from an ideal clock and the
-ports read some -2.6 ns of hold.
+The whole runs of this layout are in `the sign-off record <signoff.rst>`__.
+The layout was rebuilt for the interface change of commit c4757c2, and its
+sign-off runs are in `the record of those runs <top_fixes.rst>`__.

@@ -10,60 +10,63 @@ every memory and carries the photon counter's intensity bus across.
 
 ![Routed quadrant](runs/quadrant_routed.png)
 
-The routed quadrant of commit d78a638: four histogram SRAMs in the corners,
-the edge switch and arm loop where the centre column crosses the middle band.
-The placed top is in [runs/placement.rst](runs/placement.rst).
+The routed quadrant: four histogram SRAMs in the corners, the edge switch and
+arm loop where the centre column crosses the middle band. The routed top is
+in [runs/top_routed.png](runs/top_routed.png).
 
 ## Status
 
-- **The block is not signed off.** The quadrant is: its whole sign-off run
-  ends SIGNOFF PASS (28 checks, layout of commit d78a638, recorded in
-  `runs/signoff.csv`, excerpt in `runs/signoff_quadrant.txt`). The top's whole
-  run (layout of commit 5fc7b49, excerpt in `runs/signoff_top.txt`) ends
-  SIGNOFF FAIL with 27 checks passed: DRC finds 61 markers, 60 of them where
-  standard-cell wells meet the east FIFO SRAM's edge and one at a TopMetal2
-  strap end, and gatesim stops at the quadrant's RTL assertions. What is open
-  stands in `signoff/pending` and in the table below.
-- Both levels are routed to GDS, with hand-off views (`make handoff`).
-- The RTL is frozen at commit 4c85f29. A later RTL change needs a reason from
-  a report, a review or a failing test. One is known: the quadrant's
-  concurrent assertions (`rtl/quadrant/tdca_converter.sv`,
-  `tdca_collector.sv`) are evaluated from a random start before reset acts
-  when the top's gate-level check simulates the quadrant as RTL, so they need a
-  reset guard (`tdca:gatesim` in `signoff/pending`).
-- The late kit update by ECO has not started.
+- **Both levels are signed off.** The quadrant's whole sign-off run ends
+  SIGNOFF PASS with 28 checks passed (layout of commit 322f567, bench of
+  commit da75267), and the top's ends SIGNOFF PASS with 30 checks passed
+  (layout of commit 69457d9, on that quadrant). Both are recorded in
+  `runs/signoff.csv`, with excerpts in `runs/signoff_quadrant.txt` and
+  `runs/signoff_top.txt`. `signoff/pending` is empty.
+- The project's own checks pass on those runs: flat timing in every mode and
+  corner, edge paths, hold buffers, current density, scan shift, the
+  four-state reset check, floorplan and channels.
+- The RTL is frozen at commit c4757c2. It changed after the first freeze
+  (4c85f29) for four faults that a second review of the plan found (R10 to
+  R13 in [doc/design_review.rst](doc/design_review.rst)): per-side FIFO resets,
+  the `readout_first` output, the quadrant's readout abort (`ctl_abort`) and
+  the line-hold cell ahead of each edge gate. The bench checks that failed on
+  the old RTL are listed in [runs/cuts.rst](runs/cuts.rst).
+- Open: five mutants survive at each level (the bars of 85% and 70% are met,
+  at 93% and 85%), and better tests for them are in progress. A run of
+  `make signoff` from a clean checkout had not ended when these figures were
+  written. The late kit update by ECO has not started.
 
 ## Targets and results
 
 Figures name the run and commit that made them. "Sign-off" is a run of the
-`signoff` command; "own" is one of the project's scripts.
+`signoff` command; "own" is one of the project's scripts. Quadrant figures
+come from the layout of commit 322f567 and top figures from that of commit
+69457d9.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained hits per quadrant | 1,990 per 1,000 cycles or more | 2,000 (lowest quadrant, 8,000 cycles) | bench test=workload, 6b1f386 |
-| Hit lanes | 2 planned, 1 to 3 accepted | 2 | bench test=workload, 6b1f386 |
-| clk_core setup, quadrant | 100 MHz, slow corner | +1.10 ns, every mode | sign-off quadrant, d78a638 |
-| Hold, quadrant | 50 ps uncertainty, fast corner | +0.09 ns (shift), +0.09 ns (func) | sign-off quadrant, d78a638 |
-| clk_core and clk_fmt, top | 100 MHz and 80 MHz | setup +1.08 ns, hold +0.04 ns, every mode | sign-off top, 5fc7b49 |
-| Flat timing across the hierarchy | every mode and corner | setup +0.86 ns at slow; fast-corner hold not judged (see pending) | own flat timing, 3a68750 |
-| Edge path, quadrant | 3.1 ns and 400 ps (of 4.0 ns and 600 ps) | 2.00 ns and 312 ps at slow | own edge paths on sign-off parasitics, d78a638 |
-| Edge path, flat | 3.7 ns and 480 ps (of 4.0 ns and 600 ps) | 2.37 ns and 303 ps at slow | own edge paths on sign-off parasitics, 5fc7b49 |
-| Utilization, quadrant | 52% | 52% (0.475 mm2 of cells) | sign-off quadrant, d78a638 |
-| Channels between quadrants | 40 um at most | 39.84 um | own channel check, c51ab2c |
-| Block outline | about 4.5 : 1 | 6,709 x 1,502 um, 4.47 : 1 | top place 2, c51ab2c |
-| Static IR drop | 2.0% quadrant, 1.0% top | 0.05% quadrant, 0.16% top | sign-off quadrant d78a638, sign-off top 5fc7b49 |
-| Current density | technology LEF's DC limits | worst 0.10 of limit (quadrant), 0.24 (top) | own current density on sign-off's currents, 3a68750 |
-| Hold buffers | under 10% of cell area | 0.61% quadrant, 4.43% top | own hold buffers, 3a68750 |
-| DRC, LVS, antennas | no violation | clean at the quadrant; top LVS and antennas clean, DRC 61 markers | sign-off quadrant d78a638, sign-off top 5fc7b49 |
-| Coverage | 90% lines and branches | 96.9% and 95.8% | sign-off coverage, 6b1f386 |
-| Mutants | 85% and 70% caught | quadrant 90% and 85%, top 93% and 95% | sign-off mutants, f90ff3f |
+| Sustained hits per quadrant | 1,990 per 1,000 cycles or more | 2,000 (lowest quadrant, 8,000 cycles) | sign-off bench, test=workload |
+| Hit lanes | 2 planned, 1 to 3 accepted | 2 | sign-off bench |
+| clk_core, quadrant | 100 MHz, slow corner | setup +0.97 ns, hold +0.097 ns (fast), every mode | sign-off quadrant |
+| clk_core and clk_fmt, top | 100 MHz and 80 MHz | setup +1.12 ns (func, bist), +1.26 ns (shift), hold +0.027 ns (fast) | sign-off top |
+| Flat timing across the hierarchy | every mode and corner | setup +1.06 ns at slow, hold +0.027 ns at fast | own flat timing |
+| Edge path, quadrant | 3.1 ns and 400 ps (of 4.0 ns and 600 ps) | 2.13 ns and 283 ps at slow | own edge paths on sign-off parasitics |
+| Edge path, flat | 3.7 ns and 480 ps (of 4.0 ns and 600 ps) | 2.51 ns and 288 ps at slow | own edge paths on sign-off parasitics |
+| Utilization, quadrant | 52% | 50.2% placed, 52% routed (0.479 mm2 of cells) | own floorplan check, sign-off quadrant |
+| Channels between quadrants | 40 um at most | 39.84 um | own channel check |
+| Block outline | about 4.5 : 1 | 6,719 x 1,502 um, 4.47 : 1 | sign-off top |
+| Static IR drop | 2.0% quadrant, 1.0% top | 0.05% quadrant, 0.14% top | sign-off |
+| Current density | technology LEF's DC limits | worst 0.105 of limit (quadrant), 0.234 (top) | own current density on sign-off's currents |
+| Hold buffers | under 10% of cell area | 0.40% quadrant, 2.13% top | own hold buffers |
+| DRC, LVS, antennas | no violation | clean at both levels | sign-off |
+| Coverage | 90% lines and branches | 99.0% and 97.6% | sign-off coverage |
+| Mutants | 85% and 70% caught | 93% and 85% at each level | sign-off mutants |
 | Kit update by ECO | no banned cell, 5% changes | not started | |
 
-Cell counts: the quadrant synthesizes to 22,353 cells with 4,075 registers and
-routes at 27,193; the top synthesizes to 5,205 and routes at 12,850 placed
-cells (1,904 of them antenna diodes); sign-off counts 89,092 cells over all
-levels. The plan of 17,000 and 12,000 was corrected
-from these runs (doc/specification.rst, "Size and lane count").
+Cell counts: the quadrant synthesizes to 22,625 cells with 4,091 registers and
+places 27,655; the top synthesizes to 5,492 cells with 2,088 registers and
+places 12,731. The plan of 17,000 and 12,000 was corrected from these runs
+(doc/specification.rst, "Size and lane count").
 
 ## Using the repository
 
