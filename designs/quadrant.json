@@ -70,7 +70,8 @@
       "+test=bist",
       "+test=core_reset",
       "+test=fmt_reset",
-      "+test=intensity"
+      "+test=intensity",
+      "+test=cuts"
     ]
   },
   "spec": "doc/interface.rst",
