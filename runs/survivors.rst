@@ -82,6 +82,15 @@ before that code is collected. No step yet sets this up, because converter 8
 must be the lowest free one at the grant and the collector's pointer must
 place its queue late.
 
+Whole runs on the new bench
+---------------------------
+
+The quadrant's design file had kept the eleven runs of before, so its mutant
+check had never run ``test=cuts``. It now lists the twelve runs (commit
+3df46e7). Its whole run on that bench ends SIGNOFF PASS, with 28 of 30 and
+18 of 20 mutants caught. Mutant 107 is caught, and 3, 30, 94 and 99 remain
+as described above.
+
 Times
 -----
 
