@@ -11,19 +11,19 @@ yet have.
 Caught
 ------
 
-==========  ============================  =========================================================================
-Level, no.  Mutant                        First failing line
-==========  ============================  =========================================================================
-top 2       ``hit[1]`` stuck at 1 in      ``tdc model: pixel 83 captured on converter 31 while its last code is
-            the clear of quadrant 1's     still owed`` (``test=scarce``)
-            pixel 19
-top 92      ``IDLE`` case match inverted  ``cuts, refusals after a cut readout: status 0 is 0000000405050501,
-            for the merge's quadrant      expected 0000000405050505``
-top 93      ``line_open`` of quadrant 3   ``cuts, gates in a core reset: tdc_edge 54 high in cycle 561 while
-            converter 6 never reset       rst_core_n is asserted, with its pixel line high``
-quadrant    ``bist_b_done`` stuck at 1    ``cuts, BIST fmt cut in the FIFO port B phase: BIST finished within 5224
-107         for ``bist_done``             cycles``
-==========  ============================  =========================================================================
+============  ============================  =========================================================================
+Level, no.    Mutant                        First failing line
+============  ============================  =========================================================================
+top 2         ``hit[1]`` stuck at 1 in      ``tdc model: pixel 83 captured on converter 31 while its last code is
+              the clear of quadrant 1's     still owed`` (``test=scarce``)
+              pixel 19
+top 92        ``IDLE`` case match inverted  ``cuts, refusals after a cut readout: status 0 is 0000000405050501,
+              for the merge's quadrant      expected 0000000405050505``
+top 93        ``line_open`` of quadrant 3   ``cuts, gates in a core reset: tdc_edge 54 high in cycle 561 while
+              converter 6 never reset       rst_core_n is asserted, with its pixel line high``
+quadrant 107  ``bist_b_done`` stuck at 1    ``cuts, BIST fmt cut in the FIFO port B phase: BIST finished within 5224
+              for ``bist_done``             cycles``
+============  ============================  =========================================================================
 
 Mutant 2 clears pixel 19 whenever lane 1's search, which has no candidate,
 lands on converter 15 and that queue holds pixel 19's code. The scarce run now
