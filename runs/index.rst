@@ -25,4 +25,8 @@ quadrant sign-off 2    322f567   SIGNOFF PASS         +0.97    0       +0.097   
 top sign-off 2         12b05f4   SIGNOFF FAIL         +1.19    0       +0.038   0         0      0.230           `top fixes <top_fixes.rst>`__
 top route 6            69457d9   detailed route       +1.26    0       +0.042   0         0      0.232           `top fixes <top_fixes.rst>`__
 top sign-off 3         69457d9   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `top fixes <top_fixes.rst>`__
+clean rebuild          7a1b6a4   every step passed    +1.12    0       +0.027   0         0      0.232           `release <release.rst>`__
+quadrant sign-off 3    3df46e7   SIGNOFF PASS         +0.97    0       +0.097   0         0      0.479           `survivors <survivors.rst>`__
+top sign-off 4         838936e   SIGNOFF FAIL         +1.12    0       +0.027   0         0      0.232           `top fixes <top_fixes.rst>`__
+top sign-off 5         3df46e7   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `survivors <survivors.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================

@@ -59,3 +59,17 @@ The router's own final report read -0.016 ns of hold at the slow corner on
 this layout, with both corners loaded in one session. Sign-off, one corner at
 a time, reads +0.044 ns there. The project's flat timing, also one corner a
 session, passes in every mode and corner.
+
+Later runs
+----------
+
+The whole run on the bench of commit 838936e ended SIGNOFF FAIL with only
+``levels`` failing::
+
+   fail tdca_quadrant: build/signoff/quadrant_lay/report.json says PARTIAL
+
+The quadrant's whole run had been started again at the same time, so its
+report was not there yet, and the check took an older partial run of the
+quadrant. The partial run folders were removed, and the two levels were run
+one after the other. On the bench of commit 3df46e7 both end SIGNOFF PASS,
+the top with the same slacks as above.

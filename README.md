@@ -18,12 +18,17 @@ in [runs/top_routed.png](runs/top_routed.png).
 
 - **Both levels are signed off.** The quadrant's whole sign-off run ends
   SIGNOFF PASS with 28 checks passed (layout of commit 322f567, bench of
-  commit da75267), and the top's ends SIGNOFF PASS with 30 checks passed
-  (layout of commit 69457d9, on that quadrant). Both are recorded in
-  `runs/signoff.csv`, with excerpts in `runs/signoff_quadrant.txt` and
+  commit 3df46e7), and the top's ends SIGNOFF PASS with 30 checks passed
+  (layout of commit 69457d9, on that quadrant, same bench). Both are recorded
+  in `runs/signoff.csv`, with excerpts in `runs/signoff_quadrant.txt` and
   `runs/signoff_top.txt`. `signoff/pending` is empty.
-- The project's own checks pass on those runs: flat timing in every mode and
-  corner, edge paths, hold buffers, current density, scan shift, the
+- `make signoff` from a clean checkout of commit 7a1b6a4 rebuilt both levels
+  to GDS and passed every step: both whole sign-off runs (their figures
+  within 2% of `runs/signoff.csv`), the project's own checks and the
+  hand-off views ([runs/release.rst](runs/release.rst)). `.ci/run` passed in
+  a clean clone of commit 81fde2a with an empty HOME in 25 minutes.
+- The project's own checks pass on the sign-off runs: flat timing in every
+  mode and corner, edge paths, hold buffers, current density, scan shift, the
   four-state reset check, floorplan and channels.
 - The RTL is frozen at commit c4757c2. It changed after the first freeze
   (4c85f29) for four faults that a second review of the plan found (R10 to
@@ -31,17 +36,27 @@ in [runs/top_routed.png](runs/top_routed.png).
   the `readout_first` output, the quadrant's readout abort (`ctl_abort`) and
   the line-hold cell ahead of each edge gate. The bench checks that failed on
   the old RTL are listed in [runs/cuts.rst](runs/cuts.rst).
-- Open: five mutants survive at each level (the bars of 85% and 70% are met,
-  at 93% and 85%), and better tests for them are in progress. A run of
-  `make signoff` from a clean checkout had not ended when these figures were
-  written. The late kit update by ECO has not started.
+- Open, with reasons in [runs/survivors.rst](runs/survivors.rst) and
+  [runs/cuts.rst](runs/cuts.rst):
+  - Two mutants survive that a test could reach: quadrant 30 (a read in
+    flight counted once too often after a stall, which changes no word and no
+    cycle count in any run) and top 94 (a converter's guard ends while its
+    queue holds a code, which no run sets up yet). Four more survivors change
+    no output at the block's ports.
+  - For a READOUT followed closely by a START of the same quadrant, the bench
+    accepts either outcome if it is flagged, though the interface
+    specification now states which outcome each spacing gives.
+  - The router's own final report reads -0.016 ns of hold at the slow corner
+    with both corners loaded in one session. Sign-off and flat timing, one
+    corner a session, read +0.044 ns there.
+  - The late kit update by ECO has not started.
 
 ## Targets and results
 
 Figures name the run and commit that made them. "Sign-off" is a run of the
 `signoff` command; "own" is one of the project's scripts. Quadrant figures
 come from the layout of commit 322f567 and top figures from that of commit
-69457d9.
+69457d9, both with the bench of commit 3df46e7.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,7 +75,7 @@ come from the layout of commit 322f567 and top figures from that of commit
 | Hold buffers | under 10% of cell area | 0.40% quadrant, 2.13% top | own hold buffers |
 | DRC, LVS, antennas | no violation | clean at both levels | sign-off |
 | Coverage | 90% lines and branches | 99.0% and 97.6% | sign-off coverage |
-| Mutants | 85% and 70% caught | 93% and 85% at each level | sign-off mutants |
+| Mutants | 85% and 70% caught | quadrant 93% and 90%, top 97% and 95% | sign-off mutants |
 | Kit update by ECO | no banned cell, 5% changes | not started | |
 
 Cell counts: the quadrant synthesizes to 22,625 cells with 4,091 registers and
