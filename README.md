@@ -26,7 +26,7 @@ in [runs/top_routed.png](runs/top_routed.png).
   to GDS and passed every step: both whole sign-off runs (their figures
   within 2% of `runs/signoff.csv`), the project's own checks and the
   hand-off views ([runs/release.rst](runs/release.rst)). `.ci/run` passed in
-  a clean clone of commit 81fde2a with an empty HOME in 25 minutes.
+  a clean clone of commit 326a1f4 with an empty HOME in 18 minutes.
 - The project's own checks pass on the sign-off runs: flat timing in every
   mode and corner, edge paths, hold buffers, current density, scan shift, the
   four-state reset check, floorplan and channels.
