@@ -368,12 +368,20 @@ code during an arm's guard                       taken as a normal hit
 command while a quadrant is not drained          refused and flagged (table above)
 BIST while busy                                  refused and flagged
 STATUS during a readout                          sent after the readout
-START of a target 1 to 6 cycles after READOUT    the START is taken, that quadrant's READOUT refused and flagged
-START of a target from 7 cycles after READOUT    the readout runs, and the START is refused and flagged
+START 1 to q+3 cycles after READOUT of q         the START is taken, that quadrant's READOUT refused and flagged
+START q+4 cycles or more after READOUT of q      the readout runs, and the START is refused and flagged
 WRITE during acquisition                         applies from some hit on; the order against hits in flight is free
 readout and a ``clk_fmt`` reset                  readout cut short and flagged, unread counts kept
 BIST and a reset of either clock                 as in BIST above
 ===============================================  ==================================================================
+
+A spacing of n cycles means that the START header is taken n ``clk_core``
+edges after the READOUT header, with the merge idle and no status frame
+waiting. The merge visits the quadrants in order, one cycle each, so the
+boundary moves by one cycle from one quadrant to the next. Behind a running
+readout or a waiting status frame the merge reaches the quadrant later, and a
+START that comes first is again taken while that quadrant's READOUT is
+refused.
 
 Quadrant partition
 ------------------
@@ -434,6 +442,9 @@ A readout sends 4,096 words: bank 0 words 0 to 1,023, then banks 1, 2 and 3.
 Word w of bank b holds pixel {w[9:6], b}: bits [15:0] are bin 2·w[5:0] and
 bits [31:16] bin 2·w[5:0]+1. ``hist_last`` is high with the 4,096th word. A
 word moves on a ``clk_core`` edge where ``hist_valid`` and ``hist_ready`` are
-both high, and ``hist_valid`` and ``hist_data`` hold until it moves.
+both high, and ``hist_valid`` and ``hist_data`` hold until it moves. From the first word to
+the last, ``hist_valid`` is low in a cycle only if ``hist_ready`` was low in
+the cycle before, so the quadrant sends one word a cycle while its stream is
+not stalled, also right after a stall.
 
 A clear writes zero to every word of the four banks and takes 1,024 cycles.
