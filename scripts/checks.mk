@@ -89,7 +89,8 @@ hold-buffers-placed:
 	$(PYTHON) scripts/hold_buffers.py $(TOP_PLACED_DEF) --lef $(QUADRANT_RESULTS)/tdca_quadrant.lef
 
 hold-buffers-quadrant:
-	$(PYTHON) scripts/hold_buffers.py $(QUADRANT_FINAL_DEF)
+	$(PYTHON) scripts/hold_buffers.py $(QUADRANT_FINAL_DEF) --clock-arrivals \
+	  --spef $(QUADRANT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 hold-buffers-tdca:
 	$(PYTHON) scripts/hold_buffers.py $(TOP_FINAL_DEF) --lef $(QUADRANT_RESULTS)/tdca_quadrant.lef
