@@ -13,7 +13,8 @@ Hand-off views
 --------------
 
 The Makefile builds every view below from a clean checkout. The views are
-those of the updated kit, after the ECO on the frozen design.
+those of the frozen design on the kit as installed. The kit's late update has
+not yet been applied to them.
 
 =========================  ==================================================================
 View                       Content
@@ -147,6 +148,10 @@ The block keeps its static drop within 3% per rail, measured from its supply
 pins. That is 1.0% in the top's grid and 2.0% in each quadrant's. The chip
 grid's drop up to the pins comes on top of this and belongs to the chip's own
 budget. The measured drops are in the README's results table.
+
+The block contains filler cells but no metal or Activ fill, and its layout
+was checked against the kit's rules without the density rules. Fill the block's
+area with the chip and check density there.
 
 Timing at the chip top
 ----------------------
