@@ -29,5 +29,5 @@ clean rebuild          7a1b6a4   every step passed    +1.12    0       +0.027   
 quadrant sign-off 3    3df46e7   SIGNOFF PASS         +0.97    0       +0.097   0         0      0.479           `survivors <survivors.rst>`__
 top sign-off 4         838936e   SIGNOFF FAIL         +1.12    0       +0.027   0         0      0.232           `top fixes <top_fixes.rst>`__
 top sign-off 5         3df46e7   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `survivors <survivors.rst>`__
-clean rebuild 2        522e447   every step passed    +0.97    0       +0.027   0         0      0.711           `release <release.rst>`__
+clean rebuild 2        522e447   every step passed    +1.12    0       +0.027   0         0      0.232           `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
