@@ -68,9 +68,10 @@ Open points
 * The cut readout accepts a run of zero words after those sent before the
   cut, up to 544 bank words (about what the FIFO holds). The RTL loses 21 or
   22, which the quadrant had read and the FIFO had taken when the cut came.
-* For a READOUT followed by a START of the same quadrant, the bench accepts
-  either outcome if it is flagged. The interface specification now states
-  which outcome each spacing gives, and the bench does not yet hold the RTL to
-  it. Both outcomes were seen in the order that it states.
+* For a READOUT followed by a START of the same quadrant, the bench now holds
+  the RTL to the outcome that the interface specification states for each
+  spacing (see `survivors <survivors.rst>`__). Quadrants 0 to 2 run the
+  readout at 6 cycles, where the specification has the START taken, so the
+  cuts run fails on this RTL.
 * At most two words of a frame cut by ``rst_core_n`` are checked only with
   ``readout_ready`` held low. With the stream running, two or three came.
