@@ -68,10 +68,11 @@ Open points
 * The cut readout accepts a run of zero words after those sent before the
   cut, up to 544 bank words (about what the FIFO holds). The RTL loses 21 or
   22, which the quadrant had read and the FIFO had taken when the cut came.
-* For a READOUT followed by a START of the same quadrant, the bench now holds
-  the RTL to the outcome that the interface specification states for each
-  spacing (see `survivors <survivors.rst>`__). Quadrants 0 to 2 run the
-  readout at 6 cycles, where the specification has the START taken, so the
-  cuts run fails on this RTL.
+* For a READOUT followed by a START of the same quadrant, the bench holds the
+  RTL to the outcome that the interface specification states for each
+  quadrant and spacing (see `survivors <survivors.rst>`__), and the cuts run
+  passes. The table gave one boundary for every quadrant until its check
+  (commit 554cbea) found that quadrants 0 to 2 differ, and it was corrected
+  in commit f315c98.
 * At most two words of a frame cut by ``rst_core_n`` are checked only with
   ``readout_ready`` held low. With the stream running, two or three came.

@@ -119,91 +119,126 @@ low 40 of every 80 ``clk_fmt`` cycles                       4,258       4,258
 ==========================================================  ==========  ==========
 
 The figures are the ``clk_fmt`` cycle of the last word after the READOUT. In
-the first two rows the times at which the words moved also differ. The
-interface specification gives no readout rate, neither at the quadrant's
-``hist_`` ports nor on the block's stream, so the bench has no rule that these
-times break, and no check was written. A stated rate, for example one word per
-``clk_core`` cycle from a quadrant while ``hist_ready`` stays high, or a bound
-on the end of a READOUT once ``readout_ready`` stays high, would let the
-readout run catch it.
+the first two rows the times at which the words moved also differ.
+
+The interface specification now states the rate (commit f315c98): from the
+first word of a readout to the last, ``hist_valid`` is low in a cycle only if
+``hist_ready`` was low in the cycle before. A monitor of this rule on the
+readout ports of the four quadrants, active in every run, was added together
+with an 800-cycle ``readout_ready`` stall about halfway into a readout of
+quadrant 0 in ``test=readout`` (commit 0b8b509). Built against the
+sign-off's mutated RTL of the quadrant, the readout run fails on mutant 30
+with::
+
+    readout: quadrant 0 readout: hist_valid low in cycle 3995 after 2917 words, with hist_ready high in the cycle before
+
+That first failure comes from the readout with ``readout_ready`` high in 55%
+of the ``clk_fmt`` cycles. With the error limit raised, the long stall adds
+one more in cycle 13,578, after 2,451 words of quadrant 0. The random and core reset runs
+also fail on the mutant, and the workload, cuts and formatter reset runs pass
+on it. The other runs were not tried. On the RTL all twelve runs passed at
+both levels.
+
+The monitor reads ``hist_valid``, ``hist_ready``, ``hist_last`` and
+``ctl_abort`` through ``dut.u_quadrant0`` to ``dut.u_quadrant3``. The
+sign-off's design check refuses that at both levels::
+
+    fail bench/inside: 16 places where the bench reaches inside the design: tb/tdca_tb.sv:631 dut.u_quadrant3, ...
+
+The monitor and the stall were therefore taken out again (commit deef001), and
+mutant 30 stays a survivor. The rule can be checked once the quadrant has a
+bench in which its ports are the design's own ports.
 
 READOUT then START
 ------------------
 
 The table of requests that meet, in the interface specification, gives the
-outcome of a START of a quadrant that follows a READOUT of it. From 1 to 6
-cycles the START is taken and that quadrant's READOUT refused, and from 7
-cycles the readout runs and the START is refused. The cuts run now checks
-this exactly (commit 554cbea). The READOUT carries no payload, and the START
-header follows it after idle cycles, so the spacing is the number of
-``clk_core`` edges from the edge on which the READOUT header moves to the
-edge on which the START header moves. The specification does not say from
-which word of the READOUT packet the cycles count, and with no payload both
-readings agree. These cases now run after the two BIST cuts, so the counts
-are zero.
+outcome of a START of quadrant q that follows a READOUT of q. From 1 to q+3
+cycles the START is taken and the READOUT refused, and from q+4 cycles the
+readout runs and the START is refused. The spacing is the number of
+``clk_core`` edges from the edge on which the READOUT header moves to the edge
+on which the START header moves, with the merge idle and no status frame
+waiting. These cases run after the two BIST cuts of the cuts run, so the
+counts are zero, and a readout that runs is cut by ``rst_fmt_n`` after two
+frames.
 
-Quadrant 3 follows the table at 1, 6, 7 and 12 cycles, quadrant 0 at 1, 7 and
-12, and quadrants 1 and 2 at 7. At 6 cycles quadrants 0 to 2 run the readout
-and refuse the START. These three cases come last, and the run ends with::
+Until commit f315c98 the table gave 1 to 6 and from 7 cycles for every
+quadrant. The check of commit 554cbea failed on quadrants 0 to 2 at 6 cycles,
+where the readout ran, and the table was corrected to follow the merge, which
+visits the quadrants in order, one cycle each.
 
-    cuts, READOUT of quadrant 0 then START 6 cycles later: the readout ran and the START was refused, expected the START taken and the READOUT refused
+The cuts run now tries four spacings for each quadrant, and every case gives
+the stated outcome on the RTL:
 
-Run with Verilator's error limit raised, the cuts run reports the same for
-quadrants 1 and 2 and passes every other step. A scratch copy that tried
-spacings from 2 to 8 cycles in the same way found the READOUT refused up to 3,
-4, 5 and 6 cycles and the readout run from 4, 5, 6 and 7 cycles, for quadrants
-0, 1, 2 and 3. The readout merge steps through the quadrants in order, one
-cycle each, before it starts the readout of its target, so the boundary moves
-by one cycle per quadrant. The check stays in, and the bench fails on this RTL
-until the RTL or the specification is changed.
+========  ====================  ====================
+Quadrant  START taken, READOUT  Readout run, START
+          refused (cycles)      refused (cycles)
+========  ====================  ====================
+0         1, 3                  4, 9
+1         1, 4                  5, 10
+2         1, 5                  6, 11
+3         1, 6                  7, 12
+========  ====================  ====================
+
+One more case follows the row for a START behind a running readout. With
+quadrants 1 and 2 acquiring, a READOUT of every quadrant reads quadrant 0 and
+refuses 1 and 2, and a START of quadrant 3 is sent once 100 words of quadrant
+0 have left the block. The START is taken, quadrant 3's READOUT is refused and
+flagged, and the status frame after quadrant 0's readout shows quadrant 3
+acquiring. Quadrants 1 and 2 are kept acquiring so that only one quadrant is
+read. A first version read quadrants 0 to 2 and took 8,210 cycles more.
 
 Whole runs on the new bench
 ---------------------------
 
-The quadrant's design file had kept the eleven runs of before, so its mutant
-check had never run ``test=cuts``. It now lists the twelve runs (commit
-3df46e7). Its whole run on that bench ends SIGNOFF PASS, with 28 of 30 and
-18 of 20 mutants caught. Mutant 107 is caught, and 3, 30, 94 and 99 remain
-as described above.
+The design and bench checks of both levels pass on commit 036668e. The
+mutant checks were run on the same commit:
 
-The mutant checks of both levels were run again on the bench of commit
-7edc861, before the READOUT then START cases. The top's passes with 29 of 30
-and 20 of 20 caught. Mutant 94 is caught by ``test=timeout``, and 27 remains.
-The quadrant's passes with 28 of 30 and 18 of 20, with 3, 30, 94 and 99
-remaining, the same as before. On commit 554cbea the bench checks of both
-levels fail in ``test=cuts`` with the line above, and the mutant checks were
-not run again, because they need every run to pass with no mutant.
+========  ==========  ==========  =================================
+Level     All         Control     Survivors
+========  ==========  ==========  =================================
+top       29 of 30    20 of 20    27
+quadrant  28 of 30    18 of 20    3, 30, 94, 99
+========  ==========  ==========  =================================
+
+The quadrant's draw had two more mutants proved equivalent and one set aside
+by rule, as before. Top mutant 94 is caught by ``test=timeout``, and the
+survivors are those described above.
 
 Times
 -----
 
-All twelve runs, one after another, with the sign-off's bench builds of
-commits 522e447 (before) and 554cbea (after), run back to back at a load
-average of about 4 on 15 cores. The cuts run after the change was run with
-Verilator's error limit raised, so that it went on to its end past the three
-failing cases.
+All twelve runs, one after another on an otherwise idle machine, with the
+sign-off's bench builds of commit d98ca3a (before, the merge of the corrected
+specification) and commit 036668e (after). The two builds were run back to
+back twice, and each column gives both times. The cuts run before was run
+with Verilator's error limit raised, so that it went on to its end past the
+three failing cases.
 
-=============  ===========  ===========  ==========  =========
-Run            Cycles       Cycles       Before (s)  After (s)
+=============  ===========  ===========  ==============  ==============
+Run            Cycles       Cycles       Before (s)      After (s)
                before       after
-=============  ===========  ===========  ==========  =========
-workload       12,766       12,766       7.63        6.98
-random         16,796       16,796       3.17        2.75
-scarce         11,355       11,355       2.81        3.02
-window         18,011       18,011       3.16        2.81
-timeout        6,317        6,591        0.95        0.98
-high_lines     4,806        4,806        1.15        1.10
-readout        23,356       23,356       3.33        3.05
-bist           30,966       30,966       4.17        4.44
-core_reset     6,841        6,841        1.34        1.01
-fmt_reset      6,646        6,646        1.21        0.97
-intensity      670          670          0.09        0.10
-cuts           52,901       54,415       6.06        6.86
-total                                    35.1        34.1
-=============  ===========  ===========  ==========  =========
+=============  ===========  ===========  ==============  ==============
+workload       12,766       12,766       5.64, 7.64      5.16, 4.93
+random         16,796       16,796       2.71, 3.53      2.66, 2.78
+scarce         11,355       11,355       1.98, 2.37      2.33, 2.22
+window         18,011       18,011       2.44, 2.71      2.71, 2.43
+timeout        6,591        6,591        1.23, 1.23      0.89, 0.92
+high_lines     4,806        4,806        1.16, 1.04      0.74, 0.81
+readout        23,356       23,356       3.18, 3.44      2.98, 2.66
+bist           30,966       30,966       4.09, 2.94      2.97, 3.91
+core_reset     6,841        6,841        1.33, 0.98      1.12, 1.13
+fmt_reset      6,646        6,646        1.03, 0.80      0.90, 0.91
+intensity      670          670          0.06, 0.06      0.10, 0.07
+cuts           54,415       58,619       5.32, 5.01      6.62, 5.98
+total                                    30.2, 31.7      29.2, 28.7
+=============  ===========  ===========  ==============  ==============
 
-The totals differ by about a second between repeats, more than the change
-adds. The new step adds 274 cycles to the timeout run, and the READOUT then
-START cases add 1,514 to the cuts run. The sign-off's bench check gave a
-simulation time of 37.1 s for the twelve runs before and 33.6 s after, where
-the cuts run stopped at its first failing case.
+The times of one run vary by up to 2 s between repeats, more than the change
+adds. The cuts run gains 4,204 cycles, most of them in the quadrant 0 readout
+behind which the START of quadrant 3 is sent. The sign-off's bench check,
+with both levels run at once at four jobs each, gave 37.9 s (top) and 39.6 s
+(quadrant) for the twelve runs after, and 28.3 s and 27.9 s before, where the
+cuts run stopped at its first failing case. The bench with the monitor took
+40.4 s in the top's check, which printed ``the runs took 40 s in all; over
+40 s makes gatesim and mutants slow``.
