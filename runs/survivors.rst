@@ -6,7 +6,8 @@ survivors at each. Each was run again alone, with the sign-off's mutated RTL
 and the sign-off's bench build, against the bench of this change. Three of
 the top's survivors are now caught by new steps, and one of the quadrant's is
 caught by the ``test=cuts`` run, which the quadrant's sign-off bench did not
-yet have.
+yet have. A later step of ``test=timeout`` catches top mutant 94, the last
+survivor of the top's control draw.
 
 Caught
 ------
@@ -21,6 +22,9 @@ top 92        ``IDLE`` case match inverted  ``cuts, refusals after a cut readout
               for the merge's quadrant      expected 0000000405050505``
 top 93        ``line_open`` of quadrant 3   ``cuts, gates in a core reset: tdc_edge 54 high in cycle 561 while
               converter 6 never reset       rst_core_n is asserted, with its pixel line high``
+top 94        ``level != 2'd0`` stuck at 0  ``timeout, release behind a queued code: quadrant 1: pixel 62 armed
+              in ``waiting`` of quadrant 1  again in cycle 2304, before pixel 32's code ahead of it on converter 8
+              converter 8                   was collected (pixel 32 armed again in cycle 2342)``
 quadrant 107  ``bist_b_done`` stuck at 1    ``cuts, BIST fmt cut in the FIFO port B phase: BIST finished within 5224
               for ``bist_done``             cycles``
 ============  ============================  =========================================================================
@@ -37,6 +41,28 @@ Mutant 92 leaves the merge's quadrant pointer where a cut readout stopped
 until a status frame passes. A READOUT to every quadrant right after a cut in
 quadrant 1 then starts at quadrant 1, and quadrant 0 is neither read nor
 flagged.
+
+Mutant 94 ends the guard of converter 8 of quadrant 1 while its queue still
+holds the code of the converter's previous pixel, so the timed-out pixel is
+released before that code is collected. The timeout run now ends with a step
+that builds this case (commit 7edc861). The sixteen bank 0 pixels hold every
+converter with ``ARM_TIMEOUT`` at 1023, pixel 4k on converter k. Pixel 32
+fires alone first, so its code is the last one collected and the collector's
+pointer rests after converter 8, and pixel 32 then takes converter 8 again.
+Pixel 62 is enabled and waits, and ``ARM_TIMEOUT`` is set to 1. Converters 8
+to 15 then get their codes in one cycle and converters 0 to 7 one cycle
+later. Pixel 62 takes converter 8 and times out, while the collector takes
+the fifteen other codes of bank 0 first, one a cycle.
+
+The collection itself is not seen at the ports, so the step times it with the
+dead time (30 cycles). Pixel 32 is armed again ``DEAD_TIME`` + 1 cycles after
+its collection, and pixel 62, released no earlier than the cycle after it,
+is armed again at the earliest ``DEAD_TIME`` - 1 cycles before pixel 32. On
+the RTL, pixel 62 is armed again 24 cycles after the burst and pixel 32 53
+cycles after it, which meets the bound exactly in all four quadrants. On the
+mutant, pixel 62 comes 15 cycles after the burst in quadrant 1. The step also
+checks that each bank 0 pixel was captured on its converter in the planned
+cycle, so a change of the set-up shows as a failure and not as a pass.
 
 Mutant 107 keeps ``bist_done`` high from one BIST to the next, so the second
 BIST of the cuts run finishes with the FIFO tests.
@@ -69,52 +95,150 @@ Open
 ----
 
 Quadrant mutant 30 counts a read in flight in every cycle after a cycle
-without one. The words are the same, and in every run the cycle counts were
-the same as on the RTL, including the readout run with backpressure and the
-READOUT of the formatter reset run with ``readout_ready`` held high. With the
-stream never stalled the readout issues in every cycle, so a bound on the
-READOUT time with ``readout_ready`` high would not catch it.
+without one. After a stall of ``hist_ready`` that has filled the quadrant's
+output buffer, with no read in flight, the RTL issues a read in the cycle in
+which ``hist_ready`` returns, and the mutant one cycle later. If the stream
+takes a word in that cycle and in each of the next three, the mutant's buffer
+is empty in the cycle after, and ``hist_valid`` is low for that cycle. The
+words are the same. The lost cycle reaches the ports only when the stream has
+stalled long enough to fill the readout FIFO and then runs faster than the
+quadrant, so that the FIFO empties before the readout ends.
 
-Top mutant 94 lets converter 8 of quadrant 1 leave its guard while its queue
-still holds an earlier code. It can be reached when the collector is held up
-by codes of one bank, and shows as the timed-out pixel being armed again
-before that code is collected. No step yet sets this up, because converter 8
-must be the lowest free one at the grant and the collector's pointer must
-place its queue late.
+A scratch copy of the bench, which was not committed, read quadrant 0 alone
+under fixed ``readout_ready`` patterns and timed each word from the READOUT,
+on the RTL and on the sign-off's mutated RTL of the quadrant:
+
+==========================================================  ==========  ==========
+``readout_ready``                                           RTL         Mutant
+==========================================================  ==========  ==========
+low for 1,500 ``clk_core`` cycles, then high                4,086       4,087
+low for 600 cycles, then low 3 of every 40 ``clk_fmt``      3,369       3,370
+low 4 of every 9 ``clk_fmt`` cycles                         3,820       3,820
+low 1 of every 2 ``clk_fmt`` cycles                         4,242       4,242
+low 40 of every 80 ``clk_fmt`` cycles                       4,258       4,258
+==========================================================  ==========  ==========
+
+The figures are the ``clk_fmt`` cycle of the last word after the READOUT. In
+the first two rows the times at which the words moved also differ.
+
+The interface specification now states the rate (commit f315c98): from the
+first word of a readout to the last, ``hist_valid`` is low in a cycle only if
+``hist_ready`` was low in the cycle before. A monitor of this rule on the
+readout ports of the four quadrants, active in every run, was added together
+with an 800-cycle ``readout_ready`` stall about halfway into a readout of
+quadrant 0 in ``test=readout`` (commit 0b8b509). Built against the
+sign-off's mutated RTL of the quadrant, the readout run fails on mutant 30
+with::
+
+    readout: quadrant 0 readout: hist_valid low in cycle 3995 after 2917 words, with hist_ready high in the cycle before
+
+That first failure comes from the readout with ``readout_ready`` high in 55%
+of the ``clk_fmt`` cycles. With the error limit raised, the long stall adds
+one more in cycle 13,578, after 2,451 words of quadrant 0. The random and core reset runs
+also fail on the mutant, and the workload, cuts and formatter reset runs pass
+on it. The other runs were not tried. On the RTL all twelve runs passed at
+both levels.
+
+The monitor reads ``hist_valid``, ``hist_ready``, ``hist_last`` and
+``ctl_abort`` through ``dut.u_quadrant0`` to ``dut.u_quadrant3``. The
+sign-off's design check refuses that at both levels::
+
+    fail bench/inside: 16 places where the bench reaches inside the design: tb/tdca_tb.sv:631 dut.u_quadrant3, ...
+
+The monitor and the stall were therefore taken out again (commit deef001), and
+mutant 30 stays a survivor. The rule can be checked once the quadrant has a
+bench in which its ports are the design's own ports.
+
+READOUT then START
+------------------
+
+The table of requests that meet, in the interface specification, gives the
+outcome of a START of quadrant q that follows a READOUT of q. From 1 to q+3
+cycles the START is taken and the READOUT refused, and from q+4 cycles the
+readout runs and the START is refused. The spacing is the number of
+``clk_core`` edges from the edge on which the READOUT header moves to the edge
+on which the START header moves, with the merge idle and no status frame
+waiting. These cases run after the two BIST cuts of the cuts run, so the
+counts are zero, and a readout that runs is cut by ``rst_fmt_n`` after two
+frames.
+
+Until commit f315c98 the table gave 1 to 6 and from 7 cycles for every
+quadrant. The check of commit 554cbea failed on quadrants 0 to 2 at 6 cycles,
+where the readout ran, and the table was corrected to follow the merge, which
+visits the quadrants in order, one cycle each.
+
+The cuts run now tries four spacings for each quadrant, and every case gives
+the stated outcome on the RTL:
+
+========  ====================  ====================
+Quadrant  START taken, READOUT  Readout run, START
+          refused (cycles)      refused (cycles)
+========  ====================  ====================
+0         1, 3                  4, 9
+1         1, 4                  5, 10
+2         1, 5                  6, 11
+3         1, 6                  7, 12
+========  ====================  ====================
+
+One more case follows the row for a START behind a running readout. With
+quadrants 1 and 2 acquiring, a READOUT of every quadrant reads quadrant 0 and
+refuses 1 and 2, and a START of quadrant 3 is sent once 100 words of quadrant
+0 have left the block. The START is taken, quadrant 3's READOUT is refused and
+flagged, and the status frame after quadrant 0's readout shows quadrant 3
+acquiring. Quadrants 1 and 2 are kept acquiring so that only one quadrant is
+read. A first version read quadrants 0 to 2 and took 8,210 cycles more.
 
 Whole runs on the new bench
 ---------------------------
 
-The quadrant's design file had kept the eleven runs of before, so its mutant
-check had never run ``test=cuts``. It now lists the twelve runs (commit
-3df46e7). Its whole run on that bench ends SIGNOFF PASS, with 28 of 30 and
-18 of 20 mutants caught. Mutant 107 is caught, and 3, 30, 94 and 99 remain
-as described above.
+The design and bench checks of both levels pass on commit 036668e. The
+mutant checks were run on the same commit:
+
+========  ==========  ==========  =================================
+Level     All         Control     Survivors
+========  ==========  ==========  =================================
+top       29 of 30    20 of 20    27
+quadrant  28 of 30    18 of 20    3, 30, 94, 99
+========  ==========  ==========  =================================
+
+The quadrant's draw had two more mutants proved equivalent and one set aside
+by rule, as before. Top mutant 94 is caught by ``test=timeout``, and the
+survivors are those described above.
 
 Times
 -----
 
-All twelve runs, one after another, with the sign-off's bench build. The
-machine carried other jobs (load average 10 to 11 on 15 cores), so the
-totals vary by some seconds between repeats.
+All twelve runs, one after another on an otherwise idle machine, with the
+sign-off's bench builds of commit d98ca3a (before, the merge of the corrected
+specification) and commit 036668e (after). The two builds were run back to
+back twice, and each column gives both times. The cuts run before was run
+with Verilator's error limit raised, so that it went on to its end past the
+three failing cases.
 
-=============  ===========  ==========  =========
-Run            Cycles       Before (s)  After (s)
-=============  ===========  ==========  =========
-workload       12,766       6.09        5.41
-random         16,796       3.02        2.80
-scarce         11,355       2.33        2.37
-window         18,011       2.85        3.23
-timeout        6,317        0.95        1.08
-high_lines     4,806        1.37        1.17
-readout        23,356       2.94        2.97
-bist           30,966       3.62        2.81
-core_reset     6,841        1.38        1.05
-fmt_reset      6,646        0.96        1.05
-intensity      670          0.10        0.07
-cuts           52,901       5.90        4.46
-total                       31.5        28.5
-=============  ===========  ==========  =========
+=============  ===========  ===========  ==============  ==============
+Run            Cycles       Cycles       Before (s)      After (s)
+               before       after
+=============  ===========  ===========  ==============  ==============
+workload       12,766       12,766       5.64, 7.64      5.16, 4.93
+random         16,796       16,796       2.71, 3.53      2.66, 2.78
+scarce         11,355       11,355       1.98, 2.37      2.33, 2.22
+window         18,011       18,011       2.44, 2.71      2.71, 2.43
+timeout        6,591        6,591        1.23, 1.23      0.89, 0.92
+high_lines     4,806        4,806        1.16, 1.04      0.74, 0.81
+readout        23,356       23,356       3.18, 3.44      2.98, 2.66
+bist           30,966       30,966       4.09, 2.94      2.97, 3.91
+core_reset     6,841        6,841        1.33, 0.98      1.12, 1.13
+fmt_reset      6,646        6,646        1.03, 0.80      0.90, 0.91
+intensity      670          670          0.06, 0.06      0.10, 0.07
+cuts           54,415       58,619       5.32, 5.01      6.62, 5.98
+total                                    30.2, 31.7      29.2, 28.7
+=============  ===========  ===========  ==============  ==============
 
-The new steps add 175 cycles to the scarce run, 200 to the timeout run and
-385 to the cuts run.
+The times of one run vary by up to 2 s between repeats, more than the change
+adds. The cuts run gains 4,204 cycles, most of them in the quadrant 0 readout
+behind which the START of quadrant 3 is sent. The sign-off's bench check,
+with both levels run at once at four jobs each, gave 37.9 s (top) and 39.6 s
+(quadrant) for the twelve runs after, and 28.3 s and 27.9 s before, where the
+cuts run stopped at its first failing case. The bench with the monitor took
+40.4 s in the top's check, which printed ``the runs took 40 s in all; over
+40 s makes gatesim and mutants slow``.
