@@ -11,6 +11,12 @@ gds = "build/quadrant/final.gds"
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 
+# Readout port at the quadrant's own pins
+[[extra_bench]]
+top = "tdca_quadrant_tb"
+files = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v", "tb/tdca_quadrant_tb.sv"]
+plusargs = ["+test=stream", "+test=abort"]
+
 # Modes
 [[mode]]
 name = "func"
