@@ -7,7 +7,9 @@ and the sign-off's bench build, against the bench of this change. Three of
 the top's survivors are now caught by new steps, and one of the quadrant's is
 caught by the ``test=cuts`` run, which the quadrant's sign-off bench did not
 yet have. A later step of ``test=timeout`` catches top mutant 94, the last
-survivor of the top's control draw.
+survivor of the top's control draw. Quadrant mutant 30 is caught by the
+quadrant's own testbench, which the quadrant's sign-off runs as an extra
+bench.
 
 Caught
 ------
@@ -25,6 +27,9 @@ top 93        ``line_open`` of quadrant 3   ``cuts, gates in a core reset: tdc_e
 top 94        ``level != 2'd0`` stuck at 0  ``timeout, release behind a queued code: quadrant 1: pixel 62 armed
               in ``waiting`` of quadrant 1  again in cycle 2304, before pixel 32's code ahead of it on converter 8
               converter 8                   was collected (pixel 32 armed again in cycle 2342)``
+quadrant 30   ``request_valid`` stuck at 1  ``stream, readout with stalls: hist_valid low in cycle 7038 after 704
+              in the readout's occupancy    words, with hist_ready high in the cycle before``
+              sum                           (``tdca_quadrant_tb``)
 quadrant 107  ``bist_b_done`` stuck at 1    ``cuts, BIST fmt cut in the FIFO port B phase: BIST finished within 5224
               for ``bist_done``             cycles``
 ============  ============================  =========================================================================
@@ -87,14 +92,22 @@ quadrant 99    ``issue`` stuck at 1 for           The address changes only in cy
                ``read_address``                   clear-on-read zeroing follows the read enable.
 =============  =================================  ==============================================================
 
+At the quadrant's own ports, mutant 3 does show. The mutant runs start the
+registers from all ones, so ``hist_last`` is high with ``hist_valid`` low from
+the reset until the first readout writes buffer entry 0. A scratch copy of
+the quadrant testbench with a check that ``hist_last`` is low while
+``hist_valid`` is low failed on a copy of the RTL without that reset, in cycle
+4 of ``test=stream``. The interface specification does not define
+``hist_last`` without a valid word, so the committed bench does not check it.
+
 Top mutant 27 differs at ``intensity_out`` only if the synchronized reset
 could fall and rise between two ``clk_fmt`` edges. In functional use
 (``scan_mode`` at 0) the two-stage synchronizer rules that out.
 
-Open
-----
+Quadrant mutant 30
+------------------
 
-Quadrant mutant 30 counts a read in flight in every cycle after a cycle
+Mutant 30 counts a read in flight in every cycle after a cycle
 without one. After a stall of ``hist_ready`` that has filled the quadrant's
 output buffer, with no read in flight, the RTL issues a read in the cycle in
 which ``hist_ready`` returns, and the mutant one cycle later. If the stream
@@ -145,9 +158,89 @@ sign-off's design check refuses that at both levels::
 
     fail bench/inside: 16 places where the bench reaches inside the design: tb/tdca_tb.sv:631 dut.u_quadrant3, ...
 
-The monitor and the stall were therefore taken out again (commit deef001), and
-mutant 30 stays a survivor. The rule can be checked once the quadrant has a
-bench in which its ports are the design's own ports.
+The monitor and the stall were therefore taken out again (commit deef001).
+The quadrant testbench below checks the rule at the quadrant's own ports.
+
+Quadrant testbench
+------------------
+
+``tb/tdca_quadrant_tb.sv`` has ``tdca_quadrant`` itself as its design, so it
+reads the readout port at the quadrant's own pins. It drives the
+configuration and control ports and ``hist_ready``, and a small converter
+model returns a code one or two cycles after each rising ``tdc_edge``. It
+fires the 64 pixel lines one at a time, so that each code belongs to the
+pixel that fired, and keeps the expected count of every bin. A monitor checks
+every cycle of a readout against the quadrant partition section of the
+interface specification: 4,096 words in bank order with the expected counts,
+``hist_last`` with the 4,096th word only, a stalled word held unchanged, and
+``hist_valid`` low only after a cycle with ``hist_ready`` low. It also checks
+``ctl_busy`` and ``ctl_drained`` through every clear and readout, a
+``ctl_rejected`` pulse within two cycles of each refused request and at no
+other time, and, after ``ctl_abort`` in cycle A, no word from cycle A+1 and
+the quadrant drained in cycle A+4.
+
+=================  ======  ============================================================================
+Run                Cycles  Steps
+=================  ======  ============================================================================
+``+test=stream``   26,036  ``ctl_abort`` while idle, a clear with a READOUT, a CLEAR and a
+                           ``ctl_abort`` during it, a readout with ``hist_ready`` high, 192 codes
+                           from three rounds of pixel firings with a CLEAR refused while acquiring,
+                           a readout with stalls of 1 to 600 cycles, a readout in bursts of four
+                           with gaps of 1 to 4 cycles, alternate cycles, 2 of 3 cycles and random
+                           70%, with a 400-cycle stall and a READOUT, CLEAR and BIST start refused
+                           after 300 words, then a clear and a readout in bursts of four that must
+                           read zero
+``+test=abort``    38,793  the same clear and counts, then readouts cut before the first word, while
+                           words move, 200 cycles into a 400-cycle stall, as the stream resumes after
+                           a stall, under single-cycle gaps and in a stall 6 words before the last, a
+                           full readout that must return every count, and with clear-on-read a
+                           readout cut after 1,200 words, a full readout and a readout that must
+                           read zero
+=================  ======  ============================================================================
+
+After a clear-on-read readout that is cut, the words that it sent read zero
+in the next readout. Words that it read ahead may read zero too, and the bench
+accepts them only as a run of zeros that starts at the first word not sent.
+
+In the sign-off's builds, with other checks running beside them, the stream
+run took 0.70 and 0.72 s and the abort run 1.01 and 1.31 s in the mutant
+check with no mutant on. With coverage they took 1.11 s and 1.34 s. Run
+directly in the simulator that ``make bench`` uses, each takes about 1.2 s.
+
+Mutant 30 fails the stream run in the readout with stalls, at the end of the
+first stall (300 cycles after word 700). The RTL issues a read in the cycle
+in which ``hist_ready`` returns and sends a word in every cycle. The mutant
+issues it one cycle later, so its buffer is empty in the fifth cycle::
+
+    stream, readout with stalls: hist_valid low in cycle 7038 after 704 words, with hist_ready high in the cycle before
+
+A hand-made copy of the readout with the same change fails the stream run at
+the same line and passes the abort run.
+
+The quadrant's mutant and coverage checks were run on commit 632f276, without
+the extra bench, and on commit cc1d8ff, with it. The draw is the same in
+both:
+
+===================  ==========  ==========  ==================
+Quadrant check       All         Control     Survivors
+===================  ==========  ==========  ==================
+without extra bench  28 of 30    18 of 20    3, 30, 94, 99
+with extra bench     29 of 30    18 of 20    3, 94, 99
+===================  ==========  ==========  ==================
+
+The run with the extra bench reports::
+
+    PASS  mutants      2 of 2 items passed, 394 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+Coverage is 98.98% of lines (486 of 491) and 98.08% of branches (204 of 208)
+in both runs, so the extra bench reaches no line that the top-level bench
+misses. An extra bench does not count at a release, so there the quadrant's
+mutant count is the one without it, 28 of 30 and 18 of 20, and mutant 30
+remains a survivor. The sign-off's bench check of commit cc1d8ff passed and
+ran the twelve runs of ``tdca_tb`` only. Gate-level simulation was not run
+with the extra bench.
 
 READOUT then START
 ------------------
