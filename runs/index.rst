@@ -30,4 +30,6 @@ quadrant sign-off 3    3df46e7   SIGNOFF PASS         +0.97    0       +0.097   
 top sign-off 4         838936e   SIGNOFF FAIL         +1.12    0       +0.027   0         0      0.232           `top fixes <top_fixes.rst>`__
 top sign-off 5         3df46e7   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `survivors <survivors.rst>`__
 clean rebuild 2        522e447   every step passed    +1.12    0       +0.027   0         0      0.232           `release <release.rst>`__
+quadrant sign-off 4    40ab173   SIGNOFF PASS         +0.97    0       +0.097   0         0      0.479           `release <release.rst>`__
+top sign-off 6         40ab173   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================

@@ -16,17 +16,18 @@ in [runs/top_routed.png](runs/top_routed.png).
 
 ## Status
 
-- **Both levels are signed off.** The quadrant's whole sign-off run ends
-  SIGNOFF PASS with 28 checks passed (layout of commit 322f567, bench of
-  commit 3df46e7), and the top's ends SIGNOFF PASS with 30 checks passed
-  (layout of commit 69457d9, on that quadrant, same bench). Both are recorded
-  in `runs/signoff.csv`, with excerpts in `runs/signoff_quadrant.txt` and
-  `runs/signoff_top.txt`. `signoff/pending` is empty.
-- `make signoff` from a clean checkout of commit 7a1b6a4 rebuilt both levels
-  to GDS and passed every step: both whole sign-off runs (their figures
-  within 2% of `runs/signoff.csv`), the project's own checks and the
-  hand-off views ([runs/release.rst](runs/release.rst)). `.ci/run` passed in
-  a clean clone of commit 326a1f4 with an empty HOME in 18 minutes.
+- **Both levels are signed off.** `make signoff` at commit 40ab173 ran the
+  whole sign-off of the quadrant and then of the top, which end SIGNOFF PASS
+  with 29 and 31 checks passed, and every one of the project's own checks
+  passed ([runs/release.rst](runs/release.rst)). Its layouts are those that
+  `make signoff` rebuilt from a clean checkout of commit 522e447 on a new
+  machine, which also passed every step, with slacks, cell counts and areas
+  equal to those recorded in `runs/signoff.csv`. The layout scripts and RTL
+  are unchanged since commit 69457d9. Excerpts of the reports are in
+  `runs/signoff_quadrant.txt` and `runs/signoff_top.txt`. `signoff/pending` is
+  empty.
+- `.ci/run` passed in a clean clone of commit 632f276 with an empty HOME in
+  16.5 minutes.
 - The project's own checks pass on the sign-off runs: flat timing in every
   mode and corner, edge paths, hold buffers, current density, scan shift, the
   four-state reset check, floorplan and channels.
@@ -36,16 +37,24 @@ in [runs/top_routed.png](runs/top_routed.png).
   the `readout_first` output, the quadrant's readout abort (`ctl_abort`) and
   the line-hold cell ahead of each edge gate. The bench checks that failed on
   the old RTL are listed in [runs/cuts.rst](runs/cuts.rst).
-- Open, with reasons in [runs/survivors.rst](runs/survivors.rst) and
-  [runs/cuts.rst](runs/cuts.rst):
-  - Two mutants survive that a test could reach: quadrant 30 (a read in
-    flight counted once too often after a stall, which changes no word and no
-    cycle count in any run) and top 94 (a converter's guard ends while its
-    queue holds a code, which no run sets up yet). Four more survivors change
-    no output at the block's ports.
-  - For a READOUT followed closely by a START of the same quadrant, the bench
-    accepts either outcome if it is flagged, though the interface
-    specification now states which outcome each spacing gives.
+- The bench holds a READOUT followed by a START of the same quadrant to the
+  outcome that the interface specification gives for each spacing. The
+  boundary there was corrected to depend on the quadrant, after this check
+  found quadrants 0 to 2 differing from the earlier text.
+- Open, with reasons in [runs/survivors.rst](runs/survivors.rst):
+  - Four mutants survive (quadrant 3, 94 and 99, top 27). The reasons given
+    there argue that none changes an output of the block while that output
+    is defined, and no test shows it. Quadrant mutant 30 is
+    caught only by the quadrant's own testbench, which sign-off runs as an
+    extra bench and which does not count at a release.
+  - The quadrant's macros see the clock 0.66 to 0.70 ns ahead of their bank
+    registers at the slow corner, against the plan's 0.8 ns. Setup and hold
+    at the macros meet in sign-off.
+  - The sign-off's comparison of the quadrant's final netlist with its RTL
+    rests one of 13,627 compare points (`ctl_dropped[2]`) on 20,000 random
+    cycles instead of a proof.
+  - The layouts have no metal or Activ fill, and the density rules were not
+    checked at either level. Both are left to the chip.
   - The router's own final report reads -0.016 ns of hold at the slow corner
     with both corners loaded in one session. Sign-off and flat timing, one
     corner a session, read +0.044 ns there.
@@ -54,9 +63,9 @@ in [runs/top_routed.png](runs/top_routed.png).
 ## Targets and results
 
 Figures name the run and commit that made them. "Sign-off" is a run of the
-`signoff` command; "own" is one of the project's scripts. Quadrant figures
-come from the layout of commit 322f567 and top figures from that of commit
-69457d9, both with the bench of commit 3df46e7.
+`signoff` command; "own" is one of the project's scripts. Every figure comes
+from `make signoff` at commit 40ab173, on the layouts rebuilt from a clean
+checkout of commit 522e447.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -73,9 +82,10 @@ come from the layout of commit 322f567 and top figures from that of commit
 | Static IR drop | 2.0% quadrant, 1.0% top | 0.05% quadrant, 0.14% top | sign-off |
 | Current density | technology LEF's DC limits | worst 0.105 of limit (quadrant), 0.234 (top) | own current density on sign-off's currents |
 | Hold buffers | under 10% of cell area | 0.40% quadrant, 2.13% top | own hold buffers |
+| Macro clock lead, quadrant | about 0.8 ns at slow | 0.66 to 0.70 ns | own hold buffers on sign-off parasitics |
 | DRC, LVS, antennas | no violation | clean at both levels | sign-off |
-| Coverage | 90% lines and branches | 99.0% and 97.6% | sign-off coverage |
-| Mutants | 85% and 70% caught | quadrant 93% and 90%, top 97% and 95% | sign-off mutants |
+| Coverage | 90% lines and branches | quadrant 99.0% and 98.1%, top 98.7% and 98.1% | sign-off coverage |
+| Mutants | 85% and 70% caught | quadrant 97% and 90% (93% and 90% without its extra bench), top 97% and 100% | sign-off mutants |
 | Kit update by ECO | no banned cell, 5% changes | not started | |
 
 Cell counts: the quadrant synthesizes to 22,625 cells with 4,091 registers and
