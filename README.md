@@ -26,8 +26,8 @@ in [runs/top_routed.png](runs/top_routed.png).
   are unchanged since commit 69457d9. Excerpts of the reports are in
   `runs/signoff_quadrant.txt` and `runs/signoff_top.txt`. `signoff/pending` is
   empty.
-- `.ci/run` passed in a clean clone of commit 632f276 with an empty HOME in
-  16.5 minutes.
+- `.ci/run` passed in a clean clone of commit 3b2189c with an empty HOME in
+  15.5 minutes.
 - The project's own checks pass on the sign-off runs: flat timing in every
   mode and corner, edge paths, hold buffers, current density, scan shift, the
   four-state reset check, floorplan and channels.
