@@ -1,0 +1,31 @@
+# Checks of the kit update's ECO
+
+ECO_RESULTS := $(BUILD)/eco
+ECO_CASES := $(ECO_RESULTS)/cases
+KIT_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+KIT_SET_RC ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+PYTHON ?= python3
+
+.PHONY: eco-parasitics eco-parasitics-case eco-cases
+
+eco-cases: eco-parasitics-case
+
+# Extraction rules and layer RC with the kit update's Metal2 to Metal5 capacitance
+eco-parasitics:
+	$(PYTHON) scripts/scale_parasitics.py --rules $(KIT_RCX_RULES) --set-rc $(KIT_SET_RC) \
+	  --out $(ECO_RESULTS)/parasitics
+
+# Show the scaling failing on rules without Metal4, then compare a few values of the update with the kit
+eco-parasitics-case: eco-parasitics
+	$(PYTHON) tests/cases/rules_without_metal4.py --rules $(KIT_RCX_RULES) \
+	  --out $(ECO_CASES)/no_metal4/IHP_rcx_patterns.rules
+	@log=$(ECO_CASES)/no_metal4/run.log; \
+	$(PYTHON) scripts/scale_parasitics.py --rules $(ECO_CASES)/no_metal4/IHP_rcx_patterns.rules \
+	  --set-rc $(KIT_SET_RC) --out $(ECO_CASES)/no_metal4/out > $$log 2>&1; status=$$?; \
+	grep 'FAIL' $$log; \
+	if [ $$status -eq 1 ] && grep -q '^scale_parasitics: FAIL, .*Metal4' $$log; then \
+	  echo "scale_parasitics: rules without Metal4 refused, as they must be"; \
+	else echo "scale_parasitics: rules without Metal4 were not refused (exit $$status)"; exit 1; fi
+	$(PYTHON) tests/cases/scaled_rules_spot.py --kit-rules $(KIT_RCX_RULES) \
+	  --rules $(ECO_RESULTS)/parasitics/IHP_rcx_patterns.rules \
+	  --kit-set-rc $(KIT_SET_RC) --set-rc $(ECO_RESULTS)/parasitics/setRC.tcl
