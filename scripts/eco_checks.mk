@@ -6,9 +6,14 @@ KIT_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patt
 KIT_SET_RC ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 PYTHON ?= python3
 
-.PHONY: eco-parasitics eco-parasitics-case eco-cases
+ECO_QUADRANT_DEF ?= $(ECO_RESULTS)/quadrant/final.def
+ECO_TDCA_DEF ?= $(ECO_RESULTS)/tdca/final.def
+ECO_QUADRANT_NETLIST ?= $(ECO_RESULTS)/signoff/quadrant/layout/final.v
+ECO_TDCA_NETLIST ?= $(ECO_RESULTS)/signoff/tdca/layout/final.v
 
-eco-cases: eco-parasitics-case
+.PHONY: eco-parasitics eco-parasitics-case banned-cells-quadrant banned-cells-tdca banned-cells-case eco-cases
+
+eco-cases: eco-parasitics-case banned-cells-case
 
 # Extraction rules and layer RC with the kit update's Metal2 to Metal5 capacitance
 eco-parasitics:
@@ -29,3 +34,21 @@ eco-parasitics-case: eco-parasitics
 	$(PYTHON) tests/cases/scaled_rules_spot.py --kit-rules $(KIT_RCX_RULES) \
 	  --rules $(ECO_RESULTS)/parasitics/IHP_rcx_patterns.rules \
 	  --kit-set-rc $(KIT_SET_RC) --set-rc $(ECO_RESULTS)/parasitics/setRC.tcl
+
+# Banned cells left in each level's DEF and netlist
+banned-cells-quadrant:
+	$(PYTHON) scripts/check_banned.py --def $(ECO_QUADRANT_DEF) --netlist $(ECO_QUADRANT_NETLIST) --level quadrant
+
+banned-cells-tdca:
+	$(PYTHON) scripts/check_banned.py --def $(ECO_TDCA_DEF) --netlist $(ECO_TDCA_NETLIST) --level tdca
+
+# Show the check failing on one banned delay cell
+banned-cells-case:
+	@mkdir -p $(ECO_CASES)
+	@log=$(ECO_CASES)/banned_cell.log; \
+	$(PYTHON) scripts/check_banned.py --def tests/cases/banned_cell.def --netlist tests/cases/banned_cell.v \
+	  --level case > $$log 2>&1; status=$$?; \
+	grep -E 'dlygate4sd3|FAIL' $$log; \
+	if [ $$status -eq 1 ] && grep -q -E '^sg13g2_dlygate4sd3_1 +1 +1$$' $$log; then \
+	  echo "check_banned: banned delay cell caught in the DEF and the netlist"; \
+	else echo "check_banned: banned delay cell missed (exit $$status)"; exit 1; fi
