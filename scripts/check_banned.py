@@ -9,17 +9,6 @@ from collections import Counter
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_netlists  # noqa: E402
 
-BANNED = [
-    "sg13g2_dlygate4sd1_1",
-    "sg13g2_dlygate4sd2_1",
-    "sg13g2_dlygate4sd3_1",
-    "sg13g2_buf_16",
-    "sg13g2_inv_16",
-    "sg13g2_sdfrbpq_1",
-    "sg13g2_sdfrbp_1",
-    "sg13g2_sdfbbp_1",
-]
-
 
 def progress(text):
     print(f"check_banned: {text}", flush=True)
@@ -60,9 +49,9 @@ def main():
 
     # Print each banned master's count, zeros included
     print(f"{'master':<24}" + "".join(f"{kind:>10}" for kind, _ in censuses))
-    for master in BANNED:
+    for master in eco_netlists.BANNED:
         print(f"{master:<24}" + "".join(f"{masters[master]:>10}" for _, masters in censuses))
-    totals = [sum(masters[master] for master in BANNED) for _, masters in censuses]
+    totals = [sum(masters[master] for master in eco_netlists.BANNED) for _, masters in censuses]
     print(f"{'total':<24}" + "".join(f"{total:>10}" for total in totals))
 
     level = f"{args.level}: " if args.level else ""

@@ -10,10 +10,13 @@ ECO_QUADRANT_DEF ?= $(ECO_RESULTS)/quadrant/final.def
 ECO_TDCA_DEF ?= $(ECO_RESULTS)/tdca/final.def
 ECO_QUADRANT_NETLIST ?= $(ECO_RESULTS)/signoff/quadrant/layout/final.v
 ECO_TDCA_NETLIST ?= $(ECO_RESULTS)/signoff/tdca/layout/final.v
+FROZEN_QUADRANT_DEF ?= $(BUILD)/quadrant/final.def
+FROZEN_TDCA_DEF ?= $(BUILD)/tdca/final.def
 
-.PHONY: eco-parasitics eco-parasitics-case banned-cells-quadrant banned-cells-tdca banned-cells-case eco-cases
+.PHONY: eco-parasitics eco-parasitics-case banned-cells-quadrant banned-cells-tdca banned-cells-case \
+  eco-changes-quadrant eco-changes-tdca eco-changes-case eco-cases
 
-eco-cases: eco-parasitics-case banned-cells-case
+eco-cases: eco-parasitics-case banned-cells-case eco-changes-case
 
 # Extraction rules and layer RC with the kit update's Metal2 to Metal5 capacitance
 eco-parasitics:
@@ -52,3 +55,28 @@ banned-cells-case:
 	if [ $$status -eq 1 ] && grep -q -E '^sg13g2_dlygate4sd3_1 +1 +1$$' $$log; then \
 	  echo "check_banned: banned delay cell caught in the DEF and the netlist"; \
 	else echo "check_banned: banned delay cell missed (exit $$status)"; exit 1; fi
+
+# Cells added, removed, resized or moved by the ECO, and macros out of place
+eco-changes-quadrant:
+	$(PYTHON) scripts/check_eco_changes.py --frozen $(FROZEN_QUADRANT_DEF) --eco $(ECO_QUADRANT_DEF) \
+	  --settings flow/quadrant/settings.tcl --level quadrant
+
+eco-changes-tdca:
+	$(PYTHON) scripts/check_eco_changes.py --frozen $(FROZEN_TDCA_DEF) --eco $(ECO_TDCA_DEF) \
+	  --settings flow/top/settings.tcl --level tdca
+
+# Show the check failing on six resized cells of 100 and on a moved macro, and passing at exactly 5%
+eco-changes-case:
+	$(PYTHON) tests/cases/eco_change_defs.py --out $(ECO_CASES)/changes
+	@cases=$(ECO_CASES)/changes; \
+	run() { $(PYTHON) scripts/check_eco_changes.py --frozen $$cases/frozen.def --eco $$cases/$$1.def \
+	  --settings flow/quadrant/settings.tcl --level $$1 > $$cases/$$1.log 2>&1; }; \
+	run resized; status=$$?; grep 'check_eco_changes: FAIL' $$cases/resized.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL, resized: changes 6 of 100 .*over 5%' $$cases/resized.log; then \
+	  echo "check_eco_changes: six resized cells missed (exit $$status)"; exit 1; fi; \
+	run macro_moved; status=$$?; grep 'check_eco_changes: FAIL' $$cases/macro_moved.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^  macro u_sram was .*(100.00, 20.00) N, is .*(110.00, 20.00) N$$' \
+	  $$cases/macro_moved.log; then echo "check_eco_changes: moved macro missed (exit $$status)"; exit 1; fi; \
+	run at_limit; status=$$?; grep 'check_eco_changes: PASS' $$cases/at_limit.log; \
+	if [ $$status -ne 0 ]; then echo "check_eco_changes: refused a change of exactly 5%"; exit 1; fi; \
+	echo "check_eco_changes: six resized cells and a moved macro refused, 5% passed"

@@ -4,6 +4,18 @@ import re
 
 import def_geometry
 
+# Masters that the kit update bans
+BANNED = [
+    "sg13g2_dlygate4sd1_1",
+    "sg13g2_dlygate4sd2_1",
+    "sg13g2_dlygate4sd3_1",
+    "sg13g2_buf_16",
+    "sg13g2_inv_16",
+    "sg13g2_sdfrbpq_1",
+    "sg13g2_sdfrbp_1",
+    "sg13g2_sdfbbp_1",
+]
+
 KEYWORDS = {
     "input", "output", "inout", "wire", "reg", "tri", "tri0", "tri1", "wand", "wor", "supply0", "supply1",
     "assign", "parameter", "localparam", "defparam", "integer", "real", "genvar",
@@ -185,3 +197,43 @@ def closing(tokens, position):
             if depth == 0:
                 return index
     raise ReadError(f"bracket at token {position} is not closed")
+
+
+def read_units_and_site(path):
+    """Return the DEF's units per micron and the x step of its first row, in DEF units."""
+    dbu = site = None
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", line)
+                if match:
+                    dbu = int(match.group(1))
+                match = re.match(r"^\s*ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+\d+\s+BY\s+1\s+"
+                                 r"STEP\s+(\d+)\s+0\s*;", line)
+                if match and site is None:
+                    site = int(match.group(1))
+                if line.startswith("COMPONENTS"):
+                    break
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error}")
+    if dbu is None:
+        raise ReadError(f"{path} has no UNITS DISTANCE MICRONS line")
+    if site is None:
+        raise ReadError(f"{path} has no horizontal ROW ahead of its COMPONENTS")
+    return dbu, site
+
+
+def read_scan_padding(path):
+    """Return {master: padding sites} from the flow settings' scan_padding."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error}")
+    match = re.search(r"^\s*set\s+scan_padding\s+\{([^}]*)\}", text, re.M)
+    if not match:
+        raise ReadError(f"{path} sets no scan_padding")
+    words = match.group(1).split()
+    if len(words) % 2 or not all(word.isdigit() for word in words[1::2]):
+        raise ReadError(f"{path}: scan_padding is not a list of masters and site counts")
+    return {master: int(sites) for master, sites in zip(words[0::2], words[1::2])}
