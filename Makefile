@@ -17,6 +17,7 @@ include tools/sim_checks.mk
 -include flow/signoff.mk
 include scripts/checks.mk
 include scripts/scan_checks.mk
+include scripts/views.mk
 
 # Sources, as the design files list them
 read_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
