@@ -12,7 +12,10 @@ every memory and carries the photon counter's intensity bus across.
 
 The routed quadrant: four histogram SRAMs in the corners, the edge switch and
 arm loop where the centre column crosses the middle band. The routed top is
-in [runs/top_routed.png](runs/top_routed.png).
+in [runs/top_routed.png](runs/top_routed.png). `make top-routed-picture`
+draws it from the routed DEF with only the quadrants, the FIFO macros, the
+intensity bus, the two clock trees and the pins by group, and its caption
+names the commit and the DEF.
 
 ## Status
 
