@@ -18,6 +18,7 @@ include tools/sim_checks.mk
 include scripts/checks.mk
 include scripts/scan_checks.mk
 include scripts/eco_checks.mk
+include scripts/views.mk
 
 # Sources, as the design files list them
 read_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -175,7 +176,7 @@ ci-function-tdca:
 
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
-ci-cases: stage-check-case floorplan-check-case
+ci-cases: stage-check-case floorplan-check-case pin-order-case
 
 ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca
 	@echo "ci: every step passed"
