@@ -13,6 +13,7 @@ include tools/sim_checks.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/top_route.mk
+-include flow/eco.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
 include scripts/checks.mk
