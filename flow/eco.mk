@@ -57,10 +57,10 @@ $(ECO_QUADRANT)/final.gds: $(ECO_QUADRANT)/final.def $(call stamps,$(QUADRANT_FL
 
 # Quadrant views for the top, each timing view in a session of its own
 $(ECO_QUADRANT)/tdca_quadrant.lef: $(ECO_QUADRANT)/final.odb $(call stamps,$(ECO_FLOW)/views.tcl)
-	$(call eco_stage,quadrant,$(ECO_QUADRANT),views_lef,VIEW=lef,views)
+	$(call eco_stage,quadrant,$(ECO_QUADRANT),views_lef,VIEW=lef VIEW_DB=$< VIEW_OUT=$@,views)
 
-$(ECO_QUADRANT)/tdca_quadrant_%.lib: $(ECO_QUADRANT)/final.odb $(call stamps,$(ECO_FLOW)/views.tcl)
-	$(call eco_stage,quadrant,$(ECO_QUADRANT),views_$*,VIEW=lib CORNER=$*,views)
+$(ECO_QUADRANT)/tdca_quadrant_%.lib: $(ECO_QUADRANT)/final.odb $(call stamps,$(ECO_FLOW)/views.tcl $(QUADRANT_SDC))
+	$(call eco_stage,quadrant,$(ECO_QUADRANT),views_$*,VIEW=lib CORNER=$* VIEW_DB=$< VIEW_OUT=$@ VIEW_SDC=$(QUADRANT_SDC) VIEW_NAME=tdca_quadrant,views)
 
 ECO_QUADRANT_VIEWS := $(ECO_QUADRANT)/tdca_quadrant.lef \
   $(foreach corner,$(QUADRANT_CORNERS),$(ECO_QUADRANT)/tdca_quadrant_$(corner).lib)
@@ -70,8 +70,8 @@ $(ECO_QUADRANT)/final.png: $(ECO_QUADRANT)/final.def $(call stamps,scripts/pictu
 	  $(OPENROAD) -exit -no_splash -threads 4 scripts/picture.tcl > $(ECO_QUADRANT)/logs/final_picture.log 2>&1
 
 # Top: the same steps on the frozen top, timed with the ECO'd quadrant's views
-$(ECO_TOP)/eco_1_swap.odb: $(TOP_RESULTS)/final.odb $(ECO_QUADRANT_VIEWS) \
-  $(call stamps,$(TOP_ROUTE_SETUP) $(ECO_SETUP) $(ECO_FLOW)/swap.tcl $(TOP_SDC)) $(ECO_PARASITICS_FILES)
+$(ECO_TOP)/eco_1_swap.odb: $(TOP_RESULTS)/final.odb \
+  $(call stamps,$(TOP_ROUTE_SETUP) $(ECO_SETUP) $(ECO_FLOW)/swap.tcl $(TOP_SDC) $(ECO_QUADRANT_VIEWS)) $(ECO_PARASITICS_FILES)
 	$(call eco_stage,tdca,$(ECO_TOP),swap,FROZEN_DB=$(TOP_RESULTS)/final.odb,swap)
 
 $(ECO_TOP)/eco_2_repair.odb: $(ECO_TOP)/eco_1_swap.odb $(call stamps,$(ECO_FLOW)/repair.tcl)
@@ -95,7 +95,16 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_QUADRANT)/final.gds $(ECO_QUADR
 	  --block $(ECO_QUADRANT)/final.gds --out $@ > $(ECO_TOP)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_TOP)/logs/gds.log; rm -f $@; echo "eco tdca: gds failed"; exit 1; }
 
+# Top views for the chip, each timing view in a session of its own
+$(ECO_TOP)/tdca.lef: $(ECO_TOP)/final.odb $(call stamps,$(ECO_FLOW)/views.tcl)
+	$(call eco_stage,tdca,$(ECO_TOP),views_lef,VIEW=lef VIEW_DB=$< VIEW_OUT=$@,views)
+
+$(ECO_TOP)/tdca_%.lib: $(ECO_TOP)/final.odb $(ECO_QUADRANT_VIEWS) $(call stamps,$(ECO_FLOW)/views.tcl $(TOP_SDC))
+	$(call eco_stage,tdca,$(ECO_TOP),views_$*,VIEW=lib CORNER=$* VIEW_DB=$< VIEW_OUT=$@ VIEW_SDC=$(TOP_SDC) VIEW_NAME=tdca,views)
+
+ECO_TOP_VIEWS := $(ECO_TOP)/tdca.lef $(foreach corner,$(QUADRANT_CORNERS),$(ECO_TOP)/tdca_$(corner).lib)
+
 .PHONY: eco eco-quadrant eco-tdca
 eco-quadrant: $(ECO_QUADRANT)/final.odb $(ECO_QUADRANT)/final.gds $(ECO_QUADRANT_VIEWS) $(ECO_QUADRANT)/final.png
-eco-tdca: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
+eco-tdca: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP_VIEWS)
 eco: eco-quadrant eco-tdca

@@ -30,6 +30,20 @@ current-density-case:
 
 # Every step runs, whatever the ones before it gave, and the verdict comes at the end.
 # Sign-off exits 0 for OPEN and PARTIAL, so its steps are judged by their verdict line.
+# The frozen build and the ECO run side by side once both layouts exist, each
+# lane one sign-off at a time. The ECO's own checks take its layouts, its
+# sign-off's netlists and parasitics, and folders of their own.
+ECO_SIGNOFF_RESULTS ?= $(SIGNOFF_RESULTS)/eco
+SIGNOFF_RELEASE ?= --release
+ECO_CHECK_VARS = QUADRANT_FINAL_DEF=$(BUILD)/eco/quadrant/final.def TOP_FINAL_DEF=$(BUILD)/eco/tdca/final.def \
+  CHECK_QUADRANT_LEF=$(BUILD)/eco/quadrant/tdca_quadrant.lef \
+  SIGNOFF_RESULTS=$(ECO_SIGNOFF_RESULTS) CHECK_RESULTS=$(BUILD)/timing_checks_eco \
+  SCAN_QUADRANT_DEF=$(BUILD)/eco/quadrant/final.def SCAN_TOP_DEF=$(BUILD)/eco/tdca/final.def \
+  SCAN_QUADRANT_LEF=$(BUILD)/eco/quadrant/tdca_quadrant.lef SCAN_WORK=$(BUILD)/checks/scan_eco \
+  RESET_X_NETLISTS="$(ECO_SIGNOFF_RESULTS)/tdca/layout/final.v $(ECO_SIGNOFF_RESULTS)/quadrant/layout/final.v" \
+  RESET_X_WORK=$(BUILD)/checks/reset_x_eco \
+  ECO_QUADRANT_NETLIST=$(ECO_SIGNOFF_RESULTS)/quadrant/layout/final.v ECO_TDCA_NETLIST=$(ECO_SIGNOFF_RESULTS)/tdca/layout/final.v
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	summary=$(SIGNOFF_LOGS)/summary.txt; : > $$summary; \
@@ -45,14 +59,16 @@ signoff:
 	    detail=$$(grep -a -E 'PASS|FAIL|[Ff]ailed|Error' $$log | tail -n 1 | cut -c1-110); \
 	    [ -n "$$detail" ] || detail=$$(tail -n 1 $$log | cut -c1-110); \
 	  fi; \
-	  line=$$(printf '%-26s %-5s %5ss  %s' "$$name" "$$result" "$$(( $$(date +%s) - start ))" "$$detail"); \
+	  line=$$(printf '%-30s %-5s %5ss  %s' "$$name" "$$result" "$$(( $$(date +%s) - start ))" "$$detail"); \
 	  echo "$$line" >> $$summary; echo "signoff: $$line"; \
 	}; \
 	step synthesis $(SIGNOFF_MAKE) synth; \
 	step quadrant-layout $(SIGNOFF_MAKE) quadrant-final quadrant-views; \
 	step top-layout $(SIGNOFF_MAKE) top-final; \
-	step signoff-quadrant signoff run signoff/quadrant.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/quadrant; \
-	step signoff-tdca signoff run signoff/tdca.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/tdca; \
+	step eco-layout $(SIGNOFF_MAKE) eco; \
+	( \
+	step signoff-quadrant signoff run signoff/quadrant.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/quadrant; \
+	step signoff-tdca signoff run signoff/tdca.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/tdca; \
 	step scan-shift $(SIGNOFF_MAKE) scan-shift; \
 	step reset-x $(SIGNOFF_MAKE) reset-x; \
 	step edge-paths-quadrant $(SIGNOFF_MAKE) edge-paths-quadrant; \
@@ -60,10 +76,31 @@ signoff:
 	step flat-timing $(SIGNOFF_MAKE) flat-timing; \
 	step hold-buffers-quadrant $(SIGNOFF_MAKE) hold-buffers-quadrant; \
 	step hold-buffers-tdca $(SIGNOFF_MAKE) hold-buffers-tdca; \
-	step floorplan-quadrant $(SIGNOFF_MAKE) quadrant-check; \
-	step channels-top $(SIGNOFF_MAKE) top-check; \
+	step floorplan-quadrant $(SIGNOFF_MAKE) floorplan-placed-quadrant; \
+	step channels-top $(SIGNOFF_MAKE) channels-placed-top; \
 	step current-density-quadrant $(SIGNOFF_MAKE) current-density-quadrant; \
 	step current-density-tdca $(SIGNOFF_MAKE) current-density-tdca; \
+	) & frozen=$$!; \
+	( \
+	step signoff-quadrant-eco signoff run signoff/quadrant_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RESULTS)/quadrant; \
+	step signoff-tdca-eco signoff run signoff/tdca_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RESULTS)/tdca; \
+	step banned-cells-quadrant $(SIGNOFF_MAKE) banned-cells-quadrant $(ECO_CHECK_VARS); \
+	step banned-cells-tdca $(SIGNOFF_MAKE) banned-cells-tdca $(ECO_CHECK_VARS); \
+	step eco-changes-quadrant $(SIGNOFF_MAKE) eco-changes-quadrant; \
+	step eco-changes-tdca $(SIGNOFF_MAKE) eco-changes-tdca; \
+	step scan-shift-eco $(SIGNOFF_MAKE) scan-shift $(ECO_CHECK_VARS); \
+	step reset-x-eco $(SIGNOFF_MAKE) reset-x-netlist $(ECO_CHECK_VARS); \
+	step edge-paths-quadrant-eco $(SIGNOFF_MAKE) edge-paths-quadrant $(ECO_CHECK_VARS); \
+	step edge-paths-top-eco $(SIGNOFF_MAKE) edge-paths-top $(ECO_CHECK_VARS); \
+	step flat-timing-eco $(SIGNOFF_MAKE) flat-timing $(ECO_CHECK_VARS); \
+	step hold-buffers-quadrant-eco $(SIGNOFF_MAKE) hold-buffers-quadrant $(ECO_CHECK_VARS); \
+	step hold-buffers-tdca-eco $(SIGNOFF_MAKE) hold-buffers-tdca $(ECO_CHECK_VARS); \
+	step floorplan-quadrant-eco $(SIGNOFF_MAKE) floorplan-final-quadrant $(ECO_CHECK_VARS); \
+	step channels-top-eco $(SIGNOFF_MAKE) channels-final-top $(ECO_CHECK_VARS); \
+	step current-density-quadrant-eco $(SIGNOFF_MAKE) current-density-quadrant $(ECO_CHECK_VARS); \
+	step current-density-tdca-eco $(SIGNOFF_MAKE) current-density-tdca $(ECO_CHECK_VARS); \
+	) & eco=$$!; \
+	wait $$frozen $$eco; \
 	step handoff $(SIGNOFF_MAKE) handoff; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \

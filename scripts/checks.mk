@@ -12,6 +12,7 @@ CHECK_RESULTS ?= build/timing_checks
 QUADRANT_PLACED_DEF ?= $(QUADRANT_RESULTS)/4_place.def
 TOP_PLACED_DEF ?= $(TOP_RESULTS)/3_place.def
 QUADRANT_FINAL_DEF ?= $(QUADRANT_RESULTS)/final.def
+CHECK_QUADRANT_LEF ?= $(QUADRANT_RESULTS)/tdca_quadrant.lef
 TOP_FINAL_DEF ?= $(TOP_RESULTS)/final.def
 
 # Sign-off outputs of each level, written straight into its --out folder
@@ -93,4 +94,20 @@ hold-buffers-quadrant:
 	  --spef $(QUADRANT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 hold-buffers-tdca:
-	$(PYTHON) scripts/hold_buffers.py $(TOP_FINAL_DEF) --lef $(QUADRANT_RESULTS)/tdca_quadrant.lef
+	$(PYTHON) scripts/hold_buffers.py $(TOP_FINAL_DEF) --lef $(CHECK_QUADRANT_LEF)
+
+# Floorplan and channel checks, run every time
+# The placed layouts hold the scan padding that the fill later covers; an
+# ECO'd layout has no placement stage of its own, so its final DEF is checked.
+.PHONY: floorplan-placed-quadrant channels-placed-top floorplan-final-quadrant channels-final-top
+floorplan-placed-quadrant:
+	$(PYTHON) scripts/check_floorplan.py --def $(QUADRANT_PLACED_DEF) --settings flow/quadrant/settings.tcl
+
+channels-placed-top:
+	$(PYTHON) scripts/check_channels.py --def $(TOP_PLACED_DEF) --lef $(QUADRANT_RESULTS)/tdca_quadrant.lef
+
+floorplan-final-quadrant:
+	$(PYTHON) scripts/check_floorplan.py --def $(QUADRANT_FINAL_DEF) --settings flow/quadrant/settings.tcl
+
+channels-final-top:
+	$(PYTHON) scripts/check_channels.py --def $(TOP_FINAL_DEF) --lef $(CHECK_QUADRANT_LEF)

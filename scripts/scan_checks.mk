@@ -2,17 +2,22 @@
 
 
 # Scan shift through every chain, on the placed quadrant and then the placed top
-SCAN_WORK := $(BUILD)/checks/scan
+SCAN_WORK ?= $(BUILD)/checks/scan
+SCAN_QUADRANT_DEF ?= $(BUILD)/quadrant/4_place.def
+SCAN_TOP_DEF ?= $(BUILD)/tdca/3_place.def
+SCAN_QUADRANT_LEF ?= $(BUILD)/quadrant/tdca_quadrant.lef
+RESET_X_NETLISTS ?= $(BUILD)/tdca/synth.v $(BUILD)/quadrant/synth.v
+RESET_X_WORK ?= $(BUILD)/checks/reset_x/netlist
 .PHONY: scan-shift scan-shift-quadrant scan-shift-tdca reset-x reset-x-rtl reset-x-netlist check-cases
 
 scan-shift: scan-shift-quadrant scan-shift-tdca
 
 scan-shift-quadrant:
-	python3 scripts/scan_shift.py --def $(BUILD)/quadrant/4_place.def --top tdca_quadrant \
+	python3 scripts/scan_shift.py --def $(SCAN_QUADRANT_DEF) --top tdca_quadrant \
 	  --segment-order own --work $(SCAN_WORK)/quadrant
 
 scan-shift-tdca: scan-shift-quadrant
-	python3 scripts/scan_shift.py --def $(BUILD)/tdca/3_place.def --lef $(BUILD)/quadrant/tdca_quadrant.lef \
+	python3 scripts/scan_shift.py --def $(SCAN_TOP_DEF) --lef $(SCAN_QUADRANT_LEF) \
 	  --netlist $(SCAN_WORK)/quadrant/tdca_quadrant_scan.v --top tdca --late clk_fmt=5 \
 	  --segment-order u_quadrant0,u_quadrant1,u_quadrant2,u_quadrant3,own --work $(SCAN_WORK)/tdca
 
@@ -22,9 +27,9 @@ reset-x: reset-x-rtl reset-x-netlist
 reset-x-rtl:
 	python3 scripts/reset_x_check.py --level rtl --work $(BUILD)/checks/reset_x/rtl
 
-reset-x-netlist: $(BUILD)/tdca/synth.v $(BUILD)/quadrant/synth.v
-	python3 scripts/reset_x_check.py --level netlist --netlist $(BUILD)/tdca/synth.v --netlist $(BUILD)/quadrant/synth.v \
-	  --work $(BUILD)/checks/reset_x/netlist
+reset-x-netlist: $(RESET_X_NETLISTS)
+	python3 scripts/reset_x_check.py --level netlist $(addprefix --netlist ,$(RESET_X_NETLISTS)) \
+	  --work $(RESET_X_WORK)
 
 # Each check must fail on its bad input, and for the reason planted
 check-cases: scan-shift-quadrant
