@@ -450,8 +450,9 @@ x = 775.5, 2,366.5, 3,957.5 and 5,548.5 um. Every quadrant pin is thus
 quadrant's insertion delay, which it takes from the quadrant's timing view.
 
 Inside a quadrant the tree starts at the top of the column. The clock pins of
-the four macros are fed from a shallow branch that arrives about 0.8 ns ahead
-of the bank registers at the slow corner (see `SRAM timing`_).
+the four macros are fed from a shallow branch that arrives 0.66 to 0.70 ns
+ahead of the mean of each bank's registers at the slow corner, and 0.70 to
+0.75 ns after the kit update (see `SRAM timing`_).
 
 ``clk_fmt`` enters beside ``clk_core`` and serves only the north strip: the
 FIFO read side and its BIST engine, the output register and the intensity
@@ -613,19 +614,40 @@ available at the capture register                9.70
 clock to ``A_DOUT`` (model: 7.41 to 7.58)        7.58
 with the 5% derate (7.58 x 1.05)                 7.96
 left for wire and setup, clocks balanced         1.74
-macro clock early by                             0.8
-left for wire and setup, early macro clock       2.54
+macro clock early by, measured                   0.66
+left for wire and setup, early macro clock       2.40
 ===============================================  ============
 
 The early macro clock also serves hold at the macro's inputs. The macro's
 input hold times reach 0.94 ns at the slow corner, while a register on a
-balanced clock delivers new data 0.27 to 0.39 ns after the edge. With the
-macro's clock 0.8 ns early the requirement falls to 0.94 + 0.05 - 0.8 =
-0.19 ns, which the register's own clock to output covers without delay cells.
-The cost falls on paths into the macro's inputs, which keep
-9.70 - 0.8 = 8.90 ns less the macro's setup time. Those paths start at
-registers next to the macro, so they need far less. The hold-buffer script
-reports the macros' clock arrivals against the bank registers.
+balanced clock delivers new data 0.27 to 0.39 ns after the edge. The plan
+asked for a lead of about 0.8 ns. The clock-tree script builds the branch
+from two ``sg13g2_buf_8`` cells, and the routed quadrant measures a lead of
+0.66 to 0.70 ns (hold-buffer script on sign-off's slow parasitics), which
+lowers the requirement to 0.94 + 0.05 - 0.66 = 0.33 ns. Hold into the
+macros still meets at every corner without delay cells, as the table below
+shows. The cost
+falls on paths into the macro's inputs, which keep 9.70 - 0.66 = 9.04 ns less
+the macro's setup time. Those paths start at registers next to the macro, so
+they need far less.
+
+The kit update's 12% on Metal2 to Metal5 slows the register branch more than
+the short macro branch, and the lead grows to 0.70 to 0.75 ns. The worst
+slack at the macros' pins, from sign-off's netlist and parasitics of each
+layout (``scripts/macro_slack.tcl``), is:
+
+==========================  =============  =============  =============
+Worst slack, ns             slow           typical        fast
+==========================  =============  =============  =============
+into the macros, setup      +1.591, +1.202 +4.685, +4.474 +6.495, +6.374
+into the macros, hold       +0.280, +0.329 +0.166, +0.190 +0.097, +0.114
+from the macros, setup      +2.038, +2.058 +5.130, +5.135 +6.878, +6.883
+from the macros, hold       +6.394, +6.311 +3.796, +3.755 +2.302, +2.287
+==========================  =============  =============  =============
+
+The first figure of each pair is the frozen layout's and the second the
+ECO'd layout's. Hold into the macros is set by ``B_DIN`` of bank 1 at
+every corner, and setup into the macros by ``B_DIN`` of bank 2.
 
 Arm loop
 ~~~~~~~~
@@ -690,7 +712,7 @@ Hold buffers must stay under 10% of the cell area, about 0.037 mm2 in a
 quadrant, which is room for about 2,200 of the largest delay cells
 (16.3 um2). The tighter bound comes from the kit update. Each delay cell
 becomes a chain of four or five buffers after the ban, which adds three or
-four instances against the quadrant's allowance of 5% of 17,000, or 850. The
+four instances against the quadrant's allowance of 5% of its 27,655 cells. The
 early macro clock keeps the macros' 224 or more input pins per quadrant free
 of delay cells. The hold-buffer script reports the share at each level.
 
@@ -791,8 +813,51 @@ its layout is prepared for the update from the first placement.
    * - edge-path reserve
      - 0.3 ns and 120 ps (`Edge path`_)
 
+The frozen flows also keep ``sg13g2_buf_16``, ``sg13g2_inv_16`` and the
+three delay cells out of every repair through dont-use settings, from
+placement on. This was planned for the update: a cell that the frozen build
+never uses needs no replacement, and a delay cell replaced later would become
+a chain of buffers that counts against the 5%. Hold is padded with buffers
+instead (`Hold buffers`_).
+
 The update runs as an ECO script on the frozen quadrant and top databases.
 Beyond replacing the banned cells, it may add, remove, resize or move at most
-5% of the standard-cell instances of each level, about 850 in a quadrant and
-600 at the top. Macros and pins stay fixed. The ECO has its own sign-off
-configuration with the same limits.
+5% of the standard-cell instances of each level, 1,382 of the quadrant's
+27,655 and 636 of the top's 12,731. Macros and pins stay fixed. The ECO has
+its own sign-off configuration with the same limits.
+
+Updated parasitics
+~~~~~~~~~~~~~~~~~~
+
+``scripts/scale_parasitics.py`` reads the kit's OpenRCX rules, which sign-off
+uses at every corner, and the platform's ``setRC.tcl`` at run time, and writes
+updated copies into the build folder. In the rules, the coupling and fringe
+capacitance of every table whose wire lies on Metal2 to Metal5 is raised by
+12%. In ``setRC.tcl``, the capacitance of ``set_layer_rc`` for Metal2 to
+Metal5 and of the ``set_wire_rc`` averages for signal and clock wires is
+raised by 12%. Metal1, TopMetal1, TopMetal2, every resistance and the vias are
+unchanged. Sign-off applies its own spread to the updated rules, as to the
+kit's: 1.12 times the extracted capacitance at the slow corner and 0.88 times
+at the fast one.
+
+ECO steps
+~~~~~~~~~
+
+=============  ===================================================================
+Stage          What it does
+=============  ===================================================================
+swap           counts every banned master, removes the fill, swaps each banned
+               flop for its drive-2 version in place, makes room in its row,
+               and routes the changed nets again
+repair         times the layout on the updated parasitics with sign-off's
+               spread, then repairs slew, capacitance, setup and hold by sizing
+               and buffers, with the clock tree and every unchanged cell kept
+               in place, once in the functional mode and once in shift mode
+finish         fills the rows, checks routing, antennas and banned cells, and
+               writes the final database
+=============  ===================================================================
+
+A grown flop takes a free site on its left or pushes one neighbour along the
+row. Where neither is possible, the flop alone is moved to the nearest free
+place by the legalizer. The top's ECO is timed with the ECO'd quadrant's
+views, written again one corner a session.
