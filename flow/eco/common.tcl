@@ -18,6 +18,7 @@ if {$level eq "quadrant"} {
   set sdc_file $::env(TOP_SDC)
 }
 source $eco_dir/settings.tcl
+source $eco_dir/cuts.tcl
 
 proc save_stage {name} {
   global results
@@ -31,6 +32,7 @@ proc save_stage {name} {
 # the next extraction.
 proc read_eco_parasitics {name} {
   global results capacitance_spread
+  set_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(ECO_RULES)
   set nominal $results/parasitics/$name.spef

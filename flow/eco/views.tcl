@@ -3,6 +3,7 @@
 set eco_dir [file dirname [file normalize [info script]]]
 source $eco_dir/../common.tcl
 source $eco_dir/settings.tcl
+source $eco_dir/cuts.tcl
 
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "lib"}]
 if {$view eq "lib" && $::env(LEVEL) eq "tdca"} {
@@ -33,6 +34,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_path
 set_propagated_clock [all_clocks]
 source $::env(ECO_SETRC)
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_RULES)
 set spef [file rootname $::env(VIEW_OUT)].spef
