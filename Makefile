@@ -177,7 +177,7 @@ ci-function-tdca:
 
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
-ci-cases: stage-check-case floorplan-check-case pin-order-case
+ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases
 
 ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca
 	@echo "ci: every step passed"
