@@ -1,37 +1,85 @@
 Integration notes
 =================
 
-``tdca`` is a hard block of about 6,710 x 1,502 um on IHP SG13G2 (the exact outline is in the README's results table). It sits between
-the SPAD array and the photon counter to the south, the TDC bank to the north,
-the sequencer's command stream to the east and the output formatter at the
-north-east corner. Inside it are four hardened quadrant partitions and the top
-level. Its ports and their behaviour are specified in the `interface
-specification <interface.html>`__, and its layout and budgets in the
-`specification <specification.html>`__.
+``tdca`` is a hard block of about 6,710 x 1,502 um on IHP SG13G2 (the exact
+outline is in the README's results table). It sits between the SPAD array and
+the photon counter to the south, the TDC bank to the north, the sequencer's
+command stream to the east and the output formatter at the north-east corner.
+Inside it are four hardened quadrant partitions and the top level. Its ports
+and their behaviour are specified in the `interface specification
+<interface.html>`__, and its layout and budgets in the `specification
+<specification.html>`__.
 
 Hand-off views
 --------------
 
-The Makefile builds every view below from a clean checkout. The views are
-those of the frozen design on the kit as installed. The kit's late update has
-not yet been applied to them.
+``make handoff`` builds the views into ``build/handoff/``, one folder for each
+kind of view, with a README in each folder that names the source of every file.
+The views are those of the design after the kit's late release, which was
+applied as an ECO on the frozen routed databases (``make eco``). Every scan
+flop that the release bans was swapped for its drive-2 version, and the
+parasitics were extracted with the capacitance of Metal2 to Metal5 raised by
+12%. The ECO'd layouts of both levels contain none of the banned cells. The
+banned cells and the ECO's stages are listed in the `specification
+<specification.html>`__, sections "Kit update" and "ECO steps".
 
-=========================  ==================================================================
-View                       Content
-=========================  ==================================================================
-GDS                        the block with its four quadrants merged, and the quadrant alone
-netlists                   Verilog of the top and of ``tdca_quadrant``
-LEF                        the block's outline, pins and obstructions
-Liberty                    the block's timing model at the slow corner (1.08 V, 125 C) and
-                           at the fast corner (1.32 V, -40 C)
-SPEF                       parasitics of the top and of the quadrant at each corner
-SDC                        the block's constraints for the modes ``func``, ``shift`` and ``bist``
-pin order, TDC bank side   positions of ``tdc_edge``, ``tdc_valid`` and ``tdc_code`` on the
-                           north edge
-pin order, formatter side  positions of ``readout_valid``, ``readout_data``,
-                           ``readout_first``, ``readout_ready`` and ``intensity_out`` on
-                           the north edge
-=========================  ==================================================================
+The views assume the IHP SG13G2 kit installed under ``$PDK_ROOT/ihp-sg13g2``,
+together with the late release's changes as the ECO applies them. The kit
+states no version number of its own. The newest entry of its change log
+(``CHANGELOG.md``) is headed "Unreleased" and dated 2024-10-14, and its
+``versions.txt`` lists only the tools that it was tested with. The release
+notes of its standard-cell library give revision rev0.1.4 of 12 Jan 2026.
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+-40 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``tdca.gds``, ``tdca_quadrant.gds``
+     - the block with its four quadrants merged, and the quadrant alone
+   * - LEF
+     - ``tdca.lef``, ``tdca_quadrant.lef``
+     - outline, pins and obstructions of the block and of the quadrant
+   * - netlists
+     - ``tdca.v``, ``tdca_quadrant.v``
+     - Verilog of the top and of ``tdca_quadrant``, written by the ECO's
+       sign-off
+   * - SPEF
+     - ``tdca_<corner>.spef``, ``tdca_quadrant_<corner>.spef``
+     - parasitics of the top and of the quadrant at each corner, extracted by
+       the ECO's sign-off with the updated rules
+   * - SDC
+     - ``tdca_<mode>.sdc``, ``tdca_quadrant_<mode>.sdc``
+     - constraints of the top and of the quadrant in the modes ``func``,
+       ``shift`` and ``bist``
+   * - Liberty, block
+     - ``tdca_<corner>.lib``
+     - the block's timing model at each corner, which the chip top times
+       against
+   * - Liberty, quadrant
+     - ``tdca_quadrant_<corner>.lib``
+     - the quadrant partition's own timing model at each corner, with which
+       the block's top level was timed
+   * - pin order by edge
+     - ``tdca_north.csv``, ``tdca_east.csv``, ``tdca_south.csv``,
+       ``tdca_west.csv``
+     - every signal pin of one edge with its layer, direction and position
+       from the west end of the edge (south end on the east and west edges)
+   * - pin order by neighbour
+     - ``tdca_tdc_bank.csv``, ``tdca_formatter.csv``
+     - the pins that face the TDC bank and the output formatter (see
+       `Neighbour pin files`_)
+
+The Liberty views are written by the layout flow on its own extraction with
+the same updated rules and sign-off's capacitance spread at each corner. The
+SPEF files come from sign-off's extraction. No signal pin lies on the west
+edge, so ``tdca_west.csv`` holds only its header.
 
 Instantiation
 -------------
@@ -82,21 +130,83 @@ intensity bus east of quadrant 1   ``intensity_in[143:72]`` and ``intensity_out[
 
 The 64 ``pixel_edge`` pins of a quadrant lie on the south edge under its
 centre column, and its 256 converter pins lie on the north edge above the same
-column. Within each group the pins run in index order from west to east. The
-pin-order files give the exact positions and layers. Connect the TDC bank so
-that converter n returns its own code on ``tdc_valid[n]`` and
-``tdc_code[14n+13:14n]``, because the block tags each code with the pixel that
-it armed on ``tdc_edge[n]``.
+column. Within each group the pins run in index order from west to east.
+Connect the TDC bank so that converter n returns its own code on
+``tdc_valid[n]`` and ``tdc_code[14n+13:14n]``, because the block tags each
+code with the pixel that it armed on ``tdc_edge[n]``.
 
-Clocks and resets
------------------
+Neighbour pin files
+~~~~~~~~~~~~~~~~~~~
+
+Two of the pin-order files list the pins that face a neighbour, one row per
+bit with the columns ``port``, ``edge``, ``order``, ``layer``, ``x_um`` and
+``y_um``. Every pin in them is on the north edge, and ``order`` counts the
+pins of the file along that edge from 0 at the west end towards the east.
+``x_um`` and ``y_um`` give the centre of the pin shape in um from the block's
+origin, and ``layer`` is Metal2 or Metal4.
+
+======================  ========================================================  ======
+File                    Ports                                                     Pins
+======================  ========================================================  ======
+``tdca_tdc_bank.csv``   ``tdc_edge``, ``tdc_valid``, ``tdc_code``                 1,024
+``tdca_formatter.csv``  ``readout_valid``, ``readout_data``, ``readout_first``,   211
+                        ``readout_ready``, ``intensity_out``
+======================  ========================================================  ======
+
+The pin counts are those of ``scripts/pin_order.py --neighbours`` on the ECO'd
+top's DEF (``build/eco/tdca/final.def``).
+
+Clocks
+------
 
 ``clk_core`` runs at 100 MHz and ``clk_fmt`` at 80 MHz. They are asynchronous,
 so declare them as asynchronous clock groups at the chip top. Both pins are at
 the centre of the north edge. The TDC bank and the sequencer must use
-``clk_core``, and the formatter and the photon counter ``clk_fmt``. The
-block's clock insertion delay is in its Liberty, and its figure is in the
-README's results table.
+``clk_core``, and the formatter and the photon counter ``clk_fmt``.
+
+The block's Liberty gives the insertion delay of each clock as two tables
+against the transition at the clock pin. ``min_clock_tree_path`` is the
+earliest arrival of the clock at a register inside the block and
+``max_clock_tree_path`` the latest, with the quadrants' own trees included.
+Balance the chip's clock tree with these figures. The table below gives the
+rising edge at a transition of 0.0966 ns, the tables' point nearest 0.1 ns.
+At 0.33 ns every figure is 0.05 to 0.10 ns higher. For other transitions,
+read the tables themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` min
+     - ``clk_core`` max
+     - ``clk_fmt`` min
+     - ``clk_fmt`` max
+     - Liberty (sha256)
+   * - slow
+     - 1.83 ns
+     - 3.08 ns
+     - 2.02 ns
+     - 2.80 ns
+     - ``tdca_slow.lib`` (fe2a81b3752e)
+   * - typ
+     - 1.17 ns
+     - 1.92 ns
+     - 1.27 ns
+     - 1.75 ns
+     - ``tdca_typ.lib`` (2df96010dbe3)
+   * - fast
+     - 0.80 ns
+     - 1.25 ns
+     - 0.85 ns
+     - 1.16 ns
+     - ``tdca_fast.lib`` (f0d26b61a52b)
+
+The figures were read from ``build/eco/tdca/tdca_<corner>.lib``, written by
+``make eco`` with the ECO flow of commit a20b0ac. ``make handoff`` copies
+these files unchanged into ``build/handoff/lib/``.
+
+Resets
+------
 
 ``rst_core_n`` and ``rst_fmt_n`` are asserted low and asynchronously, and may
 be asserted at any time, either alone or both together. Each is released
@@ -108,10 +218,10 @@ is asserted ``cmd_ready`` is low, and while ``rst_fmt_n`` is asserted
 ``readout_valid`` is low. A ``rst_core_n`` alone never changes
 ``readout_valid`` between ``clk_fmt`` edges, but it can cut a frame short.
 The formatter must therefore take ``readout_first`` as the start of a frame
-and discard a frame that it has not finished when ``readout_first`` comes. After a ``clk_core``
-reset, send CLEAR before the next acquisition, because the counts keep their
-contents and a hit in flight is lost. The `interface specification
-<interface.html>`__ gives what each reset does alone.
+and discard a frame that it has not finished when ``readout_first`` comes.
+After a ``clk_core`` reset, send CLEAR before the next acquisition, because
+the counts keep their contents and a hit in flight is lost. The `interface
+specification <interface.html>`__ gives what each reset does alone.
 
 Intensity bus
 -------------
@@ -149,9 +259,9 @@ pins. That is 1.0% in the top's grid and 2.0% in each quadrant's. The chip
 grid's drop up to the pins comes on top of this and belongs to the chip's own
 budget. The measured drops are in the README's results table.
 
-The block contains filler cells but no metal or Activ fill, and its layout
-was checked against the kit's rules without the density rules. Fill the block's
-area with the chip and check density there.
+The block contains filler cells but no metal or Activ fill, and its density
+was not checked. Both are left to the chip. Fill the block's area together
+with the chip's and check density there.
 
 Timing at the chip top
 ----------------------
