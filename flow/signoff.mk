@@ -41,7 +41,7 @@ ECO_CHECK_VARS = QUADRANT_FINAL_DEF=$(BUILD)/eco/quadrant/final.def TOP_FINAL_DE
   SCAN_QUADRANT_DEF=$(BUILD)/eco/quadrant/final.def SCAN_TOP_DEF=$(BUILD)/eco/tdca/final.def \
   SCAN_QUADRANT_LEF=$(BUILD)/eco/quadrant/tdca_quadrant.lef SCAN_WORK=$(BUILD)/checks/scan_eco \
   RESET_X_NETLISTS="$(ECO_SIGNOFF_RESULTS)/tdca/layout/final.v $(ECO_SIGNOFF_RESULTS)/quadrant/layout/final.v" \
-  RESET_X_WORK=$(BUILD)/checks/reset_x_eco \
+  RESET_X_WORK=$(BUILD)/checks/reset_x_eco EDGE_BUDGET=update \
   ECO_QUADRANT_NETLIST=$(ECO_SIGNOFF_RESULTS)/quadrant/layout/final.v ECO_TDCA_NETLIST=$(ECO_SIGNOFF_RESULTS)/tdca/layout/final.v
 
 signoff:

@@ -22,6 +22,7 @@ QUADRANT_FINAL_NETLIST ?= $(QUADRANT_SIGNOFF)/layout/final.v
 TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 
 CHECK_CORNERS := slow typ fast
+EDGE_BUDGET ?= freeze
 CHECK_MODES := func shift bist
 
 # Sign-off names its parasitics by the kit's corner (slow_1p08V_125C.spef),
@@ -55,12 +56,12 @@ edge-paths-placed:
 
 # Edge switch on the routed quadrant and flat at the top
 edge-paths-quadrant: signoff-spef-quadrant
-	$(PYTHON) scripts/edge_paths.py --level quadrant --quadrant-netlist $(QUADRANT_FINAL_NETLIST) \
+	$(PYTHON) scripts/edge_paths.py --level quadrant --budget $(EDGE_BUDGET) --quadrant-netlist $(QUADRANT_FINAL_NETLIST) \
 	  --spef '$(QUADRANT_CHECK_SPEF)/{corner}.spef' \
 	  --tool "$(FLAT_TIMER)" --log-dir $(CHECK_RESULTS)/quadrant
 
 edge-paths-top: signoff-spef-quadrant signoff-spef-tdca
-	$(PYTHON) scripts/edge_paths.py --level top \
+	$(PYTHON) scripts/edge_paths.py --level top --budget $(EDGE_BUDGET) \
 	  --quadrant-netlist $(QUADRANT_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
 	  --spef '$(QUADRANT_CHECK_SPEF)/{corner}.spef' --top-spef '$(TOP_CHECK_SPEF)/{corner}.spef' \
 	  --tool "$(FLAT_TIMER)" --log-dir $(CHECK_RESULTS)/top
