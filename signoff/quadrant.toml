@@ -1,6 +1,10 @@
 include = "signoff/quadrant.limits.toml"
 design = "designs/quadrant.json"
 
+# The frozen build and the ECO are signed off side by side, so every tool
+# gets twice its time-out
+patience = 2
+
 [files]
 synth = "build/quadrant/synth.v"
 def = "build/quadrant/final.def"

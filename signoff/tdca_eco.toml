@@ -1,6 +1,10 @@
 include = "signoff/tdca.limits.toml"
 design = "design.json"
 
+# The frozen build and the ECO are signed off side by side, so every tool
+# gets twice its time-out
+patience = 2
+
 [files]
 synth = "build/tdca/synth.v"
 def = "build/eco/tdca/final.def"
