@@ -15,6 +15,22 @@ quadrant,setup_slack_ns,0.96854
 quadrant,synth_cells,22625
 quadrant,timed_endpoints,34234
 quadrant,wire_length_um,1.86969e+06
+quadrant_eco,bench_cycles,12766
+quadrant_eco,bench_hit_lanes,2
+quadrant_eco,bench_hits_per_kcycle,2000
+quadrant_eco,cell_area_um2,486357
+quadrant_eco,core_area_um2,1.97116e+06
+quadrant_eco,die_area_um2,2.03297e+06
+quadrant_eco,excepted_endpoints,240
+quadrant_eco,exceptions,15
+quadrant_eco,hold_slack_ns,0.082511
+quadrant_eco,max_delays_ns,6.1
+quadrant_eco,period_ns,10
+quadrant_eco,power_mw,28.2844
+quadrant_eco,setup_slack_ns,0.605774
+quadrant_eco,synth_cells,22625
+quadrant_eco,timed_endpoints,34234
+quadrant_eco,wire_length_um,1.8868e+06
 tdca,bench_cycles,12766
 tdca,bench_hit_lanes,2
 tdca,bench_hits_per_kcycle,2000
@@ -31,3 +47,19 @@ tdca,setup_slack_ns,1.11534
 tdca,synth_cells,5492
 tdca,timed_endpoints,21870
 tdca,wire_length_um,2.23366e+06
+tdca_eco,bench_cycles,12766
+tdca_eco,bench_hit_lanes,2
+tdca_eco,bench_hits_per_kcycle,2000
+tdca_eco,cell_area_um2,236315
+tdca_eco,core_area_um2,1.00569e+07
+tdca_eco,die_area_um2,1.00932e+07
+tdca_eco,excepted_endpoints,336
+tdca_eco,exceptions,15
+tdca_eco,hold_slack_ns,0.039646
+tdca_eco,max_delays_ns,7.7
+tdca_eco,period_ns,10
+tdca_eco,power_mw,130.532
+tdca_eco,setup_slack_ns,0.638697
+tdca_eco,synth_cells,5492
+tdca_eco,timed_endpoints,21870
+tdca_eco,wire_length_um,2.25956e+06
