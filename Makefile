@@ -10,6 +10,8 @@ all: synth
 
 include tools/tools.mk
 include tools/sim_checks.mk
+include tools/proofs.mk
+include scripts/proofs.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/top_route.mk
