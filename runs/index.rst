@@ -33,3 +33,18 @@ clean rebuild 2        522e447   every step passed    +1.12    0       +0.027   
 quadrant sign-off 4    40ab173   SIGNOFF PASS         +0.97    0       +0.097   0         0      0.479           `release <release.rst>`__
 top sign-off 6         40ab173   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
+
+Proofs have no slacks or areas and are listed apart. They ran with the
+scripts of commit 2a60c77, and the routed quadrant is the one that the
+sign-off of commit 40ab173 used.
+
+==========================  ===================================  ======================================
+Proof                       Result                               Record
+==========================  ===================================  ======================================
+routed quadrant netlist     equal to the RTL at every point,     `equivalence <equivalence.rst>`__
+                            ``ctl_dropped[2]`` included
+top mutant 27               equal at every port from reset       `survivors <survivors.rst>`__
+quadrant mutant 99          equal at every port from reset,      `survivors <survivors.rst>`__
+                            idle memory address held at 0
+quadrant mutants 3 and 94   differ from the RTL, still survive   `survivors <survivors.rst>`__
+==========================  ===================================  ======================================

@@ -72,37 +72,152 @@ cycle, so a change of the set-up shows as a failure and not as a pass.
 Mutant 107 keeps ``bist_done`` high from one BIST to the next, so the second
 BIST of the cuts run finishes with the FIFO tests.
 
-Not reachable at the ports
+Survivors and their proofs
 --------------------------
 
-=============  =================================  ==============================================================
-Level, no.     Mutant                             Reason
-=============  =================================  ==============================================================
-top 27         ``stage2`` of the west intensity   The register still loads ``stage1`` on every ``clk_fmt`` edge.
-               pipe never reset                   The synchronized reset holds for at least one edge, where
-                                                  ``stage1`` is zero, and ``stage3`` is held at zero until then.
-quadrant 3     ``buffer_last`` never reset        The buffer is written from entry 0 after every reset, so an
-                                                  entry is read only after it was written. The stale bit shows
-                                                  on ``hist_last`` only with ``hist_valid`` low, and the top uses
-                                                  ``hist_last`` only with a valid word.
-quadrant 94    ``bin_valid`` of lane 0 never      The register loads ``stage_valid && in_window`` on the first
-               reset                              edge in reset, which is zero. Until then it only enables a
-                                                  read of the bank, whose data no register takes.
-quadrant 99    ``issue`` stuck at 1 for           The address changes only in cycles without a read, and the
-               ``read_address``                   clear-on-read zeroing follows the read enable.
-=============  =================================  ==============================================================
+The four mutants that survive the release's benches were taken up again from
+commit 27a08b3. The mutant check of each level was run once more, each into
+its own folder::
 
-At the quadrant's own ports, mutant 3 does show. The mutant runs start the
-registers from all ones, so ``hist_last`` is high with ``hist_valid`` low from
-the reset until the first readout writes buffer entry 0. A scratch copy of
-the quadrant testbench with a check that ``hist_last`` is low while
-``hist_valid`` is low failed on a copy of the RTL without that reset, in cycle
-4 of ``test=stream``. The interface specification does not define
-``hist_last`` without a valid word, so the committed bench does not check it.
+   signoff run signoff/quadrant.toml --only mutants -j 4 --out /var/cache/tdca-proofs/mutants-quadrant
+   signoff run signoff/tdca.toml --only mutants -j 4 --out /var/cache/tdca-proofs/mutants-top
 
-Top mutant 27 differs at ``intensity_out`` only if the synchronized reset
-could fall and rise between two ``clk_fmt`` edges. In functional use
-(``scan_mode`` at 0) the two-stage synchronizer rules that out.
+They took 338 s and 497 s and left the same survivors: quadrant 3, 94 and 99
+(29 of 30 and 18 of 20 caught with the extra bench) and top 27 (29 of 30 and
+20 of 20). The exact change of each survivor was read from the mutated netlist
+that the check leaves in its folder, where every mutant is switched by its
+number. Each change is kept as a patch of the RTL in ``tests/cases/``, and the
+proofs apply it to a copy of the RTL in the build folder.
+
+=============  ======================================  ==============================  ========
+Level, no.     Change                                  Result                          Time
+=============  ======================================  ==============================  ========
+top 27         all 72 bits of ``stage2`` in            equal to the RTL at every       49 s
+               ``u_intensity_west`` load ``stage1``    port, from reset
+               at every ``clk_fmt`` edge and have no
+               reset (``mutant_top_27.patch``)
+quadrant 99    ``read_address`` loads                  equal to the RTL at every       742 s
+               ``read_count[9:0]`` in every cycle,     port, from reset, with the
+               not only on ``issue``                   address pins of a disabled
+               (``mutant_quadrant_99.patch``)          memory port held at 0
+quadrant 3     entry 0 of ``buffer_last`` has no       differs at ``hist_last`` while  269 s
+               reset (``mutant_quadrant_3.patch``)     ``hist_valid`` is low
+quadrant 94    ``bin_valid`` of hit lane 0 loads at    differs at the banks' read      193 s
+               every edge and has no reset             enable in reset, before the
+               (``mutant_quadrant_94.patch``)          first clock edge
+=============  ======================================  ==============================  ========
+
+The times are those of whole proofs at four threads, synthesis of the mutant
+and both equivalence jobs included. ``make survivors-proof`` runs the two
+proofs that pass and took 791 s in all. The SymbiYosys step of top mutant 27
+took 21 to 36 s in four runs. ``make survivors-proof-case`` runs the proof of
+mutant 3 and passes only if the proof finds the difference. The equivalence
+checker's result lines of every run are in ``tools/proof_logs.txt``.
+
+How a proof runs
+~~~~~~~~~~~~~~~~
+
+The equivalence checker takes a synthesized netlist as the design under
+test, so the mutated copy is synthesized with the project's own synthesis
+script. Its netlist is proved equal to the mutated RTL first, which every
+mutant passed in 4 to 163 s. The netlist is then compared with the original
+RTL. Both designs start in reset (``rst_core_n``, and ``rst_fmt_n`` at the
+top), ``scan_en`` and ``scan_mode`` are held at 0, and every output and every
+memory pin is compared in every cycle from the first, the cycles of the reset
+included. Registers need not correspond one to one. At the quadrant the check
+takes it that the reset is never released at a clock edge, which holds
+because the top releases ``rst_core_n`` synchronously.
+
+Top mutant 27
+~~~~~~~~~~~~~
+
+Compared whole from reset, the top gave no answer. The checker found no
+relation between the registers after 969 s. Allowing registers that no reset
+sets any value after the reset, it ran out of its 1,500 s budget at 1,111 s,
+and with every output but ``intensity_out`` taken off both designs, out of
+900 s at 740 s. Its diagnosis in the last two runs named ``u_status.settle``,
+a counter that the mutant does not touch. These three runs were made by hand
+with the job of the mutant proof.
+
+The proof was therefore split by output:
+
+* Every output but ``intensity_out`` is proved equal by the equivalence
+  checker in the mode that the project's netlist checks use, in which each
+  start state of the mutant has a matching start state of the RTL (4 s).
+  The mutant's ``stage2`` drives nothing that this proof compares.
+* ``intensity_out`` is proved equal from reset by SymbiYosys with ABC's
+  ``pdr`` engine (32 s). Yosys keeps only the logic that drives
+  ``intensity_out`` in each copy, which is the formatter's reset
+  synchronizer and the two pipes, 8 cells each, and a miter asserts the same
+  ``intensity_out`` in every step. The first step is in reset, ``scan_mode``
+  is 0 throughout, and ``clk_fmt``, ``rst_fmt_n``, ``intensity_in`` and every
+  start value are free. The model keeps the resets asynchronous, so a reset
+  may start and end between two edges.
+
+The mutant is equal because the synchronized reset stays low until the
+second ``clk_fmt`` edge after ``rst_fmt_n`` rises. At the first edge of each
+reset ``stage1`` is zero, so ``stage2`` loads zero, and ``stage3`` holds the
+output at zero until then. With ``scan_mode`` at 1 the synchronized reset
+could end without an edge, so the proof holds in functional use only.
+
+``make intensity-proof-case`` leaves ``stage3`` out of the reset in both pipes
+and fails in the first step (2 s). A scratch patch that inverts bit 0 of
+``stage2``'s input failed in step 10 (16 s), after the reset had been
+released, which shows that the miter's assumptions leave room for traces
+that leave the reset.
+
+Quadrant mutant 99
+~~~~~~~~~~~~~~~~~~
+
+The mutant changes ``read_address`` only in cycles without an issue, in which
+the banks' port A is disabled. ``zero_address`` follows it into port B only
+in cycles in which that port is disabled too. Without any change to the
+memory wrapper the proof fails there: the checker found the two designs
+different at ``A_ADDR[0]`` of bank 0's memory in cycle 26 (213 s for
+that job).
+
+The memory's datasheet in the kit gives no operation on a port whose
+``MEN`` is low (its table of operations), and its Liberty checks ``A_ADDR``
+against the clock only with ``A_MEN`` high. ``sram_idle_address.patch``
+therefore holds ``A_ADDR`` and ``B_ADDR`` at zero in both copies while
+``read_enable`` or ``write_enable`` is low. With it the proof passes. The
+proof rests on the memory ignoring the address of a disabled port, which it
+does not check.
+
+Quadrant mutant 3
+~~~~~~~~~~~~~~~~~
+
+The proof fails at ``hist_last`` in cycle 5 of the checker's trace, after the
+reset, where entry 0 of ``buffer_last`` still holds its power-up value. This
+matches the earlier finding. The mutant runs start the registers from all
+ones, so ``hist_last`` is high with ``hist_valid`` low from the reset until
+the first readout writes buffer entry 0. A scratch copy of the quadrant
+testbench with a check that ``hist_last`` is low while ``hist_valid`` is low
+failed on a copy of the RTL without that reset, in cycle 4 of ``test=stream``.
+The interface specification does not define ``hist_last`` without a valid
+word, so the committed bench does not check it, and the mutant remains a
+survivor. It is neither caught nor equal to the RTL.
+
+Quadrant mutant 94
+~~~~~~~~~~~~~~~~~~
+
+The proof fails at ``A_REN`` of a bank's memory in cycle 1, with
+``rst_core_n`` low and no clock edge yet (100 s for that job). The mutant's
+``bin_valid`` still holds its power-up value there, and it enables a read of
+the bank. From the first edge in reset it is zero in both designs. The earlier
+reason held that nothing else sees it, and the ports do not: ``ctl_drained``
+also depends on ``bin_valid``, but every converter starts in its guard state,
+so ``ctl_drained`` is low throughout the reset in both designs. A scratch
+simulation of the mutated copy showed ``active`` all ones and ``ctl_drained``
+low before and after the first edge in reset.
+
+The read changes only the word on the memory's ``A_DOUT``. The bank's
+``read_data`` register is held in reset while it appears, and the word is
+used only two cycles after a later read has replaced it, or, for a hit whose
+read is skipped, not at all. That is an argument and not a proof. The
+equivalence checker compares the memories at their pins, so a proof at the
+ports would need a model of the memory's output register and contents, which
+was not tried. The mutant remains a survivor.
 
 Quadrant mutant 30
 ------------------
