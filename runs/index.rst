@@ -32,6 +32,11 @@ top sign-off 5         3df46e7   SIGNOFF PASS         +1.12    0       +0.027   
 clean rebuild 2        522e447   every step passed    +1.12    0       +0.027   0         0      0.232           `release <release.rst>`__
 quadrant sign-off 4    40ab173   SIGNOFF PASS         +0.97    0       +0.097   0         0      0.479           `release <release.rst>`__
 top sign-off 6         40ab173   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `release <release.rst>`__
+frozen release, quad.  27a08b3   SIGNOFF PASS         +0.97    0       +0.097   0         0      0.479           `release <release.rst>`__
+frozen release, top    27a08b3   SIGNOFF PASS         +1.12    0       +0.027   0         0      0.232           `release <release.rst>`__
+ECO quadrant           a20b0ac   SIGNOFF PASS         +0.61    0       +0.083   0         0      0.486           `ECO <eco.rst>`__
+ECO top                a20b0ac   SIGNOFF PASS         +0.64    0       +0.040   0         0      0.236           `ECO <eco.rst>`__
+release 1.0            b45d40c   every step passed    +0.61    0       +0.027   0         0      0.486, 0.236    `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the

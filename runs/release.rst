@@ -1,6 +1,126 @@
 Rebuild from a clean checkout
 =============================
 
+Release 1.0, commit b45d40c
+---------------------------
+
+``make signoff SIGNOFF_JOBS=6`` ran in a fresh clone of commit b45d40c with an
+empty build folder. It synthesized both levels, laid out the frozen quadrant
+and top, applied the kit update by ECO to both (``make eco``), and then ran two
+lanes side by side: the frozen build's sign-off and checks, and the ECO's. Every
+sign-off ran with ``--release``, so it compared its figures with
+``runs/signoff.csv`` and allowed nothing open. The hand-off views were built
+from the ECO'd layouts at the end. The whole run took 1 hour 48 minutes. The
+layouts have the same DEF checksums as those of the runs that wrote the ECO's
+record, so the record check found every figure again at all four
+configurations.
+
+.. code-block:: text
+
+   synthesis                      PASS     13s  Note: [BASE-009] generated-by: gatesyn 0.19.0 source=058d8684d804 build=rules; sha256: /var/cache/tdca-re
+   quadrant-layout                PASS     91s  make[1]: Nothing to be done for 'quadrant-views'.
+   top-layout                     PASS     99s    > build/tdca/logs/final_picture.log 2>&1
+   eco-layout                     PASS    234s    || { tail -n 20 build/eco/tdca/logs/gds.log; rm -f build/eco/tdca/final.gds; echo "eco tdca: gds failed
+   signoff-quadrant               PASS   1864s  SIGNOFF PASS quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff-quadrant-eco           PASS   2003s  SIGNOFF PASS quadrant_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff-tdca                   PASS   2223s  SIGNOFF PASS tdca: 31 passed; not applicable: frozen, rebuilt, faults
+   scan-shift                     PASS    155s  scan shift: passed, 8 chains, lengths 2252, 2253, 2257, 2252, 2253, 2257, 2462, 2466
+   reset-x                        PASS      5s  reset x: passed on the netlist: 626 samples of cmd_ready, readout_valid, tdc_edge and intensity_out, all
+   signoff-tdca-eco               PASS   2252s  SIGNOFF PASS tdca_eco: 32 passed; not applicable: rebuilt, faults
+   banned-cells-quadrant          PASS      4s  check_banned: PASS, quadrant: no banned cell
+   banned-cells-tdca              PASS      8s  check_banned: PASS, tdca: no banned cell
+   eco-changes-quadrant           PASS      4s  check_eco_changes: PASS, quadrant: changes 1.41% of 27655 standard cells, macros in place
+   eco-changes-tdca               PASS     14s  check_eco_changes: PASS, tdca: changes 3.38% of 12731 standard cells, macros in place
+   edge-paths-quadrant            PASS     67s  edge_paths: PASS
+   scan-shift-eco                 PASS     35s  scan shift: passed, 8 chains, lengths 2252, 2253, 2257, 2252, 2253, 2257, 2462, 2466
+   reset-x-eco                    PASS      3s  reset x: passed on the netlist: 626 samples of cmd_ready, readout_valid, tdc_edge and intensity_out, all
+   edge-paths-quadrant-eco        PASS     55s  edge_paths: PASS
+   edge-paths-top                 PASS    272s  edge_paths: PASS
+   edge-paths-top-eco             PASS    281s  edge_paths: PASS
+   flat-timing                    PASS   1017s  flat_timing: PASS
+   hold-buffers-quadrant          PASS     18s  hold_buffers: PASS
+   hold-buffers-tdca              PASS      3s  hold_buffers: PASS
+   floorplan-quadrant             PASS      3s  check: floorplan check passed
+   channels-top                   PASS      1s  channels: 3 of 3 channels within 40.00 um
+   current-density-quadrant       PASS      9s  current_density: quadrant PASS: every segment and via within the DC limit, worst 0.105 of the limit on VD
+   current-density-tdca           PASS     12s  current_density: tdca PASS: every segment and via within the DC limit, worst 0.234 of the limit on VDD Me
+   flat-timing-eco                PASS    995s  flat_timing: PASS
+   hold-buffers-quadrant-eco      PASS     17s  hold_buffers: PASS
+   hold-buffers-tdca-eco          PASS      3s  hold_buffers: PASS
+   floorplan-quadrant-eco         PASS      6s  check: floorplan check passed
+   channels-top-eco               PASS      2s  channels: 3 of 3 channels within 40.00 um
+   current-density-quadrant-eco   PASS      8s  current_density: quadrant PASS: every segment and via within the DC limit, worst 0.110 of the limit on VS
+   current-density-tdca-eco       PASS     11s  current_density: tdca PASS: every segment and via within the DC limit, worst 0.257 of the limit on VDD Me
+   handoff                        PASS      3s  handoff: PASS, 30 files in build/handoff
+
+Some detail columns show the last line of a step's log, which for the layout
+steps is a command line. Those steps passed by their exit status.
+
+Flat timing across the hierarchy, worst slack in ns, frozen and ECO:
+
+=======  ====================  ====================  ====================
+Corner   func setup, hold      shift setup, hold     bist setup, hold
+=======  ====================  ====================  ====================
+slow     +1.063, +0.044        +1.194, +0.044        +1.063, +0.044
+         +0.606, +0.183        +1.021, +0.184        +0.606, +0.183
+typ      +2.170, +0.119        +2.170, +0.119        +2.170, +0.119
+         +2.060, +0.130        +2.060, +0.130        +2.060, +0.130
+fast     +2.704, +0.027        +2.704, +0.027        +2.704, +0.027
+         +2.635, +0.040        +2.635, +0.040        +2.635, +0.040
+=======  ====================  ====================  ====================
+
+The ECO's own checks, against the frozen build's:
+
+==============================  =========================  =========================
+Check                           Frozen                     ECO
+==============================  =========================  =========================
+edge paths, quadrant, slow      2.131 ns, 283 ps           2.269 ns, 379 ps
+edge paths, flat, slow          2.506 ns, 288 ps           2.679 ns, 397 ps
+hold buffers                    0.40%, 2.13%               0.40%, 2.15%
+macro clock lead, slow          0.656 to 0.697 ns          0.697 to 0.745 ns
+current density, worst share    0.105, 0.234               0.110, 0.257
+utilization, quadrant           50.2% placed               53.2% routed
+channels                        3 of 3 within 40 um        3 of 3 within 40 um
+scan chains shifted             8, 2,252 to 2,466 flops    8, 2,252 to 2,466 flops
+banned cells                    6,149                      0
+changes beyond replacements                                1.41%, 3.38%
+==============================  =========================  =========================
+
+The edge paths of the ECO are held to the budget after the update (4.0 ns and
+600 ps flat, 3.4 ns and 520 ps in a quadrant), those of the frozen build to
+the budget at freeze. The floorplan check reads the ECO's routed DEF, because
+an ECO has no placed stage, and the frozen build's placed DEF. The reset check
+ran on the synthesized netlists for the frozen build and on sign-off's routed
+netlists for the ECO. Not run: the kit's extra DRC rules (left out, as a
+release does above 10,000 cells), density rules and metal fill.
+
+Release bars on the frozen build, commit 27a08b3
+-------------------------------------------------
+
+Commit 27a08b3 takes the specification's outline goals into both limits
+files: a die area of at most 2,040,000 um2 for the quadrant and 10,100,000 um2
+for the top. ``signoff run signoff/NAME.toml --release`` then ran at both
+levels on the frozen layouts, which ``make`` had rebuilt on a new machine from
+that commit with DEF checksums equal to those of the last rebuild. A first
+attempt with ``--release --record`` stopped at once, because a release compares
+its figures with the record and may not write it
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``). The runs without ``--record`` found nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tdca: 31 passed; not applicable: frozen, rebuilt, faults
+
+The goals check now applies to the quadrant too. The die areas are
+2,032,966 um2 and 10,093,158 um2. The ``record`` check found every recorded
+figure again (18 of 18 items at each level), so the committed record
+still holds and was not written again. Without the quadrant's extra bench,
+which a release does not count, the quadrant's mutants are 28 of 30 (93%) and
+18 of 20 in control logic (90%), above the bars of 85% and 70%. Coverage is
+98.98% of lines and 98.08% of branches at the quadrant, and 98.67% and 98.10%
+at the top.
+
 Commit 40ab173
 --------------
 

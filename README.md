@@ -11,90 +11,109 @@ every memory and carries the photon counter's intensity bus across.
 ![Routed quadrant](runs/quadrant_routed.png)
 
 The routed quadrant: four histogram SRAMs in the corners, the edge switch and
-arm loop where the centre column crosses the middle band. The routed top is
-in [runs/top_routed.png](runs/top_routed.png). `make top-routed-picture`
-draws it from the routed DEF with only the quadrants, the FIFO macros, the
-intensity bus, the two clock trees and the pins by group, and its caption
-names the commit and the DEF.
+arm loop where the centre column crosses the middle band.
+
+![Routed top](runs/top_routed.png)
+
+The routed top: the four quadrants side by side, the two FIFO SRAMs in the
+north strip, the intensity bus in the channels, the two clock trees and the
+pin groups. The ECO'd top is drawn the same way in
+[runs/eco_top_routed.png](runs/eco_top_routed.png).
+
+## Release 1.0
+
+Release 1.0 is commit b45d40c, tagged `v1.0`. `make signoff` in a clean clone
+of that commit rebuilt both levels from the RTL to GDS, applied the kit update
+by ECO to both routed databases, ran the sign-off of all four configurations
+with the release bars (`--release`), every project check on the frozen and on
+the ECO'd layouts, and built the hand-off views from the ECO'd layouts. All
+35 steps passed. The four sign-off runs end SIGNOFF PASS with 30, 31, 31 and
+32 checks passed, the banned-cell and change checks pass at both levels, and
+the hand-off holds 30 files. The record is in
+[runs/release.rst](runs/release.rst). The equivalence proofs below landed
+after the release commit. They add make targets and records, and change no
+step of `make signoff`.
 
 ## Status
 
-- **Both levels are signed off.** `make signoff` at commit 40ab173 ran the
-  whole sign-off of the quadrant and then of the top, which end SIGNOFF PASS
-  with 29 and 31 checks passed, and every one of the project's own checks
-  passed ([runs/release.rst](runs/release.rst)). Its layouts are those that
-  `make signoff` rebuilt from a clean checkout of commit 522e447 on a new
-  machine, which also passed every step, with slacks, cell counts and areas
-  equal to those recorded in `runs/signoff.csv`. The layout scripts and RTL
-  are unchanged since commit 69457d9. Excerpts of the reports are in
-  `runs/signoff_quadrant.txt` and `runs/signoff_top.txt`. `signoff/pending` is
-  empty.
-- `.ci/run` passed in a clean clone of commit 3b2189c with an empty HOME in
-  15.5 minutes.
-- The project's own checks pass on the sign-off runs: flat timing in every
-  mode and corner, edge paths, hold buffers, current density, scan shift, the
-  four-state reset check, floorplan and channels.
-- The RTL is frozen at commit c4757c2. It changed after the first freeze
-  (4c85f29) for four faults that a second review of the plan found (R10 to
-  R13 in [doc/design_review.rst](doc/design_review.rst)): per-side FIFO resets,
-  the `readout_first` output, the quadrant's readout abort (`ctl_abort`) and
-  the line-hold cell ahead of each edge gate. The bench checks that failed on
-  the old RTL are listed in [runs/cuts.rst](runs/cuts.rst).
-- The bench holds a READOUT followed by a START of the same quadrant to the
-  outcome that the interface specification gives for each spacing. The
-  boundary there was corrected to depend on the quadrant, after this check
-  found quadrants 0 to 2 differing from the earlier text.
+- **Signed off.** The frozen build and the ECO end SIGNOFF PASS at both levels
+  under the release bars, and every project check passes on both
+  ([runs/release.rst](runs/release.rst)). `signoff/pending` is empty.
+- **Kit update.** The ECO replaced 4,075 and 2,074 banned scan flops
+  (`sg13g2_sdfrbpq_1` by `sg13g2_sdfrbpq_2`), and no other banned master was
+  present. Beyond the replacements it changed 1.41% of the quadrant's
+  standard cells and 3.38% of the top's, against 5%. Macros, pins and
+  outline are unchanged ([runs/eco.rst](runs/eco.rst)).
+- The RTL is frozen at commit c4757c2, and the frozen layout scripts are
+  unchanged since commit 69457d9. The ECO is a script on the frozen databases
+  (`flow/eco/`) and changes no RTL or test, so it has no patch to apply.
+- `.ci/run` passed in a clean clone of commit 3b200cf with an empty HOME in
+  about 23 minutes, while the sign-off of the ECO'd top shared the machine.
+- The router's own final report of the frozen top reads -0.016 ns of hold at
+  the slow corner, where sign-off reads +0.044 ns. The cause is its nominal
+  extraction with the platform's via resistance
+  ([runs/router_hold.rst](runs/router_hold.rst)). The ECO extracts as
+  sign-off does, within 7 ps on that path.
+- The quadrant's macros see the clock 0.66 to 0.70 ns ahead of their bank
+  registers at the slow corner, and 0.70 to 0.75 ns after the update. The
+  specification now gives these measured leads in place of the plan's 0.8 ns,
+  with the slack at the macro pins at every corner.
 - Open, with reasons in [runs/survivors.rst](runs/survivors.rst):
-  - Four mutants survive (quadrant 3, 94 and 99, top 27). The reasons given
-    there argue that none changes an output of the block while that output
-    is defined, and no test shows it. Quadrant mutant 30 is
-    caught only by the quadrant's own testbench, which sign-off runs as an
-    extra bench and which does not count at a release.
-  - The quadrant's macros see the clock 0.66 to 0.70 ns ahead of their bank
-    registers at the slow corner, against the plan's 0.8 ns. Setup and hold
-    at the macros meet in sign-off.
-  - The sign-off's comparison of the quadrant's final netlist with its RTL
-    rests one of 13,627 compare points (`ctl_dropped[2]`) on 20,000 random
-    cycles instead of a proof.
+  - Two mutants survive, quadrant 3 and 94. Mutant 3 differs at `hist_last`
+    while `hist_valid` is low, which the interface specification does not
+    define, so no test checks it. Mutant 94 differs only at the banks' read
+    enable during reset, before the first clock edge, and no port was shown
+    to see it. Quadrant mutant 99 and top mutant 27 are proved equal to the
+    RTL at every port from reset (`make survivors-proof`). The proof of 99
+    holds the memories' address pins at 0 while their port is disabled, in
+    both copies, which rests on the memory doing nothing while disabled, as
+    its datasheet lists, and which nothing here checks.
+  - Quadrant mutant 30 is caught only by the quadrant's own testbench, which
+    sign-off runs as an extra bench and which a release does not count.
+  - Sign-off's comparison of the routed quadrant with its RTL still rests one
+    compare point (`ctl_dropped[2]`) on random cycles. The project's own
+    proof, `make equiv-final`, proves the routed netlist equal to the RTL with
+    that point included ([runs/equivalence.rst](runs/equivalence.rst)).
   - The layouts have no metal or Activ fill, and the density rules were not
     checked at either level. Both are left to the chip.
-  - The router's own final report reads -0.016 ns of hold at the slow corner
-    with both corners loaded in one session. Sign-off and flat timing, one
-    corner a session, read +0.044 ns there.
-  - The late kit update by ECO has not started.
+  - The installed kit states no version number of its own. The integration
+    notes name what its files give.
 
 ## Targets and results
 
-Figures name the run and commit that made them. "Sign-off" is a run of the
-`signoff` command; "own" is one of the project's scripts. Every figure comes
-from `make signoff` at commit 40ab173, on the layouts rebuilt from a clean
-checkout of commit 522e447.
+Frozen figures come from the release run of commit b45d40c (sign-off
+`--release` on the frozen layouts), ECO figures from the same run on the
+ECO'd layouts. "Own" is one of the project's scripts in that run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained hits per quadrant | 1,990 per 1,000 cycles or more | 2,000 (lowest quadrant, 8,000 cycles) | sign-off bench, test=workload |
-| Hit lanes | 2 planned, 1 to 3 accepted | 2 | sign-off bench |
-| clk_core, quadrant | 100 MHz, slow corner | setup +0.97 ns, hold +0.097 ns (fast), every mode | sign-off quadrant |
-| clk_core and clk_fmt, top | 100 MHz and 80 MHz | setup +1.12 ns (func, bist), +1.26 ns (shift), hold +0.027 ns (fast) | sign-off top |
-| Flat timing across the hierarchy | every mode and corner | setup +1.06 ns at slow, hold +0.027 ns at fast | own flat timing |
-| Edge path, quadrant | 3.1 ns and 400 ps (of 4.0 ns and 600 ps) | 2.13 ns and 283 ps at slow | own edge paths on sign-off parasitics |
-| Edge path, flat | 3.7 ns and 480 ps (of 4.0 ns and 600 ps) | 2.51 ns and 288 ps at slow | own edge paths on sign-off parasitics |
-| Utilization, quadrant | 52% | 50.2% placed, 52% routed (0.479 mm2 of cells) | own floorplan check, sign-off quadrant |
-| Channels between quadrants | 40 um at most | 39.84 um | own channel check |
-| Block outline | about 4.5 : 1 | 6,719 x 1,502 um, 4.47 : 1 | sign-off top |
-| Static IR drop | 2.0% quadrant, 1.0% top | 0.05% quadrant, 0.14% top | sign-off |
-| Current density | technology LEF's DC limits | worst 0.105 of limit (quadrant), 0.234 (top) | own current density on sign-off's currents |
-| Hold buffers | under 10% of cell area | 0.40% quadrant, 2.13% top | own hold buffers |
-| Macro clock lead, quadrant | about 0.8 ns at slow | 0.66 to 0.70 ns | own hold buffers on sign-off parasitics |
-| DRC, LVS, antennas | no violation | clean at both levels | sign-off |
-| Coverage | 90% lines and branches | quadrant 99.0% and 98.1%, top 98.7% and 98.1% | sign-off coverage |
-| Mutants | 85% and 70% caught | quadrant 97% and 90% (93% and 90% without its extra bench), top 97% and 100% | sign-off mutants |
-| Kit update by ECO | no banned cell, 5% changes | not started | |
+| Target | Specification | Frozen | ECO | Run |
+|---|---|---|---|---|
+| Sustained hits per quadrant | 1,990 per 1,000 cycles or more | 2,000 | 2,000 | sign-off bench, test=workload |
+| Hit lanes | 2 planned, 1 to 3 accepted | 2 | 2 | sign-off bench |
+| clk_core, quadrant, every mode | 100 MHz at slow and fast | setup +0.969 ns, hold +0.097 ns | setup +0.606 ns, hold +0.083 ns | sign-off quadrant |
+| clk_core and clk_fmt, top, every mode | 100 MHz and 80 MHz | setup +1.115 ns, hold +0.027 ns | setup +0.639 ns, hold +0.040 ns | sign-off top |
+| Flat timing across the hierarchy | every mode and corner | setup +1.063 ns at slow, hold +0.027 ns at fast | setup +0.606 ns at slow, hold +0.040 ns at fast | own flat timing |
+| Edge path, quadrant | 4.0 ns and 600 ps (3.1 ns and 400 ps at freeze) | 2.131 ns and 283 ps at slow | 2.269 ns and 379 ps at slow | own edge paths |
+| Edge path, flat | 4.0 ns and 600 ps (3.7 ns and 480 ps at freeze) | 2.506 ns and 288 ps at slow | 2.679 ns and 397 ps at slow | own edge paths |
+| Utilization, quadrant | 52% | 50.2% placed | 53.2% routed | own floorplan check |
+| Channels between quadrants | 40 um at most | 39.84 um | 39.84 um | own channel check |
+| Outline, quadrant | 2,040,000 um2 at most | 1,649.8 x 1,232.3 um, 2,032,966 um2 | same | sign-off goals |
+| Outline, top | 10,100,000 um2 at most, about 4.5 : 1 | 6,718.6 x 1,502.3 um, 10,093,158 um2, 4.47 : 1 | same | sign-off goals |
+| Static IR drop | 2.0% quadrant, 1.0% top | 0.05%, 0.14% | 0.05%, 0.16% | sign-off ir |
+| Current density | technology LEF's DC limits | worst 0.105 of the limit (quadrant), 0.234 (top) | worst 0.110 (quadrant), 0.257 (top) | own current density |
+| Hold buffers | under 10% of cell area | 0.40%, 2.13% | 0.40%, 2.15% | own hold buffers |
+| Macro clock lead, quadrant | measured, with hold met at the macros (the plan's 0.8 ns was corrected) | 0.66 to 0.70 ns at slow | 0.70 to 0.75 ns at slow | own hold buffers |
+| DRC, LVS, antennas | no violation | clean | clean | sign-off |
+| Coverage | 90% lines and branches | quadrant 99.0% and 98.1%, top 98.7% and 98.1% | same RTL | sign-off coverage |
+| Mutants, release count | 85% and 70% caught | quadrant 93% and 90%, top 97% and 100% | same | sign-off mutants |
+| Banned cells | none | 4,075 and 2,074 `sg13g2_sdfrbpq_1` | none | own banned-cell check |
+| ECO changes | 5% of standard cells beyond replacements | | 1.41% quadrant, 3.38% top | own change check |
+| Macros, pins, outline | fixed by the ECO | | unchanged | own change check, sign-off frozen |
 
 Cell counts: the quadrant synthesizes to 22,625 cells with 4,091 registers and
-places 27,655; the top synthesizes to 5,492 cells with 2,088 registers and
-places 12,731. The plan of 17,000 and 12,000 was corrected from these runs
-(doc/specification.rst, "Size and lane count").
+places 27,655, or 27,664 after the ECO; the top synthesizes to 5,492 cells
+with 2,088 registers and places 12,731, or 12,815 after the ECO. The plan of
+17,000 and 12,000 was corrected from these runs (doc/specification.rst,
+"Size and lane count").
 
 ## Using the repository
 
@@ -107,10 +126,11 @@ steps in [tools/README.rst](tools/README.rst).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the quadrant's flow through placement with its stage checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, the checks' bad inputs, and design, bench, coverage and mutants of both configurations |
-| `make signoff` | rebuilds every level to GDS, runs sign-off on the quadrant and the top, then the project's own checks and the hand-off views |
+| `make signoff` | rebuilds every level to GDS, applies the ECO, runs sign-off with the release bars on the frozen and ECO'd quadrant and top, the project's own checks on both, and the hand-off views |
 | `make synth`, `make bench` | synthesis of both levels, every run of the testbench |
-| `make quadrant-final top-final` | each level's layout to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order into `build/handoff/` |
+| `make quadrant-final top-final` | each level's frozen layout to GDS |
+| `make eco` | the kit update's ECO on both frozen layouts, with GDS and views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of the ECO'd layouts into `build/handoff/` |
 
 `.ci/run` installs what CI needs and calls `make ci`. Build products go to
 `build/`; make it a link to a cache folder if you want them kept.
