@@ -121,6 +121,16 @@ which a release does not count, the quadrant's mutants are 28 of 30 (93%) and
 98.98% of lines and 98.08% of branches at the quadrant, and 98.67% and 98.10%
 at the top.
 
+After the release, whole runs with ``--record`` of both frozen levels ran at
+commit 2e367d3, beside CI. The quadrant's ended SIGNOFF PASS (29 passed, the
+record not compared) and wrote figures equal to the committed ones, so
+``runs/signoff.csv`` did not change. The top's run was stopped after 1 hour
+53 minutes: its two KLayout DRC processes had written no log line in 95
+minutes, where the DRC of the release run took 11. The 25 checks that had
+ended by then passed, and DRC, LVS, goals, levels and the record had not
+ended. The top's record was therefore not written again. It stands
+as committed, and the release run's record check found all 18 of its figures.
+
 Commit 40ab173
 --------------
 
