@@ -18,11 +18,14 @@ arm loop where the centre column crosses the middle band.
 The routed top: the four quadrants side by side, the two FIFO SRAMs in the
 north strip, the intensity bus in the channels, the two clock trees and the
 pin groups. The ECO'd top is drawn the same way in
-[runs/eco_top_routed.png](runs/eco_top_routed.png).
+[runs/eco_top_routed.png](runs/eco_top_routed.png). Both pictures were drawn
+by `make top-routed-picture` in a clean checkout of commit 38a3519, from
+layouts whose DEF checksums equal release 1.0's (each picture prints its
+DEF's checksum).
 
 ## Release 1.0
 
-Release 1.0 is commit b45d40c, tagged `v1.0`. `make signoff` in a clean clone
+Release 1.0 is commit b45d40c. `make signoff` in a clean clone
 of that commit rebuilt both levels from the RTL to GDS, applied the kit update
 by ECO to both routed databases, ran the sign-off of all four configurations
 with the release bars (`--release`), every project check on the frozen and on
