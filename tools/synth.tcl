@@ -32,6 +32,11 @@ foreach memory $memories {
 # sg13g2_sdfbbp_1 has no drive-2 version for the kit update.
 set_dont_use {sg13g2_sdfbbp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
+# Bar the build's own cells too, such as a kit update's banned cells
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
+}
+
 # Keep every register of the RTL, storing its own value
 set_register_policy keep
 set_keep_registers
@@ -54,8 +59,11 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-# Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
+# Read the build's functional constraints
+if {![info exists ::env(SYNTH_SDC)]} {
+  error "synth: SYNTH_SDC names no constraints file"
+}
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 set_thread_count $threads
 synthesize -stages $out_dir/stages
