@@ -4,11 +4,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD := build
+# Release 1.0 builds in build/, a speed grade in build/grade_NAME/
+GRADE ?=
+BUILD := build$(if $(GRADE),/grade_$(GRADE))
 
 all: synth
 
 include tools/tools.mk
+include flow/grade.mk
 include tools/sim_checks.mk
 include tools/proofs.mk
 include scripts/proofs.mk
@@ -49,15 +52,15 @@ synth: synth-quadrant synth-tdca
 synth-quadrant: $(BUILD)/quadrant/synth.v
 synth-tdca: $(BUILD)/tdca/synth.v
 
-$(BUILD)/quadrant/synth.stamp: FORCE
-	$(call update_stamp,$(QUADRANT_RTL) constraints/quadrant/func.sdc tools/synth.tcl tools/tools.mk)
+$(BUILD)/quadrant/synth.stamp: $(SDC_DIR)/quadrant/func.sdc FORCE
+	$(call update_stamp,$(QUADRANT_RTL) $(SDC_DIR)/quadrant/func.sdc tools/synth.tcl tools/tools.mk)
 
-$(BUILD)/tdca/synth.stamp: FORCE
-	$(call update_stamp,$(TOP_RTL) constraints/tdca/func.sdc tools/synth.tcl tools/tools.mk)
+$(BUILD)/tdca/synth.stamp: $(SDC_DIR)/tdca/func.sdc FORCE
+	$(call update_stamp,$(TOP_RTL) $(SDC_DIR)/tdca/func.sdc tools/synth.tcl tools/tools.mk)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	rm -rf $(@D)/stages
-	$(call SYNTHESIZE,$*,$(@D),$(if $(filter quadrant,$*),$(QUADRANT_RTL),$(TOP_RTL))) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH_GRADE_ENV) SYNTH_SDC=$(SDC_DIR)/$*/func.sdc $(call SYNTHESIZE,$*,$(@D),$(if $(filter quadrant,$*),$(QUADRANT_RTL),$(TOP_RTL))) 2>&1 | tee $(@D)/synth.log
 
 # Equivalence of the quadrant's netlist with its RTL
 equiv: equiv-quadrant
@@ -92,19 +95,19 @@ $(BUILD)/bench/files.f: FORCE
 # Early sign-off of each level's constraints, on its netlist
 early: early-quadrant early-tdca
 
-early-quadrant: $(BUILD)/quadrant/synth.v
+early-quadrant: $(BUILD)/quadrant/synth.v sdc
 	signoff run signoff/quadrant.toml --early $< --out $(BUILD)/early/quadrant
 
-early-tdca: $(BUILD)/tdca/synth.v
+early-tdca: $(BUILD)/tdca/synth.v sdc
 	signoff run signoff/tdca.toml --early $< --out $(BUILD)/early/tdca
 
 # Locked files and design description
 checks: checks-quadrant checks-tdca
 
-checks-quadrant:
+checks-quadrant: sdc
 	signoff run signoff/quadrant.toml --only lock,design --out $(BUILD)/checks/quadrant
 
-checks-tdca:
+checks-tdca: sdc
 	signoff run signoff/tdca.toml --only lock,design --out $(BUILD)/checks/tdca
 
 # Stage checks of the placed quadrant
@@ -112,11 +115,11 @@ checks-tdca:
 # endpoint or input, a supply pin on no net or a macro out of place.
 STAGE_CHECK_FAIL := 'not found|does nothing|^Warning: There (is|are)|^check: FAIL'
 
-stage-check-quadrant: $(BUILD)/quadrant/4_place.odb
+stage-check-quadrant: $(BUILD)/quadrant/4_place.odb $(call level_sdc,quadrant)
 	@mkdir -p $(BUILD)/checks/stage
 	@for mode in func shift bist; do \
 	  echo "stage-check: quadrant $$mode"; \
-	  STAGE_DB=$< STAGE_SDC=constraints/quadrant/$$mode.sdc RESULTS=$(BUILD)/checks/stage \
+	  STAGE_DB=$< STAGE_SDC=$(SDC_DIR)/quadrant/$$mode.sdc RESULTS=$(BUILD)/checks/stage \
 	    $(ROUTER) flow/check_stage.tcl > $(BUILD)/checks/stage/quadrant_$$mode.log 2>&1 || exit 1; \
 	  if grep -E $(STAGE_CHECK_FAIL) $(BUILD)/checks/stage/quadrant_$$mode.log; then \
 	    echo "stage-check: quadrant $$mode failed"; exit 1; fi; \
@@ -141,11 +144,11 @@ $(BUILD)/quadrant/equiv_placed/passed: $(BUILD)/quadrant/4_place.odb $(BUILD)/qu
 	touch $@
 
 # Early sign-off of the placed quadrant
-early-placed: $(BUILD)/quadrant/4_place.odb
+early-placed: $(BUILD)/quadrant/4_place.odb sdc
 	signoff run signoff/quadrant.toml --early $(BUILD)/quadrant/4_place.def --out $(BUILD)/early/quadrant_placed
 
 # Early sign-off of the top, timing the quadrants by their placed views
-early-tdca-placed: $(BUILD)/tdca/synth.v quadrant-abstract
+early-tdca-placed: $(BUILD)/tdca/synth.v quadrant-abstract sdc
 	signoff run signoff/tdca.toml --early $(BUILD)/tdca/synth.v -D quadrant_view=tdca_quadrant_placed \
 	  --out $(BUILD)/early/tdca_placed
 
@@ -171,10 +174,10 @@ CI_CORES ?= 6
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
-ci-function-quadrant:
+ci-function-quadrant: sdc
 	signoff run signoff/quadrant.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/quadrant
 
-ci-function-tdca:
+ci-function-tdca: sdc
 	signoff run signoff/tdca.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/tdca
 
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed

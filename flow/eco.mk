@@ -21,7 +21,7 @@ define eco_stage
 	@echo "eco $(1): $(3) started"
 	@start=$$(date +%s); \
 	LEVEL=$(1) RESULTS=$(2) ECO_RULES=$(ECO_RULES) ECO_SETRC=$(ECO_SETRC) \
-	  QUADRANT_SDC=constraints/quadrant/func.sdc TOP_SDC=constraints/tdca/func.sdc \
+	  QUADRANT_SDC=$(SDC_DIR)/quadrant/func.sdc TOP_SDC=$(SDC_DIR)/tdca/func.sdc \
 	  QUADRANT_LEF=$(ECO_QUADRANT)/tdca_quadrant.lef THREADS=4 $(4) \
 	  $(ROUTER) $(ECO_FLOW)/$(5).tcl > $(2)/logs/$(3).log 2>&1 \
 	  || { tail -n 20 $(2)/logs/$(3).log; echo "eco $(1): $(3) failed"; exit 1; }; \
@@ -38,10 +38,10 @@ $(ECO_QUADRANT)/eco_1_swap.odb: $(QUADRANT_RESULTS)/final.odb \
 	$(call eco_stage,quadrant,$(ECO_QUADRANT),swap,FROZEN_DB=$(QUADRANT_RESULTS)/final.odb,swap)
 
 $(ECO_QUADRANT)/eco_2_repair.odb: $(ECO_QUADRANT)/eco_1_swap.odb $(call stamps,$(ECO_FLOW)/repair.tcl)
-	$(call eco_stage,quadrant,$(ECO_QUADRANT),repair,STAGE_IN=eco_1_swap STAGE=eco_2_repair ECO_SDC=constraints/quadrant/func.sdc,repair)
+	$(call eco_stage,quadrant,$(ECO_QUADRANT),repair,STAGE_IN=eco_1_swap STAGE=eco_2_repair ECO_SDC=$(SDC_DIR)/quadrant/func.sdc,repair)
 
-$(ECO_QUADRANT)/eco_3_shift.odb: $(ECO_QUADRANT)/eco_2_repair.odb $(call stamps,constraints/quadrant/shift.sdc)
-	$(call eco_stage,quadrant,$(ECO_QUADRANT),shift,STAGE_IN=eco_2_repair STAGE=eco_3_shift ECO_SDC=constraints/quadrant/shift.sdc,repair)
+$(ECO_QUADRANT)/eco_3_shift.odb: $(ECO_QUADRANT)/eco_2_repair.odb $(call stamps,$(SDC_DIR)/quadrant/shift.sdc)
+	$(call eco_stage,quadrant,$(ECO_QUADRANT),shift,STAGE_IN=eco_2_repair STAGE=eco_3_shift ECO_SDC=$(SDC_DIR)/quadrant/shift.sdc,repair)
 
 $(ECO_QUADRANT)/final.def: $(ECO_QUADRANT)/final.odb
 $(ECO_QUADRANT)/final.odb: $(ECO_QUADRANT)/eco_3_shift.odb $(call stamps,$(ECO_FLOW)/finish.tcl)
@@ -75,10 +75,10 @@ $(ECO_TOP)/eco_1_swap.odb: $(TOP_RESULTS)/final.odb \
 	$(call eco_stage,tdca,$(ECO_TOP),swap,FROZEN_DB=$(TOP_RESULTS)/final.odb,swap)
 
 $(ECO_TOP)/eco_2_repair.odb: $(ECO_TOP)/eco_1_swap.odb $(call stamps,$(ECO_FLOW)/repair.tcl)
-	$(call eco_stage,tdca,$(ECO_TOP),repair,STAGE_IN=eco_1_swap STAGE=eco_2_repair ECO_SDC=constraints/tdca/func.sdc,repair)
+	$(call eco_stage,tdca,$(ECO_TOP),repair,STAGE_IN=eco_1_swap STAGE=eco_2_repair ECO_SDC=$(SDC_DIR)/tdca/func.sdc,repair)
 
-$(ECO_TOP)/eco_3_shift.odb: $(ECO_TOP)/eco_2_repair.odb $(call stamps,constraints/tdca/shift.sdc)
-	$(call eco_stage,tdca,$(ECO_TOP),shift,STAGE_IN=eco_2_repair STAGE=eco_3_shift ECO_SDC=constraints/tdca/shift.sdc,repair)
+$(ECO_TOP)/eco_3_shift.odb: $(ECO_TOP)/eco_2_repair.odb $(call stamps,$(SDC_DIR)/tdca/shift.sdc)
+	$(call eco_stage,tdca,$(ECO_TOP),shift,STAGE_IN=eco_2_repair STAGE=eco_3_shift ECO_SDC=$(SDC_DIR)/tdca/shift.sdc,repair)
 
 $(ECO_TOP)/final.def: $(ECO_TOP)/final.odb
 $(ECO_TOP)/final.odb: $(ECO_TOP)/eco_3_shift.odb $(call stamps,$(ECO_FLOW)/finish.tcl)

@@ -6,9 +6,9 @@ ROUTER ?= openroad -exit -no_splash -threads 4
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-QUADRANT_RESULTS ?= build/quadrant
+QUADRANT_RESULTS ?= $(BUILD)/quadrant
 QUADRANT_NETLIST ?= $(QUADRANT_RESULTS)/synth.v
-QUADRANT_SDC ?= constraints/quadrant/func.sdc
+QUADRANT_SDC ?= $(SDC_DIR)/quadrant/func.sdc
 QUADRANT_FLOW := flow/quadrant
 QUADRANT_PICTURE ?= $(QUADRANT_RESULTS)/4_place.png
 QUADRANT_CORNERS := slow typ fast
@@ -27,14 +27,14 @@ $(STAMPS)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-QUADRANT_SETUP := flow/common.tcl $(QUADRANT_FLOW)/settings.tcl
+QUADRANT_SETUP := flow/common.tcl $(QUADRANT_FLOW)/settings.tcl $(QUADRANT_GRADE_SETUP)
 
 # Run one stage of the router with its log and run time
 define quadrant_stage
 	@mkdir -p $(QUADRANT_RESULTS)/logs
 	@echo "quadrant: $(1) started"
 	@start=$$(date +%s); \
-	RESULTS=$(QUADRANT_RESULTS) QUADRANT_NETLIST=$(QUADRANT_NETLIST) QUADRANT_SDC=$(QUADRANT_SDC) $(2) \
+	RESULTS=$(QUADRANT_RESULTS) QUADRANT_NETLIST=$(QUADRANT_NETLIST) QUADRANT_SDC=$(QUADRANT_SDC) $(QUADRANT_GRADE_ENV) $(2) \
 	  $(ROUTER) $(QUADRANT_FLOW)/$(1).tcl > $(QUADRANT_RESULTS)/logs/$(1)$(3).log 2>&1 \
 	  || { tail -n 20 $(QUADRANT_RESULTS)/logs/$(1)$(3).log; echo "quadrant: $(1)$(3) failed"; exit 1; }; \
 	echo "quadrant: $(1)$(3) done in $$(( $$(date +%s) - start )) s" | tee -a $(QUADRANT_RESULTS)/logs/times.log

@@ -1,4 +1,5 @@
-# Hand-off views for chip integration, from the ECO'd layouts and their sign-off
+# Hand-off views for chip integration
+# Release 1.0 hands off its ECO'd layouts, a speed grade its own layouts, each with its sign-off.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
@@ -6,8 +7,20 @@ HANDOFF_CORNERS := slow typ fast
 SIGNOFF_RESULTS ?= $(BUILD)/signoff
 ECO_SIGNOFF_RESULTS ?= $(SIGNOFF_RESULTS)/eco
 ECO_RESULTS ?= $(BUILD)/eco
+ifeq ($(GRADE),)
 HANDOFF_QUADRANT := $(ECO_RESULTS)/quadrant
 HANDOFF_TOP := $(ECO_RESULTS)/tdca
+HANDOFF_SIGNOFF := $(ECO_SIGNOFF_RESULTS)
+HANDOFF_LAYOUT := the ECO'd
+HANDOFF_SDC_SOURCES :=
+else
+HANDOFF_QUADRANT := $(QUADRANT_RESULTS)
+HANDOFF_TOP := $(TOP_RESULTS)
+HANDOFF_SIGNOFF := $(SIGNOFF_RESULTS)
+HANDOFF_LAYOUT := the $(GRADE) MHz grade's
+# The self-test mode's file reads the functional one beside it in the hand-off folder
+HANDOFF_SDC_SOURCES := yes
+endif
 PYTHON ?= python3
 
 # Sign-off names its parasitics by the kit's corner
@@ -16,10 +29,14 @@ signoff_corner = $(patsubst slow,slow_1p08V_125C,$(patsubst typ,typ_1p20V_25C,$(
 HANDOFF_INPUTS := $(HANDOFF_QUADRANT)/final.gds $(HANDOFF_TOP)/final.gds \
   $(HANDOFF_QUADRANT)/tdca_quadrant.lef $(HANDOFF_TOP)/tdca.lef $(HANDOFF_TOP)/final.def \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_QUADRANT)/tdca_quadrant_$(corner).lib $(HANDOFF_TOP)/tdca_$(corner).lib) \
-  $(ECO_SIGNOFF_RESULTS)/quadrant/layout/final.v $(ECO_SIGNOFF_RESULTS)/tdca/layout/final.v \
+  $(HANDOFF_SIGNOFF)/quadrant/layout/final.v $(HANDOFF_SIGNOFF)/tdca/layout/final.v \
   $(foreach level,quadrant tdca,$(foreach corner,$(HANDOFF_CORNERS),\
-    $(ECO_SIGNOFF_RESULTS)/$(level)/parasitics/$(call signoff_corner,$(corner)).spef)) \
+    $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(call signoff_corner,$(corner)).spef)) \
   $(foreach level,quadrant tdca,$(foreach mode,func shift bist,constraints/$(level)/$(mode).sdc))
+
+# Constraint values of each level's hand-off files
+handoff_sdc_values = $(if $(filter quadrant,$(1)),$(QUADRANT_SDC_VALUES),$(TOP_SDC_VALUES)) \
+  $(if $(HANDOFF_SDC_SOURCES),--set func_sdc=$(2)_func.sdc)
 
 # Copy one file and list it in the README beside it: source, destination, what made the source
 define handoff_copy
@@ -44,42 +61,36 @@ handoff: handoff-inputs
 	done
 
 	@echo "handoff: layouts"
-	$(call handoff_copy,$(HANDOFF_QUADRANT)/final.gds,gds/tdca_quadrant.gds,the ECO'd quadrant streamed by klayout from its routed DEF)
-	$(call handoff_copy,$(HANDOFF_TOP)/final.gds,gds/tdca.gds,the ECO'd top streamed by flow/top/merge_gds.py with the ECO'd quadrant merged)
+	$(call handoff_copy,$(HANDOFF_QUADRANT)/final.gds,gds/tdca_quadrant.gds,$(HANDOFF_LAYOUT) quadrant streamed by klayout from its routed DEF)
+	$(call handoff_copy,$(HANDOFF_TOP)/final.gds,gds/tdca.gds,$(HANDOFF_LAYOUT) top streamed by flow/top/merge_gds.py with its quadrant merged)
 
 	@echo "handoff: abstracts"
-	$(call handoff_copy,$(HANDOFF_QUADRANT)/tdca_quadrant.lef,lef/tdca_quadrant.lef,write_abstract_lef of the ECO'd quadrant by flow/eco/views.tcl)
-	$(call handoff_copy,$(HANDOFF_TOP)/tdca.lef,lef/tdca.lef,write_abstract_lef of the ECO'd top by flow/eco/views.tcl)
+	$(call handoff_copy,$(HANDOFF_QUADRANT)/tdca_quadrant.lef,lef/tdca_quadrant.lef,write_abstract_lef of $(HANDOFF_LAYOUT) quadrant by flow/eco/views.tcl)
+	$(call handoff_copy,$(HANDOFF_TOP)/tdca.lef,lef/tdca.lef,write_abstract_lef of $(HANDOFF_LAYOUT) top by flow/eco/views.tcl)
 
 	@echo "handoff: timing views, each written in a session of its own corner"
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_QUADRANT)/tdca_quadrant_$$corner.lib $(HANDOFF_TOP)/tdca_$$corner.lib $(HANDOFF)/lib/; \
-	  echo "tdca_quadrant_$$corner.lib: copied from $(HANDOFF_QUADRANT), write_timing_model of the ECO'd quadrant on the updated parasitics" \
+	  echo "tdca_quadrant_$$corner.lib: copied from $(HANDOFF_QUADRANT), write_timing_model of $(HANDOFF_LAYOUT) quadrant on the updated parasitics" \
 	    >> $(HANDOFF)/lib/README; \
-	  echo "tdca_$$corner.lib: copied from $(HANDOFF_TOP), write_timing_model of the ECO'd top with the quadrant's $$corner view, on the updated parasitics" \
+	  echo "tdca_$$corner.lib: copied from $(HANDOFF_TOP), write_timing_model of $(HANDOFF_LAYOUT) top with the quadrant's $$corner view, on the updated parasitics" \
 	    >> $(HANDOFF)/lib/README; \
 	done
 
 	@echo "handoff: netlists and parasitics from sign-off"
-	$(call handoff_copy,$(ECO_SIGNOFF_RESULTS)/quadrant/layout/final.v,netlist/tdca_quadrant.v,written by sign-off from the ECO'd quadrant)
-	$(call handoff_copy,$(ECO_SIGNOFF_RESULTS)/tdca/layout/final.v,netlist/tdca.v,written by sign-off from the ECO'd top)
+	$(call handoff_copy,$(HANDOFF_SIGNOFF)/quadrant/layout/final.v,netlist/tdca_quadrant.v,written by sign-off from $(HANDOFF_LAYOUT) quadrant)
+	$(call handoff_copy,$(HANDOFF_SIGNOFF)/tdca/layout/final.v,netlist/tdca.v,written by sign-off from $(HANDOFF_LAYOUT) top)
 	for level in quadrant tdca; do \
 	  name=$$([ $$level = quadrant ] && echo tdca_quadrant || echo tdca); \
 	  for corner in $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(call signoff_corner,$(corner))); do \
-	    cp $(ECO_SIGNOFF_RESULTS)/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/spef/$${name}_$${corner%%:*}.spef; \
-	    echo "$${name}_$${corner%%:*}.spef: copied from $(ECO_SIGNOFF_RESULTS)/$$level/parasitics/$${corner#*:}.spef, extracted by sign-off with the updated rules" \
+	    cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/spef/$${name}_$${corner%%:*}.spef; \
+	    echo "$${name}_$${corner%%:*}.spef: copied from $(HANDOFF_SIGNOFF)/$$level/parasitics/$${corner#*:}.spef, extracted by sign-off with the updated rules" \
 	      >> $(HANDOFF)/spef/README; \
 	  done; \
 	done
 
 	@echo "handoff: constraints"
-	for level in quadrant tdca; do \
-	  name=$$([ $$level = quadrant ] && echo tdca_quadrant || echo tdca); \
-	  for mode in func shift bist; do \
-	    cp constraints/$$level/$$mode.sdc $(HANDOFF)/sdc/$${name}_$$mode.sdc; \
-	    echo "$${name}_$$mode.sdc: copied from constraints/$$level/$$mode.sdc, the $$mode mode" >> $(HANDOFF)/sdc/README; \
-	  done; \
-	done
+	$(foreach level,quadrant tdca,$(call handoff_sdc,$(level),$(if $(filter quadrant,$(level)),tdca_quadrant,tdca)))
 
 	@echo "handoff: pin order"
 	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_TOP)/final.def --out $(HANDOFF)/pin_order --name tdca --neighbours
@@ -97,3 +108,16 @@ handoff: handoff-inputs
 	done; \
 	if [ -n "$$unlisted" ]; then echo "handoff: FAIL, not in a README:$$unlisted"; exit 1; fi
 	@echo "handoff: PASS, $$(find $(HANDOFF) -type f ! -name README | wc -l) files in $(HANDOFF)"
+
+# Write one level's constraints for the hand-off, with the build's values
+define handoff_sdc
+	rm -rf $(HANDOFF_LOGS)/sdc_$(1)
+	$(PYTHON) scripts/write_sdc.py $(foreach mode,func shift bist,--template constraints/$(1)/$(mode).sdc) \
+	  --out-dir $(HANDOFF_LOGS)/sdc_$(1) $(call handoff_sdc_values,$(1),$(2))
+	for mode in func shift bist; do \
+	  cp $(HANDOFF_LOGS)/sdc_$(1)/$$mode.sdc $(HANDOFF)/sdc/$(2)_$$mode.sdc; \
+	  echo "$(2)_$$mode.sdc: written by scripts/write_sdc.py from constraints/$(1)/$$mode.sdc with the build's values, the $$mode mode" \
+	    >> $(HANDOFF)/sdc/README; \
+	done
+
+endef

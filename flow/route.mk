@@ -45,6 +45,7 @@ $(QUADRANT_FINAL_PICTURE): $(QUADRANT_RESULTS)/final.def $(call stamps,scripts/p
 QUADRANT_VIEWS := $(QUADRANT_RESULTS)/tdca_quadrant.lef \
   $(foreach corner,$(QUADRANT_CORNERS),$(QUADRANT_RESULTS)/tdca_quadrant_$(corner).lib)
 
+ifeq ($(GRADE),)
 $(QUADRANT_RESULTS)/tdca_quadrant.lef: $(QUADRANT_RESULTS)/final.odb \
   $(call stamps,flow/common.tcl $(QUADRANT_FLOW)/views.tcl)
 	$(call quadrant_stage,views,VIEW=lef,_lef)
@@ -53,6 +54,27 @@ $(QUADRANT_RESULTS)/tdca_quadrant_slow.lib $(QUADRANT_RESULTS)/tdca_quadrant_typ
   $(QUADRANT_RESULTS)/tdca_quadrant_fast.lib: $(QUADRANT_RESULTS)/final.odb \
   $(call stamps,flow/common.tcl $(QUADRANT_FLOW)/views.tcl $(QUADRANT_SDC))
 	$(call quadrant_stage,views,VIEW=lib CORNER=$(patsubst tdca_quadrant_%.lib,%,$(@F)),_$(patsubst tdca_quadrant_%.lib,%,$(@F)))
+
+else
+# A speed grade's views, extracted as sign-off extracts on the updated kit:
+# its rules, the LEF's cut resistance and each corner's spread of capacitance
+define grade_view
+	@mkdir -p $(1)/logs
+	@echo "$(2): $(4) started"
+	@LEVEL=$(2) ECO_RULES=$(GRADE_PARASITICS)/IHP_rcx_patterns.rules ECO_SETRC=$(GRADE_PARASITICS)/setRC.tcl \
+	  QUADRANT_LEF=$(QUADRANT_RESULTS)/tdca_quadrant.lef THREADS=4 $(3) \
+	  $(ROUTER) flow/eco/views.tcl > $(1)/logs/$(4).log 2>&1 \
+	  || { tail -n 20 $(1)/logs/$(4).log; echo "$(2): $(4) failed"; exit 1; }
+	@echo "$(2): $(4) done"
+endef
+
+$(QUADRANT_RESULTS)/tdca_quadrant.lef: $(QUADRANT_RESULTS)/final.odb $(call stamps,flow/eco/views.tcl)
+	$(call grade_view,$(QUADRANT_RESULTS),quadrant,VIEW=lef VIEW_DB=$< VIEW_OUT=$@,views_lef)
+
+$(QUADRANT_RESULTS)/tdca_quadrant_%.lib: $(QUADRANT_RESULTS)/final.odb \
+  $(call stamps,flow/eco/views.tcl flow/eco/settings.tcl flow/eco/cuts.tcl $(QUADRANT_SDC) $(GRADE_RC_FILES))
+	$(call grade_view,$(QUADRANT_RESULTS),quadrant,VIEW=lib CORNER=$* VIEW_DB=$< VIEW_OUT=$@ VIEW_SDC=$(QUADRANT_SDC) VIEW_NAME=tdca_quadrant,views_$*)
+endif
 
 .PHONY: quadrant-cts quadrant-route quadrant-final quadrant-views
 quadrant-cts: $(QUADRANT_RESULTS)/5_cts.odb

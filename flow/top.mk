@@ -1,8 +1,8 @@
 # Top layout flow
 
-TOP_RESULTS ?= build/tdca
+TOP_RESULTS ?= $(BUILD)/tdca
 TOP_NETLIST ?= $(TOP_RESULTS)/synth.v
-TOP_SDC ?= constraints/tdca/func.sdc
+TOP_SDC ?= $(SDC_DIR)/tdca/func.sdc
 TOP_FLOW := flow/top
 TOP_THREADS := 4
 QUADRANT_LEF ?= $(QUADRANT_RESULTS)/tdca_quadrant.lef
@@ -18,7 +18,7 @@ $(TOP_STAMPS)/%.sha256: % FORCE
 	@sha256sum $* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: $* changed"; fi
 
-TOP_SETUP := flow/common.tcl $(TOP_FLOW)/settings.tcl
+TOP_SETUP := flow/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_GRADE_SETUP)
 
 # Run one stage of the router at four threads, with its log and run time
 define top_stage
@@ -26,7 +26,7 @@ define top_stage
 	@echo "top: $(1) started"
 	@start=$$(date +%s); \
 	RESULTS=$(TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
-	  QUADRANT_LEF=$(QUADRANT_LEF) QUADRANT_LIB=$(QUADRANT_LIB) \
+	  QUADRANT_LEF=$(QUADRANT_LEF) QUADRANT_LIB=$(QUADRANT_LIB) $(TOP_GRADE_ENV) \
 	  $(ROUTER) $(TOP_FLOW)/$(1).tcl > $(TOP_RESULTS)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(TOP_RESULTS)/logs/$(1).log; echo "top: $(1) failed"; exit 1; }; \
 	echo "top: $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(TOP_RESULTS)/logs/times.log

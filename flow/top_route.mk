@@ -6,7 +6,7 @@ QUADRANT_VIEWS ?= $(foreach corner,slow fast,$(QUADRANT_RESULTS)/tdca_quadrant_$
 QUADRANT_GDS ?= $(QUADRANT_RESULTS)/final.gds
 TOP_FINAL_PICTURE ?= $(TOP_RESULTS)/final.png
 
-TOP_ROUTE_SETUP := $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/settings.tcl
+TOP_ROUTE_SETUP := $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/settings.tcl $(TOP_GRADE_SETUP)
 
 # Stages
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
@@ -51,3 +51,18 @@ top-route: $(TOP_RESULTS)/5_route.odb
 top-finish: $(TOP_RESULTS)/final.odb
 top-gds: $(TOP_RESULTS)/final.gds
 top-final: $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.gds $(TOP_FINAL_PICTURE)
+
+# A speed grade's views of the top for the chip, each timing view in a session of its own
+ifneq ($(GRADE),)
+TOP_VIEWS := $(TOP_RESULTS)/tdca.lef $(foreach corner,slow typ fast,$(TOP_RESULTS)/tdca_$(corner).lib)
+
+$(TOP_RESULTS)/tdca.lef: $(TOP_RESULTS)/final.odb $(call top_stamps,flow/eco/views.tcl)
+	$(call grade_view,$(TOP_RESULTS),tdca,VIEW=lef VIEW_DB=$< VIEW_OUT=$@,views_lef)
+
+$(TOP_RESULTS)/tdca_%.lib: $(TOP_RESULTS)/final.odb $(QUADRANT_VIEWS) \
+  $(call top_stamps,flow/eco/views.tcl flow/eco/settings.tcl flow/eco/cuts.tcl $(TOP_SDC) $(GRADE_RC_FILES))
+	$(call grade_view,$(TOP_RESULTS),tdca,VIEW=lib CORNER=$* VIEW_DB=$< VIEW_OUT=$@ VIEW_SDC=$(TOP_SDC) VIEW_NAME=tdca,views_$*)
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+endif

@@ -4,10 +4,10 @@ OPENROAD ?= openroad
 STA ?= sta
 PYTHON ?= python3
 
-QUADRANT_RESULTS ?= build/quadrant
-TOP_RESULTS ?= build/tdca
-SIGNOFF_RESULTS ?= build/signoff
-CHECK_RESULTS ?= build/timing_checks
+QUADRANT_RESULTS ?= $(BUILD)/quadrant
+TOP_RESULTS ?= $(BUILD)/tdca
+SIGNOFF_RESULTS ?= $(BUILD)/signoff
+CHECK_RESULTS ?= $(BUILD)/timing_checks
 
 QUADRANT_PLACED_DEF ?= $(QUADRANT_RESULTS)/4_place.def
 TOP_PLACED_DEF ?= $(TOP_RESULTS)/3_place.def
@@ -50,32 +50,33 @@ FLAT_TIMER ?= $(STA) -no_splash -exit
 timing-checks: edge-paths-quadrant edge-paths-top flat-timing hold-buffers-quadrant hold-buffers-tdca
 
 # Edge switch on the placed quadrant, with placement estimates
-edge-paths-placed:
-	$(PYTHON) scripts/edge_paths.py --level quadrant --def $(QUADRANT_PLACED_DEF) \
+edge-paths-placed: $(call level_sdc,quadrant)
+	$(PYTHON) scripts/edge_paths.py --level quadrant --def $(QUADRANT_PLACED_DEF) --sdc $(SDC_DIR)/quadrant/func.sdc \
 	  --tool "$(OPENROAD_SESSION)" --log-dir $(CHECK_RESULTS)/placed
 
 # Edge switch on the routed quadrant and flat at the top
-edge-paths-quadrant: signoff-spef-quadrant
+edge-paths-quadrant: signoff-spef-quadrant $(call level_sdc,quadrant)
 	$(PYTHON) scripts/edge_paths.py --level quadrant --budget $(EDGE_BUDGET) --quadrant-netlist $(QUADRANT_FINAL_NETLIST) \
+	  --sdc $(SDC_DIR)/quadrant/func.sdc \
 	  --spef '$(QUADRANT_CHECK_SPEF)/{corner}.spef' \
 	  --tool "$(FLAT_TIMER)" --log-dir $(CHECK_RESULTS)/quadrant
 
-edge-paths-top: signoff-spef-quadrant signoff-spef-tdca
-	$(PYTHON) scripts/edge_paths.py --level top --budget $(EDGE_BUDGET) \
+edge-paths-top: signoff-spef-quadrant signoff-spef-tdca $(call level_sdc,tdca)
+	$(PYTHON) scripts/edge_paths.py --level top --budget $(EDGE_BUDGET) --sdc $(SDC_DIR)/tdca/func.sdc \
 	  --quadrant-netlist $(QUADRANT_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
 	  --spef '$(QUADRANT_CHECK_SPEF)/{corner}.spef' --top-spef '$(TOP_CHECK_SPEF)/{corner}.spef' \
 	  --tool "$(FLAT_TIMER)" --log-dir $(CHECK_RESULTS)/top
 
 # Flat timing, one session for each mode and corner
 # Every session runs before the verdict, so that one report shows all misses.
-flat-timing: signoff-spef-quadrant signoff-spef-tdca
+flat-timing: signoff-spef-quadrant signoff-spef-tdca $(call level_sdc,tdca)
 	@mkdir -p $(CHECK_RESULTS)/flat
 	@failed=""; \
 	for corner in $(CHECK_CORNERS); do \
 	  for mode in $(CHECK_MODES); do \
 	    log=$(CHECK_RESULTS)/flat/$$mode.$$corner.log; \
 	    echo "flat_timing: $$mode at $$corner, log $$log"; \
-	    CORNER=$$corner MODE=$$mode \
+	    CORNER=$$corner MODE=$$mode FLAT_SDC_DIR=$(SDC_DIR)/tdca \
 	    QUADRANT_NETLIST=$(QUADRANT_FINAL_NETLIST) TOP_NETLIST=$(TOP_FINAL_NETLIST) \
 	    QUADRANT_SPEF=$(QUADRANT_CHECK_SPEF)/$$corner.spef TOP_SPEF=$(TOP_CHECK_SPEF)/$$corner.spef \
 	      $(FLAT_TIMER) scripts/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
@@ -90,8 +91,8 @@ hold-buffers-placed:
 	$(PYTHON) scripts/hold_buffers.py $(QUADRANT_PLACED_DEF)
 	$(PYTHON) scripts/hold_buffers.py $(TOP_PLACED_DEF) --lef $(QUADRANT_RESULTS)/tdca_quadrant.lef
 
-hold-buffers-quadrant:
-	$(PYTHON) scripts/hold_buffers.py $(QUADRANT_FINAL_DEF) --clock-arrivals \
+hold-buffers-quadrant: $(call level_sdc,quadrant)
+	$(PYTHON) scripts/hold_buffers.py $(QUADRANT_FINAL_DEF) --clock-arrivals --sdc $(SDC_DIR)/quadrant/func.sdc \
 	  --spef $(QUADRANT_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 hold-buffers-tdca:

@@ -47,7 +47,7 @@ switch $level {
         fail "quadrant netlist: $message"
       }
     }
-    set sdc [env_or EDGE_SDC constraints/quadrant/func.sdc]
+    set sdc [env_or EDGE_SDC ""]
     set quadrants {{0 ""}}
     set delay_target 3.1
     set spread_target 400
@@ -67,7 +67,7 @@ switch $level {
     } message]} {
       fail "netlists: $message"
     }
-    set sdc [env_or EDGE_SDC constraints/tdca/func.sdc]
+    set sdc [env_or EDGE_SDC ""]
     set quadrants {{0 u_quadrant0/} {1 u_quadrant1/} {2 u_quadrant2/} {3 u_quadrant3/}}
     set delay_target 3.7
     set spread_target 480

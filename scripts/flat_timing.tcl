@@ -82,7 +82,10 @@ read_parasitics
 if {![env_or FLAT_IDEAL_CLOCKS 0]} {
   set ::clock_tree_built 1
 }
-set sdc constraints/tdca/$mode.sdc
+if {![info exists ::env(FLAT_SDC_DIR)]} {
+  fail "FLAT_SDC_DIR is not set"
+}
+set sdc $::env(FLAT_SDC_DIR)/$mode.sdc
 if {![file readable $sdc]} {
   fail "cannot read $sdc"
 }

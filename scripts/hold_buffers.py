@@ -151,7 +151,7 @@ def main():
                         help="largest share of the standard-cell area in percent")
     parser.add_argument("--clock-arrivals", action="store_true",
                         help="also report the banks' macro clock arrivals against their registers (quadrant DEF)")
-    parser.add_argument("--sdc", default="constraints/quadrant/func.sdc")
+    parser.add_argument("--sdc", help="functional constraints, for --clock-arrivals")
     parser.add_argument("--spef", help="slow-corner parasitics for the arrivals (default: placement estimate)")
     args = parser.parse_args()
 
@@ -213,6 +213,8 @@ def main():
     if verdict != "met":
         fail(f"hold buffers take {share:.2f}% of the standard-cell area")
     if args.clock_arrivals:
+        if not args.sdc:
+            fail("--clock-arrivals needs --sdc")
         report_arrivals(args.layout, args.sdc, args.spef)
     print("hold_buffers: PASS")
 

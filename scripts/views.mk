@@ -1,8 +1,8 @@
 # Routed top picture and pin-order files
 
 PYTHON ?= python3
-QUADRANT_RESULTS ?= build/quadrant
-TOP_RESULTS ?= build/tdca
+QUADRANT_RESULTS ?= $(BUILD)/quadrant
+TOP_RESULTS ?= $(BUILD)/tdca
 VIEW_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEW_SRAM_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 TOP_ROUTED_PICTURE ?= runs/top_routed.png

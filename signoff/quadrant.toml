@@ -24,15 +24,15 @@ plusargs = ["+test=stream", "+test=abort"]
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/quadrant/func.sdc"]
+sdc = ["build/sdc/quadrant/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/quadrant/shift.sdc"]
+sdc = ["build/sdc/quadrant/shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/quadrant/bist.sdc"]
+sdc = ["build/sdc/quadrant/bist.sdc"]
 
 # Port budgets at the quadrant's pins
 [[timing.port]]

@@ -34,15 +34,15 @@ lib = { slow = "build/quadrant/${quadrant_view}_slow.lib", typical = "build/quad
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/tdca/func.sdc"]
+sdc = ["build/sdc/tdca/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tdca/shift.sdc"]
+sdc = ["build/sdc/tdca/shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/tdca/bist.sdc"]
+sdc = ["build/sdc/tdca/bist.sdc"]
 
 # Frame mark of the readout stream, held to the stream's budget
 [[timing.port]]

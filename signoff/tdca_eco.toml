@@ -66,15 +66,15 @@ lib = { slow = "build/eco/quadrant/tdca_quadrant_slow.lib", typical = "build/eco
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/tdca/func.sdc"]
+sdc = ["build/sdc/tdca/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tdca/shift.sdc"]
+sdc = ["build/sdc/tdca/shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/tdca/bist.sdc"]
+sdc = ["build/sdc/tdca/bist.sdc"]
 
 # Frame mark of the readout stream, held to the stream's budget
 [[timing.port]]

@@ -1,5 +1,10 @@
 # Quadrant, scan shift mode
 
+# Build values
+# make writes each build's copy with these filled in. The defaults are release 1.0's.
+if {![info exists edge_switch_bound]} {set edge_switch_bound 3.1}
+if {![info exists gate_enable_bound]} {set gate_enable_bound 3.0}
+
 # clk_core at the tester's 25 MHz
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 1.20 [get_clocks clk_core]
@@ -34,15 +39,15 @@ set_output_delay {*}$core -max 16.0 $tester_out
 set_output_delay {*}$core -min 0.0 $tester_out
 
 # Edge switch
-# The switch stays combinational in shift, so keep its 3.1 ns pin to pin
+# The switch stays combinational in shift, so keep its $edge_switch_bound ns pin to pin
 # bound.
-set_max_delay 3.1 -from [get_ports {pixel_edge[*]}] -to [get_ports {tdc_edge[*]}]
+set_max_delay $edge_switch_bound -from [get_ports {pixel_edge[*]}] -to [get_ports {tdc_edge[*]}]
 
 # Shifting toggles the gate enables, which still cross into the unclocked
-# gate latches, so keep the 3.0 ns bound of the functional mode.
+# gate latches, so keep the $gate_enable_bound ns bound of the functional mode.
 set edge_gates [get_cells -hierarchical -filter "ref_name == sg13g2_lgcp_1" *]
 set gate_pins [get_pins -of_objects $edge_gates -filter "name == GATE"]
-set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk_core] -to $gate_pins
+set_max_delay $gate_enable_bound -ignore_clock_latency -from [get_clocks clk_core] -to $gate_pins
 # The same crossing has no hold relation to clk_core.
 set_false_path -hold -from [get_clocks clk_core] -to $gate_pins
 
@@ -53,6 +58,6 @@ set_false_path -hold -from [get_clocks clk_core] -to $gate_pins
 # the moment at which the closed latch sees the line again.
 set hold_cells [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1" *u_hold]
 set hold_pins [get_pins -of_objects $hold_cells -filter "name == B"]
-set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk_core] -to $hold_pins
+set_max_delay $gate_enable_bound -ignore_clock_latency -from [get_clocks clk_core] -to $hold_pins
 # The same crossing has no hold relation to clk_core.
 set_false_path -hold -from [get_clocks clk_core] -to $hold_pins

@@ -1,8 +1,15 @@
 # Top level, functional mode
 
+# Build values
+# make writes each build's copy with these filled in. The defaults are release 1.0's.
+if {![info exists clk_core_period]} {set clk_core_period 10.0}
+if {![info exists clk_core_setup_uncertainty]} {set clk_core_setup_uncertainty 0.30}
+if {![info exists top_edge_bound]} {set top_edge_bound 3.7}
+if {![info exists top_edge_split]} {set top_edge_split {the\n# quadrant's 3.1 ns from pin to pin and 0.6 ns of legs, which leaves 0.3 ns\n# of the 4.0 ns limit for the kit's later rise in wire capacitance.}}
+
 # clk_core
-create_clock -name clk_core -period 10.0 [get_ports clk_core]
-set_clock_uncertainty -setup 0.30 [get_clocks clk_core]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+set_clock_uncertainty -setup $clk_core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_fmt
@@ -74,10 +81,8 @@ set_max_delay 4.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Edge switch
-# The pixel lines carry no clock. Bound the whole path to 3.7 ns, the
-# quadrant's 3.1 ns from pin to pin and 0.6 ns of legs, which leaves 0.3 ns
-# of the 4.0 ns limit for the kit's later rise in wire capacitance.
-set_max_delay 3.7 -from [get_ports {pixel_edge[*]}] -to [get_ports {tdc_edge[*]}]
+# The pixel lines carry no clock. Bound the whole path to $top_edge_bound ns, $top_edge_split
+set_max_delay $top_edge_bound -from [get_ports {pixel_edge[*]}] -to [get_ports {tdc_edge[*]}]
 
 # Clock domain crossings
 # Every path between the clocks enters a two-stage synchronizer. These carry

@@ -1,5 +1,9 @@
 # Top level, scan shift mode
 
+# Build values
+# make writes each build's copy with these filled in. The defaults are release 1.0's.
+if {![info exists top_edge_bound]} {set top_edge_bound 3.7}
+
 # Both clocks at the tester's 25 MHz
 # The tester drives both from one source in shift, so they are timed
 # together, and the lockup latches of chains 6 and 7 carry the change.
@@ -52,5 +56,5 @@ set_max_delay 4.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Edge switch
-# The switch stays combinational in shift, so keep the 3.7 ns bound.
-set_max_delay 3.7 -from [get_ports {pixel_edge[*]}] -to [get_ports {tdc_edge[*]}]
+# The switch stays combinational in shift, so keep the $top_edge_bound ns bound.
+set_max_delay $top_edge_bound -from [get_ports {pixel_edge[*]}] -to [get_ports {tdc_edge[*]}]

@@ -1,0 +1,85 @@
+# Speed grades
+# GRADE is empty for release 1.0 and names a grade otherwise (make GRADE=110).
+# A grade builds the same RTL with the same scripts into a folder of its own,
+# with its constraint values, settings and parasitics.
+
+PYTHON ?= python3
+SDC_DIR := $(BUILD)/sdc
+SDC_MODES := func shift bist
+
+ifeq ($(GRADE),)
+QUADRANT_SDC_VALUES :=
+TOP_SDC_VALUES :=
+QUADRANT_GRADE_SETUP :=
+TOP_GRADE_SETUP :=
+QUADRANT_GRADE_ENV :=
+TOP_GRADE_ENV :=
+SYNTH_GRADE_ENV :=
+
+else ifeq ($(GRADE),110)
+# 110 MHz on the updated kit
+# The converter codes, command stream and every other port keep release 1.0's
+# budgets in ns, because the blocks outside do not speed up with this clock.
+# The edge-switch bounds take the whole 4.0 ns limit, since the kit's rise in
+# wire capacitance is now in the parasitics.
+QUADRANT_SDC_VALUES := --set clk_core_period=9.09 --set clk_core_setup_uncertainty=0.273 \
+  --set control_inside=7.09 --set reset_inside=6.09 --set edge_switch_bound=3.4 \
+  --set 'edge_switch_margin=which with the top'"'"'s 0.6 ns of legs takes the 4.0 ns limit, on parasitics\n\# that hold the kit'"'"'s rise in wire capacitance.' \
+  --set func_sdc=$(SDC_DIR)/quadrant/func.sdc
+TOP_SDC_VALUES := --set clk_core_period=9.09 --set clk_core_setup_uncertainty=0.273 --set top_edge_bound=4.0 \
+  --set 'top_edge_split=the\n\# quadrant'"'"'s 3.4 ns from pin to pin and 0.6 ns of legs, which takes the 4.0 ns\n\# limit on parasitics that hold the kit'"'"'s rise in wire capacitance.' \
+  --set func_sdc=$(SDC_DIR)/tdca/func.sdc
+
+# Updated parasitics, written from the installed kit
+GRADE_PARASITICS := $(BUILD)/parasitics
+GRADE_RC_FILES := $(GRADE_PARASITICS)/IHP_rcx_patterns.rules $(GRADE_PARASITICS)/setRC.tcl
+GRADE_KIT_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+GRADE_KIT_SETRC ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+$(GRADE_RC_FILES) &: scripts/scale_parasitics.py
+	$(PYTHON) scripts/scale_parasitics.py --rules $(GRADE_KIT_RULES) --set-rc $(GRADE_KIT_SETRC) --out $(GRADE_PARASITICS)
+
+QUADRANT_GRADE_SETUP := flow/quadrant/grade_110.tcl $(GRADE_RC_FILES)
+TOP_GRADE_SETUP := flow/top/grade_110.tcl $(GRADE_RC_FILES)
+QUADRANT_GRADE_ENV := GRADE_SETTINGS=flow/quadrant/grade_110.tcl RC_DIR=$(GRADE_PARASITICS)
+TOP_GRADE_ENV := GRADE_SETTINGS=flow/top/grade_110.tcl RC_DIR=$(GRADE_PARASITICS)
+
+# Synthesis bars the kit's banned cells too
+SYNTH_GRADE_ENV := SYNTH_DONT_USE='sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_inv_16'
+
+else
+$(error GRADE=$(GRADE) names no speed grade, use GRADE= or GRADE=110)
+endif
+
+# Write the build's constraints
+# The writer rewrites a file only when its text changes, and the stages stamp
+# them by content, so this runs on every call and redoes nothing by itself.
+level_sdc = $(foreach mode,$(SDC_MODES),$(SDC_DIR)/$(1)/$(mode).sdc)
+
+$(call level_sdc,quadrant) &: FORCE
+	@$(PYTHON) scripts/write_sdc.py $(foreach mode,$(SDC_MODES),--template constraints/quadrant/$(mode).sdc) \
+	  --out-dir $(SDC_DIR)/quadrant $(QUADRANT_SDC_VALUES)
+
+$(call level_sdc,tdca) &: FORCE
+	@$(PYTHON) scripts/write_sdc.py $(foreach mode,$(SDC_MODES),--template constraints/tdca/$(mode).sdc) \
+	  --out-dir $(SDC_DIR)/tdca $(TOP_SDC_VALUES)
+
+.PHONY: sdc
+sdc: $(call level_sdc,quadrant) $(call level_sdc,tdca)
+
+# Release 1.0's written constraints against the text that its sign-off and hand-off read at release
+SDC_RELEASE_COMMIT := 247e7a6
+.PHONY: sdc-release-check sdc-release-case
+sdc-release-check:
+	@test -z "$(GRADE)" || { echo "compare_sdc: FAIL, run without GRADE"; exit 1; }
+	@$(MAKE) --no-print-directory sdc
+	$(PYTHON) scripts/compare_sdc.py --commit $(SDC_RELEASE_COMMIT) --dir $(SDC_DIR)
+
+# Show the comparison failing on a copy with one period changed
+sdc-release-case: sdc
+	@rm -rf $(BUILD)/checks/sdc_case && mkdir -p $(BUILD)/checks/sdc_case && cp -r $(SDC_DIR)/quadrant $(SDC_DIR)/tdca $(BUILD)/checks/sdc_case/
+	@sed -i 's/-period 10.0 /-period 9.09 /' $(BUILD)/checks/sdc_case/quadrant/func.sdc
+	@$(PYTHON) scripts/compare_sdc.py --commit $(SDC_RELEASE_COMMIT) --dir $(BUILD)/checks/sdc_case > $(BUILD)/checks/sdc_case.log; \
+	status=$$?; cat $(BUILD)/checks/sdc_case.log; \
+	if [ $$status -eq 1 ] && grep -q 'quadrant/func.sdc DIFFERS' $(BUILD)/checks/sdc_case.log; then \
+	  echo "compare_sdc: changed period caught"; else echo "compare_sdc: changed period missed"; exit 1; fi
