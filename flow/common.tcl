@@ -36,10 +36,16 @@ proc read_platform_lef {args} {
   }
 }
 
+# Wire parasitics: the platform's, or the build's own in RC_DIR
 proc set_platform_rc {} {
   global platform_dir
-  source $platform_dir/setRC.tcl
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  if {[info exists ::env(RC_DIR)]} {
+    source $::env(RC_DIR)/setRC.tcl
+    set_extraction_rules_file $::env(RC_DIR)/IHP_rcx_patterns.rules
+  } else {
+    source $platform_dir/setRC.tcl
+    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  }
 }
 
 # Pass each stage's result on as odb for the router and as DEF for the other tools

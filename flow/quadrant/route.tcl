@@ -50,7 +50,7 @@ global_connect
 save_stage 6_route
 
 # Report the stage on extracted wires
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_platform_rc
 extract_parasitics -for_timing
 file delete $reports/6_route_summary.rpt
 foreach report {{report_worst_slack -max} {report_worst_slack -min} report_tns report_design_area report_clock_skew} {

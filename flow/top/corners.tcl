@@ -26,10 +26,16 @@ dict for {corner views} $corner_views {
     tdca_quadrant_[dict get $views quadrant].lib]
 }
 
+# Wire parasitics: the platform's, or the build's own in RC_DIR
 proc set_platform_rc {} {
   global platform_dir
-  source $platform_dir/setRC.tcl
-  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  if {[info exists ::env(RC_DIR)]} {
+    source $::env(RC_DIR)/setRC.tcl
+    set_extraction_rules_file $::env(RC_DIR)/IHP_rcx_patterns.rules
+  } else {
+    source $platform_dir/setRC.tcl
+    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  }
 }
 
 proc save_stage {name} {

@@ -88,6 +88,7 @@ report_clock_balance
 # take a chain of hold buffers on almost every input pin, and their read
 # data has the time to spare.
 set sram_clock_pins 0
+set sram_clock_nets {}
 set vacated_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $fifo_master} {
@@ -108,10 +109,26 @@ foreach inst [$block getInsts] {
     }
     $iterm disconnect
     $iterm connect $net
+    lappend sram_clock_nets $net
     incr sram_clock_pins
   }
 }
 puts "FIFO SRAM clock pins moved $sram_clock_levels levels up the tree: $sram_clock_pins"
+
+# Give the nets that took SRAM clock pins a strong driver, where the settings name one
+# The tree builder may drive such a net from a small buffer, and the SRAMs'
+# clock pins and the wire to them then break the slew limit.
+if {[info exists sram_clock_driver]} {
+  set resized 0
+  foreach net [lsort -unique $sram_clock_nets] {
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne $sram_clock_driver} {
+      $driver swapMaster [[ord::get_db] findMaster $sram_clock_driver]
+      incr resized
+    }
+  }
+  puts "FIFO SRAM clock nets: [llength [lsort -unique $sram_clock_nets]], drivers resized to $sram_clock_driver: $resized"
+}
 
 # Remove the clock buffers that the moved pins left without a load
 # Such a buffer's net gets no wire, so extraction writes no parasitics for it

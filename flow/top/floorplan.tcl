@@ -180,15 +180,9 @@ foreach inst $fifos {
 set blockage [odb::dbBlockage_create $block 0 0 [dbu $die_width] [dbu $quadrant_y]]
 $blockage setSoft
 
-# Swap every reset flop for its drive-1 scan twin
+# Swap every reset flop for its scan twin
 # A scan flop has two more pins, so each flop is rebuilt under its own name,
 # with its scan input looped onto its output until the chains are stitched.
-set scan_map {
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1
-  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2  sg13g2_sdfrbp_1
-}
 set scan_enable_net [[$block findBTerm scan_en] getNet]
 set swapped [dict create]
 foreach inst [$block getInsts] {

@@ -42,6 +42,12 @@ set pin_layers_horizontal {Metal3 Metal5}
 
 # Scan
 set scan_chains 8
+set scan_map {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_1
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_1
+}
 set fmt_chains {6 7}
 set lockup_master sg13g2_dllrq_1
 set scan_padding {sg13g2_sdfrbpq_1 1 sg13g2_sdfrbp_1 2}
@@ -95,3 +101,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set droute_time_limit 3600
+
+# Speed grade
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
+}
