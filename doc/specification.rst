@@ -636,14 +636,14 @@ the short macro branch, and the lead grows to 0.70 to 0.75 ns. The worst
 slack at the macros' pins, from sign-off's netlist and parasitics of each
 layout (``scripts/macro_slack.tcl``), is:
 
-==========================  =============  =============  =============
-Worst slack, ns             slow           typical        fast
-==========================  =============  =============  =============
-into the macros, setup      +1.591, +1.202 +4.685, +4.474 +6.495, +6.374
-into the macros, hold       +0.280, +0.329 +0.166, +0.190 +0.097, +0.114
-from the macros, setup      +2.038, +2.058 +5.130, +5.135 +6.878, +6.883
-from the macros, hold       +6.394, +6.311 +3.796, +3.755 +2.302, +2.287
-==========================  =============  =============  =============
+==========================  ===============  ===============  ===============
+Worst slack, ns             slow             typical          fast
+==========================  ===============  ===============  ===============
+into the macros, setup      +1.591, +1.202   +4.685, +4.474   +6.495, +6.374
+into the macros, hold       +0.280, +0.329   +0.166, +0.190   +0.097, +0.114
+from the macros, setup      +2.038, +2.058   +5.130, +5.135   +6.878, +6.883
+from the macros, hold       +6.394, +6.311   +3.796, +3.755   +2.302, +2.287
+==========================  ===============  ===============  ===============
 
 The first figure of each pair is the frozen layout's and the second the
 ECO'd layout's. Hold into the macros is set by ``B_DIN`` of bank 1 at
@@ -861,3 +861,112 @@ A grown flop takes a free site on its left or pushes one neighbour along the
 row. Where neither is possible, the flop alone is moved to the nearest free
 place by the legalizer. The top's ECO is timed with the ECO'd quadrant's
 views, written again one corner a session.
+
+110 MHz grade
+-------------
+
+The 110 MHz grade runs ``clk_core`` at 110 MHz (period 9.09 ns), which gives
+the sensor's next variant 10% more hits per second at the same two hits per
+cycle per quadrant. It is built from the frozen RTL on the kit's late release,
+natively: no banned cell is ever placed, and every extraction, the flow's and
+sign-off's, carries the updated parasitics. Its die, core, pins and pin order
+at both levels are those of release 1.0's ECO'd layouts, so the chip takes it
+in place of release 1.0. You build it with ``make GRADE=110``, which runs the
+same scripts and writes the same SDC files with the grade's values into
+``build/grade_110``. Release 1.0's builds are not touched.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===========  =================  =================
+Clock                      Modes        Period             Setup uncertainty
+=========================  ===========  =================  =================
+``clk_core``               func, bist   9.09 ns (110 MHz)  0.273 ns
+``clk_fmt``                func, bist   12.5 ns (80 MHz)   0.375 ns
+both                       shift        40 ns (25 MHz)     1.20 ns
+=========================  ===========  =================  =================
+
+Hold uncertainty stays at 0.05 ns, setup is checked at the slow corner and
+hold at every corner, in every mode. The top's port budgets do not change in
+ns, because they are set by the blocks outside, whose delays do not shrink
+with this clock: the converter codes keep the TDC bank's 4.5 ns, the command
+stream the sequencer's 5.0 ns, the readout stream 5.6 ns and the intensity
+bus 4.4 ns.
+
+The quadrant's own budgets are derived again for 9.09 ns. Each outside part is
+a delay of the top (its feedthrough buffers across the north strip, its
+interface registers' clock-to-output or setup, the wire and the skew between
+the top's trunk and the quadrant's tree), and none of these is a share of the
+period. The outside parts therefore keep their values, and the 0.91 ns that
+the period loses comes out of the time inside the quadrant.
+
+==========================================  =======  ================  ================
+Quadrant pins                               Outside  Inside, 9.09 ns   Inside, 10 ns
+==========================================  =======  ================  ================
+``tdc_valid``, ``tdc_code``                 5.0 ns   4.09 ns           5.00 ns
+configuration, control, ``hist_ready``      2.0 ns   7.09 ns           8.00 ns
+status, histogram, ``bist_*``, scan out     2.0 ns   7.09 ns           8.00 ns
+``rst_core_n``                              3.0 ns   6.09 ns           7.00 ns
+==========================================  =======  ================  ================
+
+The inside figures are the period less the outside part, before the setup
+uncertainty. The converter codes are the tight case. The top's 4.5 ns at its
+north edge and about 0.5 ns of feedthrough leave 4.09 - 0.273 = 3.82 ns to
+the capture register, against the 3.93 ns that the path from ``tdc_valid[3]``
+to ``u_pixel_state.armed[60]`` takes in release 1.0's ECO'd quadrant.
+
+Loop budgets
+~~~~~~~~~~~~
+
+The three paths that bind the quadrant were measured in release 1.0 (commit
+b45d40c) with ``scripts/loop_paths.tcl``, on sign-off's netlists and
+parasitics at the slow corner. At 9.09 ns each loses 10.00 - 9.09 - (0.30 -
+0.273) = 0.883 ns of slack.
+
+==========================================================  =====  ======  ======  ==========
+Worst path, slow corner                                     Cells  Frozen  ECO'd   At 9.09 ns
+==========================================================  =====  ======  ======  ==========
+arm loop, ``dead_count[488]`` to a converter's ``count``    35     +1.063  +0.606  -0.277
+collector loop, a converter's queue ``level`` to ``armed``  33     +1.270  +0.865  -0.018
+converter codes, ``tdc_valid[3]`` to ``armed[60]``          10     +1.149  +0.767  -0.116
+==========================================================  =====  ======  ======  ==========
+
+The last column is the ECO'd slack less 0.883 ns, the figure that release
+1.0's netlist would give at 110 MHz. All three close by implementation, not
+by an RTL change. Synthesis maps for 9.09 ns, so the arm loop's 35 cells,
+most of them drive-1 with slews up to 0.49 ns, are sized for the shorter
+period from the start, and repair works against the grade's constraints with
+the same 0.3 ns margin. Should the arm loop miss after three attempts, the
+RTL change that would close it is a register on the dead-time counters' zero
+flags, which takes the counter compare out of the loop.
+
+What changes in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===================================  =====================================
+Stage          Release 1.0                          110 MHz grade
+=============  ===================================  =====================================
+synthesis      10.0 ns, bars ``sg13g2_sdfbbp_1``    9.09 ns, bars the eight banned cells
+               and the platform's barred cells      as well
+scan           drive-1 scan flops, padded for the   drive-2 scan flops, no padding
+               later swap
+floorplan      sized for 52% utilization            release 1.0's die and core as fixed
+                                                    figures
+extraction     the kit's rules and ``setRC.tcl``    Metal2 to Metal5 capacitance 12%
+                                                    over the kit in ``setRC.tcl`` and
+                                                    the rules; the views add the LEF's
+                                                    cut resistance and sign-off's spread
+placement      density 0.60                         unchanged
+clock tree     FIFO SRAM clock pins moved four      the same, with ``sg13g2_buf_8``
+               levels up the tree                   driving each net that takes them
+repair         setup margin 0.3 ns, hold 0.1 ns,    unchanged, with the banned cells
+               slew and capacitance 30%             dont-use
+=============  ===================================  =====================================
+
+The drive-2 scan flops add 4,091 x 0.48 x 3.78 = 7,423 um2 per quadrant, and
+synthesis for the shorter period a little more. In the fixed core
+(1,629.60 x 1,209.60 um, die 1,649.76 x 1,232.28 um) the quadrant's standard
+cells after the scan swap take 442,445 um2 against release 1.0's 435,011 um2,
+so utilization of the area outside the SRAMs rises from 52% to about 53%
+with the same allowance for the tree and repair. The top keeps its die of
+6,718.56 x 1,502.28 um, which follows from the quadrant's outline.
