@@ -22,6 +22,7 @@ include scripts/proofs.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
 include scripts/checks.mk
+include scripts/edge_trace.mk
 include scripts/scan_checks.mk
 include scripts/eco_checks.mk
 include scripts/views.mk
