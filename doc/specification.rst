@@ -936,9 +936,7 @@ The last column is the ECO'd slack less 0.883 ns, the figure that release
 by an RTL change. Synthesis maps for 9.09 ns, so the arm loop's 35 cells,
 most of them drive-1 with slews up to 0.49 ns, are sized for the shorter
 period from the start, and repair works against the grade's constraints with
-the same 0.3 ns margin. Should the arm loop miss after three attempts, the
-RTL change that would close it is a register on the dead-time counters' zero
-flags, which takes the counter compare out of the loop.
+the same 0.3 ns margin.
 
 What changes in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -23,7 +23,8 @@ else ifeq ($(GRADE),110)
 # The edge-switch bounds take the whole 4.0 ns limit, since the kit's rise in
 # wire capacitance is now in the parasitics.
 QUADRANT_SDC_VALUES := --set clk_core_period=9.09 --set clk_core_setup_uncertainty=0.273 \
-  --set control_inside=7.09 --set reset_inside=6.09 --set edge_switch_bound=3.4 \
+  --set control_inside=7.09 --set reset_budget=5.2 --set reset_inside=3.89 \
+  --set 'reset_wire=about 4.4 ns, measured on the top' --set edge_switch_bound=3.4 \
   --set 'edge_switch_margin=which with the top'"'"'s 0.6 ns of legs takes the 4.0 ns limit, on parasitics\n\# that hold the kit'"'"'s rise in wire capacitance.' \
   --set func_sdc=$(SDC_DIR)/quadrant/func.sdc
 TOP_SDC_VALUES := --set clk_core_period=9.09 --set clk_core_setup_uncertainty=0.273 --set top_edge_bound=4.0 \
@@ -43,6 +44,9 @@ QUADRANT_GRADE_SETUP := flow/quadrant/grade_110.tcl $(GRADE_RC_FILES)
 TOP_GRADE_SETUP := flow/top/grade_110.tcl $(GRADE_RC_FILES)
 QUADRANT_GRADE_ENV := GRADE_SETTINGS=flow/quadrant/grade_110.tcl RC_DIR=$(GRADE_PARASITICS)
 TOP_GRADE_ENV := GRADE_SETTINGS=flow/top/grade_110.tcl RC_DIR=$(GRADE_PARASITICS)
+
+# The edge-path script holds the bounds that include the kit's rise in wire capacitance
+EDGE_BUDGET := update
 
 # Synthesis bars the kit's banned cells too
 SYNTH_GRADE_ENV := SYNTH_DONT_USE='sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_inv_16'

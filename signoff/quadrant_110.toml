@@ -71,7 +71,7 @@ load_ff = 20
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func", "bist"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 5.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

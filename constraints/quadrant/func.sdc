@@ -11,6 +11,7 @@ if {![info exists control_out_budget]} {set control_out_budget 2.0}
 if {![info exists scan_out_budget]} {set scan_out_budget 2.0}
 if {![info exists reset_budget]} {set reset_budget 3.0}
 if {![info exists reset_inside]} {set reset_inside 7.0}
+if {![info exists reset_wire]} {set reset_wire {about 1.5 ns}}
 if {![info exists edge_switch_bound]} {set edge_switch_bound 3.1}
 if {![info exists edge_switch_margin]} {set edge_switch_margin {which with the top's 0.6 ns of legs leaves 0.3 ns of the 4.0 ns limit for\n# the kit's later rise in wire capacitance.}}
 if {![info exists gate_enable_bound]} {set gate_enable_bound 3.0}
@@ -71,7 +72,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Reset
 # The top's synchronizer at the centre of the north strip releases it, and
-# up to 2.4 mm of buffered wire to an outer quadrant (about 1.5 ns) and the
+# up to 2.4 mm of buffered wire to an outer quadrant ($reset_wire) and the
 # clock-to-output give $reset_budget ns, which leaves $reset_inside ns to the reset tree.
 set_input_delay {*}$core -max $reset_budget [get_ports rst_core_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_core_n]

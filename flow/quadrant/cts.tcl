@@ -16,6 +16,15 @@ set block [ord::get_db_block]
 # Rebuild the reset and scan enable nets as balanced trees
 # Repair left both as chains of some 30 buffers, which makes recovery and removal paths long and uneven.
 set reset_gate [[lindex [[[$block findBTerm rst_core_n] getNet] getITerms] 0] getInst]
+# Step past a buffer that placement repair put between the port and the reset gate
+while {[regexp {^sg13g2_buf_\d+$} [[$reset_gate getMaster] getName]]} {
+  foreach iterm [[[$reset_gate findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set reset_gate [$iterm getInst]
+      break
+    }
+  }
+}
 build_fanout_tree [[$reset_gate findITerm X] getNet] $fanout_tree_size $fanout_tree_cells reset_tree
 build_fanout_tree [[$block findBTerm scan_en] getNet] $fanout_tree_size $fanout_tree_cells scan_enable_tree
 

@@ -13,7 +13,7 @@ set_platform_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # Keep the platform's and the kit update's banned cells out of repair
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_16 sg13g2_inv_16}
+set_dont_use $dont_use_cells
 
 # Reserve room for the drive-2 scan flops of the kit update
 dict for {master sites} $scan_padding {
