@@ -44,6 +44,48 @@ ECO_CHECK_VARS = QUADRANT_FINAL_DEF=$(BUILD)/eco/quadrant/final.def TOP_FINAL_DE
   RESET_X_WORK=$(BUILD)/checks/reset_x_eco EDGE_BUDGET=update \
   ECO_QUADRANT_NETLIST=$(ECO_SIGNOFF_RESULTS)/quadrant/layout/final.v ECO_TDCA_NETLIST=$(ECO_SIGNOFF_RESULTS)/tdca/layout/final.v
 
+# The 110 MHz grade builds in a folder of its own, with its own make call
+GRADE_BUILD := $(BUILD)/grade_110
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=110 BUILD=$(GRADE_BUILD)
+GRADE_SIGNOFF_RESULTS := $(GRADE_BUILD)/signoff
+# The grade takes the release bars only while the pending list holds no row of it
+GRADE_RELEASE = $(if $(shell grep -E '^(quadrant_110|tdca_110|grade_110)' signoff/pending),,$(SIGNOFF_RELEASE))
+GRADE_CHECK_VARS = SCAN_QUADRANT_DEF=$(GRADE_BUILD)/quadrant/final.def SCAN_TOP_DEF=$(GRADE_BUILD)/tdca/final.def \
+  RESET_X_NETLISTS="$(GRADE_SIGNOFF_RESULTS)/tdca/layout/final.v $(GRADE_SIGNOFF_RESULTS)/quadrant/layout/final.v" \
+  ECO_QUADRANT_DEF=$(GRADE_BUILD)/quadrant/final.def ECO_TDCA_DEF=$(GRADE_BUILD)/tdca/final.def \
+  ECO_QUADRANT_NETLIST=$(GRADE_SIGNOFF_RESULTS)/quadrant/layout/final.v \
+  ECO_TDCA_NETLIST=$(GRADE_SIGNOFF_RESULTS)/tdca/layout/final.v
+
+# Release 1.0's four layouts, by the first 12 hex digits of each DEF's SHA-256 in a clean build of commit 247e7a6
+RELEASE_LAYOUTS_ROOT ?= $(BUILD)
+RELEASE_LAYOUTS ?= quadrant/final.def:e8a6bdb386ff tdca/final.def:27663430aa6f \
+  eco/quadrant/final.def:531e15e40381 eco/tdca/final.def:299f7b73c28f
+
+.PHONY: release-layouts-check release-layouts-case
+release-layouts-check:
+	@failed=0; \
+	for pair in $(RELEASE_LAYOUTS); do \
+	  file=$(RELEASE_LAYOUTS_ROOT)/$${pair%%:*}; want=$${pair#*:}; \
+	  if [ ! -s $$file ]; then echo "release_layouts: no $$file"; failed=1; continue; fi; \
+	  got=$$(sha256sum $$file | cut -c1-12); \
+	  if [ "$$got" = "$$want" ]; then echo "release_layouts: $$file $$got equals release 1.0"; \
+	  else echo "release_layouts: $$file $$got DIFFERS from release 1.0's $$want"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "release_layouts: FAIL"; exit 1; fi; \
+	echo "release_layouts: PASS, release 1.0's layouts are unchanged"
+
+# Show the comparison failing on a layout with one line changed
+release-layouts-case:
+	@rm -rf $(BUILD)/checks/release_layouts && mkdir -p $(BUILD)/checks/release_layouts
+	@root=$(BUILD)/checks/release_layouts; printf 'DESIGN tdca_quadrant ;\n' > $$root/a.def; \
+	printf 'DESIGN tdca ;\n' > $$root/b.def; \
+	pairs="a.def:$$(sha256sum $$root/a.def | cut -c1-12) b.def:$$(sha256sum $$root/b.def | cut -c1-12)"; \
+	echo 'COMPONENTS 0 ;' >> $$root/b.def; \
+	$(MAKE) --no-print-directory release-layouts-check RELEASE_LAYOUTS_ROOT=$$root RELEASE_LAYOUTS="$$pairs" \
+	  > $$root/run.log 2>&1; status=$$?; cat $$root/run.log; \
+	if [ $$status -ne 0 ] && grep -q 'b.def .* DIFFERS' $$root/run.log && grep -q 'a.def .* equals' $$root/run.log; then \
+	  echo "release_layouts: changed layout caught"; else echo "release_layouts: changed layout missed"; exit 1; fi
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	summary=$(SIGNOFF_LOGS)/summary.txt; : > $$summary; \
@@ -66,6 +108,9 @@ signoff:
 	step quadrant-layout $(SIGNOFF_MAKE) quadrant-final quadrant-views; \
 	step top-layout $(SIGNOFF_MAKE) top-final; \
 	step eco-layout $(SIGNOFF_MAKE) eco; \
+	step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; \
+	step release-1.0-layouts $(SIGNOFF_MAKE) release-layouts-check; \
+	step release-1.0-constraints $(SIGNOFF_MAKE) sdc-release-check; \
 	( \
 	step signoff-quadrant signoff run signoff/quadrant.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/quadrant; \
 	step signoff-tdca signoff run signoff/tdca.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/tdca; \
@@ -100,8 +145,26 @@ signoff:
 	step current-density-quadrant-eco $(SIGNOFF_MAKE) current-density-quadrant $(ECO_CHECK_VARS); \
 	step current-density-tdca-eco $(SIGNOFF_MAKE) current-density-tdca $(ECO_CHECK_VARS); \
 	) & eco=$$!; \
-	wait $$frozen $$eco; \
+	( \
+	step signoff-quadrant-110 signoff run signoff/quadrant_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_RESULTS)/quadrant; \
+	step signoff-tdca-110 signoff run signoff/tdca_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_RESULTS)/tdca; \
+	step banned-cells-quadrant-110 $(GRADE_MAKE) banned-cells-quadrant $(GRADE_CHECK_VARS); \
+	step banned-cells-tdca-110 $(GRADE_MAKE) banned-cells-tdca $(GRADE_CHECK_VARS); \
+	step scan-shift-110 $(GRADE_MAKE) scan-shift $(GRADE_CHECK_VARS); \
+	step reset-x-110 $(GRADE_MAKE) reset-x-netlist $(GRADE_CHECK_VARS); \
+	step edge-paths-quadrant-110 $(GRADE_MAKE) edge-paths-quadrant; \
+	step edge-paths-top-110 $(GRADE_MAKE) edge-paths-top; \
+	step flat-timing-110 $(GRADE_MAKE) flat-timing; \
+	step hold-buffers-quadrant-110 $(GRADE_MAKE) hold-buffers-quadrant; \
+	step hold-buffers-tdca-110 $(GRADE_MAKE) hold-buffers-tdca; \
+	step floorplan-quadrant-110 $(GRADE_MAKE) floorplan-placed-quadrant; \
+	step channels-top-110 $(GRADE_MAKE) channels-placed-top; \
+	step current-density-quadrant-110 $(GRADE_MAKE) current-density-quadrant; \
+	step current-density-tdca-110 $(GRADE_MAKE) current-density-tdca; \
+	) & grade=$$!; \
+	wait $$frozen $$eco $$grade; \
 	step handoff $(SIGNOFF_MAKE) handoff; \
+	step handoff-110 $(GRADE_MAKE) handoff; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \
 	if [ $$failed -gt 0 ]; then echo "signoff: not signed off, $$failed steps failed or open"; exit 1; fi; \
