@@ -71,19 +71,35 @@ $(call level_sdc,tdca) &: FORCE
 .PHONY: sdc
 sdc: $(call level_sdc,quadrant) $(call level_sdc,tdca)
 
-# Release 1.0's written constraints against the text that its sign-off and hand-off read at release
-SDC_RELEASE_COMMIT := 247e7a6
+# Release 1.0's written constraints against the text that its sign-off and hand-off read at release,
+# by the SHA-256 of each file at commit 247e7a6
+SDC_RELEASE_SUMS := \
+  quadrant/func.sdc:74f0f22a99048a96fa8398c7534ebdd75372aad5b09ee6baf6fc5909cd306bfe \
+  quadrant/shift.sdc:675d9f989bf255d1aa72ae17622c5442e9774abbb8541b28be32a6de66b8a1ab \
+  quadrant/bist.sdc:772333731bbf58851aec64707d15f9a6b785edcde718b7aa390f85535cdb252a \
+  tdca/func.sdc:af90278c0061f101768e3b73085a512757a4882d56b29a7b601f0d55fd72809d \
+  tdca/shift.sdc:63e3b3085ec9be1fb041c644cdcbaa6e41b295b26c21c9ea5df7f053e61c3e93 \
+  tdca/bist.sdc:027605e5f1b222aee76163cad4a2a1008885e437b1f5734fd3c7407813cd43f4
+
 .PHONY: sdc-release-check sdc-release-case
 sdc-release-check:
 	@test -z "$(GRADE)" || { echo "compare_sdc: FAIL, run without GRADE"; exit 1; }
 	@$(MAKE) --no-print-directory sdc
-	$(PYTHON) scripts/compare_sdc.py --commit $(SDC_RELEASE_COMMIT) --dir $(SDC_DIR)
+	$(PYTHON) scripts/compare_sdc.py --dir $(SDC_DIR) --release "commit 247e7a6" $(addprefix --expect ,$(SDC_RELEASE_SUMS))
 
 # Show the comparison failing on a copy with one period changed
 sdc-release-case: sdc
 	@rm -rf $(BUILD)/checks/sdc_case && mkdir -p $(BUILD)/checks/sdc_case && cp -r $(SDC_DIR)/quadrant $(SDC_DIR)/tdca $(BUILD)/checks/sdc_case/
 	@sed -i 's/-period 10.0 /-period 9.09 /' $(BUILD)/checks/sdc_case/quadrant/func.sdc
-	@$(PYTHON) scripts/compare_sdc.py --commit $(SDC_RELEASE_COMMIT) --dir $(BUILD)/checks/sdc_case > $(BUILD)/checks/sdc_case.log; \
+	@$(PYTHON) scripts/compare_sdc.py --dir $(BUILD)/checks/sdc_case --release "commit 247e7a6" \
+	  $(addprefix --expect ,$(SDC_RELEASE_SUMS)) > $(BUILD)/checks/sdc_case.log; \
 	status=$$?; cat $(BUILD)/checks/sdc_case.log; \
 	if [ $$status -eq 1 ] && grep -q 'quadrant/func.sdc DIFFERS' $(BUILD)/checks/sdc_case.log; then \
 	  echo "compare_sdc: changed period caught"; else echo "compare_sdc: changed period missed"; exit 1; fi
+
+# Release 1.0's hand-off constraints against the same text
+.PHONY: handoff-sdc-check
+handoff-sdc-check:
+	@test -z "$(GRADE)" || { echo "compare_sdc: FAIL, run without GRADE"; exit 1; }
+	$(PYTHON) scripts/compare_sdc.py --dir $(BUILD)/handoff/sdc --release "commit 247e7a6" \
+	  $(addprefix --expect ,$(patsubst quadrant/%,tdca_quadrant_%,$(patsubst tdca/%,tdca_%,$(SDC_RELEASE_SUMS))))

@@ -164,6 +164,7 @@ signoff:
 	) & grade=$$!; \
 	wait $$frozen $$eco $$grade; \
 	step handoff $(SIGNOFF_MAKE) handoff; \
+	step release-1.0-handoff-sdc $(SIGNOFF_MAKE) handoff-sdc-check; \
 	step handoff-110 $(GRADE_MAKE) handoff; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \

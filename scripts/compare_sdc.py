@@ -1,44 +1,41 @@
 #!/usr/bin/env python3
-"""Compare a build's written constraints with those of a commit."""
+"""Compare a build's written constraints with the SHA-256 of a release's constraint files."""
 
 import argparse
+import hashlib
 import os
-import subprocess
 import sys
-
-LEVELS = ("quadrant", "tdca")
-MODES = ("func", "shift", "bist")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--commit", required=True, help="commit whose constraints/ holds the reference text")
     parser.add_argument("--dir", required=True, help="written constraints, one folder a level")
+    parser.add_argument("--expect", action="append", required=True, metavar="LEVEL/FILE:SHA256",
+                        help="a file under --dir and the SHA-256 of the release's text")
+    parser.add_argument("--release", default="the release", help="name of the release in the report")
     args = parser.parse_args()
 
     differ = []
-    for level in LEVELS:
-        for mode in MODES:
-            path = f"constraints/{level}/{mode}.sdc"
-            result = subprocess.run(["git", "show", f"{args.commit}:{path}"], capture_output=True, text=True)
-            if result.returncode != 0:
-                print(f"compare_sdc: FAIL cannot read {path} at {args.commit}: {result.stderr.strip()}")
-                return 1
-            written = os.path.join(args.dir, level, f"{mode}.sdc")
-            try:
-                with open(written) as handle:
-                    text = handle.read()
-            except OSError as error:
-                print(f"compare_sdc: FAIL cannot read {written}: {error}")
-                return 1
-            same = text == result.stdout
-            print(f"compare_sdc: {written} {'equals' if same else 'DIFFERS from'} {path} at {args.commit}")
-            if not same:
-                differ.append(written)
+    for item in args.expect:
+        name, separator, digest = item.partition(":")
+        if not separator or len(digest) != 64:
+            print(f"compare_sdc: FAIL --expect {item}: expected LEVEL/FILE:SHA256")
+            return 1
+        path = os.path.join(args.dir, name)
+        try:
+            with open(path, "rb") as handle:
+                found = hashlib.sha256(handle.read()).hexdigest()
+        except OSError as error:
+            print(f"compare_sdc: FAIL cannot read {path}: {error}")
+            return 1
+        same = found == digest
+        print(f"compare_sdc: {path} {'equals' if same else 'DIFFERS from'} {args.release} ({found[:12]}, expected {digest[:12]})")
+        if not same:
+            differ.append(path)
     if differ:
-        print(f"compare_sdc: FAIL {len(differ)} of {len(LEVELS) * len(MODES)} files differ")
+        print(f"compare_sdc: FAIL {len(differ)} of {len(args.expect)} files differ")
         return 1
-    print(f"compare_sdc: PASS {len(LEVELS) * len(MODES)} files equal those of {args.commit}")
+    print(f"compare_sdc: PASS {len(args.expect)} files equal those of {args.release}")
     return 0
 
 
