@@ -19,9 +19,11 @@ $(QUADRANT_RESULTS)/6_route.odb: $(QUADRANT_RESULTS)/5_cts.odb \
 
 # Final database and DEF, written before any extraction
 $(QUADRANT_RESULTS)/final.def: $(QUADRANT_RESULTS)/final.odb
-$(QUADRANT_RESULTS)/final.odb: $(QUADRANT_RESULTS)/6_route.odb \
+# A speed grade's routed layout passes sign-off's antenna check first
+QUADRANT_ROUTED := $(if $(GRADE),6_antenna,6_route)
+$(QUADRANT_RESULTS)/final.odb: $(QUADRANT_RESULTS)/$(QUADRANT_ROUTED).odb \
   $(call stamps,$(QUADRANT_SETUP) $(QUADRANT_FLOW)/finish.tcl)
-	$(call quadrant_stage,finish)
+	$(call quadrant_stage,finish,FINISH_IN=$(QUADRANT_ROUTED))
 
 # GDS from the platform's cell layouts and the kit's SRAM
 $(QUADRANT_RESULTS)/final.gds: $(QUADRANT_RESULTS)/final.def $(call stamps,$(QUADRANT_FLOW)/gds.py)
@@ -67,6 +69,21 @@ define grade_view
 	  || { tail -n 20 $(1)/logs/$(4).log; echo "$(2): $(4) failed"; exit 1; }
 	@echo "$(2): $(4) done"
 endef
+
+# Diodes where sign-off's antenna check finds a violation, one stage for either level
+ANTENNA_SETUP := flow/antenna.tcl flow/antenna_check.tcl flow/eco/common.tcl flow/eco/settings.tcl flow/eco/cuts.tcl
+define grade_antenna
+	@mkdir -p $(1)/logs
+	@echo "$(2): antenna started"
+	@LEVEL=$(2) RESULTS=$(1) STAGE_IN=$(3) STAGE=$(4) QUADRANT_SDC=$(QUADRANT_SDC) TOP_SDC=$(TOP_SDC) \
+	  ANTENNA_CHECKER="$(OPENROAD) -exit -no_splash -threads 4" THREADS=4 $(5) \
+	  $(ROUTER) flow/antenna.tcl > $(1)/logs/antenna.log 2>&1 \
+	  || { tail -n 20 $(1)/logs/antenna.log; echo "$(2): antenna failed"; exit 1; }
+	@grep -a '^antenna:' $(1)/logs/antenna.log | sed 's/^/$(2): /'
+endef
+
+$(QUADRANT_RESULTS)/6_antenna.odb: $(QUADRANT_RESULTS)/6_route.odb $(call stamps,$(QUADRANT_SETUP) $(ANTENNA_SETUP))
+	$(call grade_antenna,$(QUADRANT_RESULTS),quadrant,6_route,6_antenna,$(QUADRANT_GRADE_ENV) QUADRANT_LEF=)
 
 $(QUADRANT_RESULTS)/tdca_quadrant.lef: $(QUADRANT_RESULTS)/final.odb $(call stamps,flow/eco/views.tcl)
 	$(call grade_view,$(QUADRANT_RESULTS),quadrant,VIEW=lef VIEW_DB=$< VIEW_OUT=$@,views_lef)

@@ -26,7 +26,7 @@ define top_stage
 	@echo "top: $(1) started"
 	@start=$$(date +%s); \
 	RESULTS=$(TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) THREADS=$(TOP_THREADS) \
-	  QUADRANT_LEF=$(QUADRANT_LEF) QUADRANT_LIB=$(QUADRANT_LIB) $(TOP_GRADE_ENV) \
+	  QUADRANT_LEF=$(QUADRANT_LEF) QUADRANT_LIB=$(QUADRANT_LIB) $(TOP_GRADE_ENV) $(2) \
 	  $(ROUTER) $(TOP_FLOW)/$(1).tcl > $(TOP_RESULTS)/logs/$(1).log 2>&1 \
 	  || { tail -n 20 $(TOP_RESULTS)/logs/$(1).log; echo "top: $(1) failed"; exit 1; }; \
 	echo "top: $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(TOP_RESULTS)/logs/times.log

@@ -17,9 +17,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb \
   $(call top_stamps,$(TOP_ROUTE_SETUP) $(TOP_FLOW)/route.tcl)
 	$(call top_stage,route)
 
-$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/5_route.odb \
+# A speed grade's routed top passes sign-off's antenna check first
+TOP_ROUTED := $(if $(GRADE),5_antenna,5_route)
+$(TOP_RESULTS)/final.odb: $(TOP_RESULTS)/$(TOP_ROUTED).odb \
   $(call top_stamps,$(TOP_ROUTE_SETUP) $(TOP_FLOW)/finish.tcl)
-	$(call top_stage,finish)
+	$(call top_stage,finish,FINISH_IN=$(TOP_ROUTED))
 
 $(TOP_RESULTS)/final.def: $(TOP_RESULTS)/final.odb
 
@@ -54,6 +56,9 @@ top-final: $(TOP_RESULTS)/final.odb $(TOP_RESULTS)/final.gds $(TOP_FINAL_PICTURE
 
 # A speed grade's views of the top for the chip, each timing view in a session of its own
 ifneq ($(GRADE),)
+$(TOP_RESULTS)/5_antenna.odb: $(TOP_RESULTS)/5_route.odb $(call top_stamps,$(TOP_ROUTE_SETUP) $(ANTENNA_SETUP))
+	$(call grade_antenna,$(TOP_RESULTS),tdca,5_route,5_antenna,$(TOP_GRADE_ENV) QUADRANT_LEF=$(QUADRANT_LEF))
+
 TOP_VIEWS := $(TOP_RESULTS)/tdca.lef $(foreach corner,slow typ fast,$(TOP_RESULTS)/tdca_$(corner).lib)
 
 $(TOP_RESULTS)/tdca.lef: $(TOP_RESULTS)/final.odb $(call top_stamps,flow/eco/views.tcl)

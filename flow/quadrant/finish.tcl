@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
 source $flow_dir/settings.tcl
 
-read_db $::env(RESULTS)/6_route.odb
+read_db $::env(RESULTS)/$::env(FINISH_IN).odb
 
 # Check the routed layout once more
 global_connect

@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/corners.tcl
 source $flow_dir/settings.tcl
 
-read_db $::env(RESULTS)/5_route.odb
+read_db $::env(RESULTS)/$::env(FINISH_IN).odb
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
