@@ -21,7 +21,3 @@ set banned_cells {
   sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_sdfbbp_1
 }
 set dont_use_cells [lsort -unique [concat $dont_use_cells $banned_cells]]
-
-# Routing
-# Sign-off's antenna check read a ratio of 248 on one SRAM address net that the router's own check passed.
-set antenna_margin 30
