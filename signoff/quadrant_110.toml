@@ -221,6 +221,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in and stitched by the layout flow, and the RTL ties scan_out low"
 
+# Workload for power and drop, with clk_core at the grade's period
+[power]
+workload = "test=workload +period_ns=9.09"
+
 # Decks
 # The first whole runs of this layout ran the kit's extra rules too and
 # found nothing; later runs leave them out, as a release does above 10,000 cells.

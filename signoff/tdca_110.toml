@@ -134,6 +134,10 @@ what = "latch"
 names = ["scan_lockup_6", "scan_lockup_7"]
 reason = "scan lockup latches, open while clk_core is low, so a clk_fmt flop later in the chain never takes the data of the same shift edge"
 
+# Workload for power and drop, with clk_core at the grade's period
+[power]
+workload = "test=workload +period_ns=9.09"
+
 # Decks
 # The kit's extra rules take most of a whole run here; a release leaves them
 # out above 10,000 cells as well.
