@@ -216,3 +216,84 @@ controller nor lets the FIFO's port B engine write under new data. A
 ``clk_fmt`` reset ends the FIFO test as failed and BIST still reports, and
 after a ``clk_core`` reset the FIFO takes no word until the port B engine has
 finished. Both cases are now checked in ``test=cuts``.
+
+Review of the 110 MHz grade
+---------------------------
+
+The grade's plan (`specification <specification.html>`__, section "110 MHz
+grade") was reviewed in the same way, by a reviewer who had no part in it and
+read the requirements, the grade's targets, the plan and release 1.0's
+results. The faults below were fixed before the grade's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The placement scripts set their own dont-use list, which left out the
+       banned scan flops and delay cells. In the first build of the grade,
+       placement repair sized 3,651 drive-2 scan flops of the quadrant down
+       to ``sg13g2_sdfrbpq_1``, and the top ended with 1,012 of them and
+       seven delay cells.
+     - high
+     - Both placement scripts take the level's list from the settings, which
+       for the grade holds the eight banned cells. Release 1.0's list is
+       unchanged.
+     - the banned-cell check on the grade's final DEF and sign-off netlist
+       of both levels (``make signoff``)
+   * - G2
+     - ``make signoff`` ran only release 1.0's four configurations, so the
+       grade's sign-off and the banned-cell check on its layouts never ran.
+     - high
+     - A third lane of ``make signoff`` builds the grade and runs both of its
+       sign-offs and every own check on its layouts.
+     - the summary of ``make signoff``
+   * - G3
+     - The edge-path script defaults to the frozen build's targets (3.1 ns
+       and 400 ps in a quadrant), so a grade path between 3.1 and 3.4 ns
+       would fail the script while meeting the SDC.
+     - medium
+     - The grade's build selects the updated targets (3.4 ns and 520 ps,
+       4.0 ns and 600 ps flat).
+     - the grade's edge-path steps
+   * - G4
+     - The reset's outside budget of 3.0 ns is far below the top's delay. On
+       the grade's first top, ``u_quadrant3/rst_core_n`` arrives 4.9 ns
+       after the top's clock at the slow corner. A quadrant repaired up to
+       its budget would leave the top up to 2 ns short.
+     - medium
+     - The grade budgets 5.2 ns outside and 3.89 ns inside. Release 1.0 keeps
+       its budget, and its top meets because the quadrants' trees are short.
+     - the quadrant's sign-off against the 5.2 ns budget, the top's sign-off
+       and flat timing
+   * - G5
+     - The plan's fallback for the arm loop, a register on the dead-time
+       counters' zero flags, is an RTL change, which the grade excludes.
+     - medium
+     - Removed. A miss after three attempts stands in the pending list with
+       its best figure.
+     - the plan
+   * - G6
+     - Utilization was estimated at about 53% with an 8% allowance, while
+       release 1.0's ECO grew the cell area by 11.8% after the scan swap.
+     - low
+     - The plan gives about 54%.
+     - the grade's floorplan check and sign-off's placement figures
+   * - G7
+     - The plan counts 35 cells on the arm loop where its requirement speaks
+       of about 38.
+     - low
+     - No change. The 35 are the cells from the launching register to the
+       capturing one in sign-off's report of release 1.0's ECO'd quadrant.
+     - ``scripts/loop_paths.tcl``
+
+The reviewer found no fault in the converter-code budget (the top's
+feedthrough measures 0.22 ns), the control and status budgets, the edge-path
+legs (0.41 ns), the SRAM read path at 9.09 ns (0.86 ns left with balanced
+clocks), the hold-buffer share, the crossing bounds, the gate-enable bound,
+IR drop and current density, or the outline.

@@ -906,11 +906,17 @@ Quadrant pins                               Outside  Inside, 9.09 ns   Inside, 1
 ``tdc_valid``, ``tdc_code``                 5.0 ns   4.09 ns           5.00 ns
 configuration, control, ``hist_ready``      2.0 ns   7.09 ns           8.00 ns
 status, histogram, ``bist_*``, scan out     2.0 ns   7.09 ns           8.00 ns
-``rst_core_n``                              3.0 ns   6.09 ns           7.00 ns
+``rst_core_n``                              5.2 ns   3.89 ns           7.00 ns
 ==========================================  =======  ================  ================
 
 The inside figures are the period less the outside part, before the setup
-uncertainty. The converter codes are the tight case. The top's 4.5 ns at its
+uncertainty. Release 1.0 gave the reset 3.0 ns outside, but on the top the
+reset reaches an outer quadrant's pin about 4.9 ns after the top's clock at
+the slow corner (the synchronizer's clock-to-output and about 4.4 ns of
+buffered wire along the north strip). Release 1.0's top meets this only
+because its quadrants' reset trees take 3.3 ns. The grade budgets 5.2 ns
+outside, and the quadrant's tree and recovery check must fit in the
+3.89 - 0.273 = 3.62 ns left. The converter codes are the tight case. The top's 4.5 ns at its
 north edge and about 0.5 ns of feedthrough leave 4.09 - 0.273 = 3.82 ns to
 the capture register, against the 3.93 ns that the path from ``tdc_valid[3]``
 to ``u_pixel_state.armed[60]`` takes in release 1.0's ECO'd quadrant.
@@ -958,13 +964,34 @@ placement      density 0.60                         unchanged
 clock tree     FIFO SRAM clock pins moved four      the same, with ``sg13g2_buf_8``
                levels up the tree                   driving each net that takes them
 repair         setup margin 0.3 ns, hold 0.1 ns,    unchanged, with the banned cells
-               slew and capacitance 30%             dont-use
+               slew and capacitance 30%             dont-use from placement on
+antenna        the router's check after routing     sign-off's check on the routed
+                                                    layout, a diode at each pin it
+                                                    names, those nets routed again
 =============  ===================================  =====================================
 
 The drive-2 scan flops add 4,091 x 0.48 x 3.78 = 7,423 um2 per quadrant, and
 synthesis for the shorter period a little more. In the fixed core
 (1,629.60 x 1,209.60 um, die 1,649.76 x 1,232.28 um) the quadrant's standard
 cells after the scan swap take 442,445 um2 against release 1.0's 435,011 um2,
-so utilization of the area outside the SRAMs rises from 52% to about 53%
-with the same allowance for the tree and repair. The top keeps its die of
+Release 1.0's ECO'd quadrant routed at 53.2% of the area outside the SRAMs
+(486,357 of 914,495 um2), 11.8% more cell area than after its scan swap. The
+same growth gives the grade about 54%, within the floorplan check's 52%
+plus or minus 4 points. The top keeps its die of
 6,718.56 x 1,502.28 um, which follows from the quadrant's outline.
+
+Edge path of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the edge switch, its fence and its port buffers as release
+1.0 builds them, and the bounds become 3.4 ns with a spread under 520 ps in
+a quadrant and 4.0 ns under 600 ps flat, in the SDC and in the edge-path
+script. The trace of release 1.0's ECO (ECO record, "Edge-path spread after
+the ECO") showed that no cell or wire of the 1,024 paths changed. The
+capacitance of the update added 30 ps of spread, and coupling to nets that
+the scan-flop swap rerouted beside a few multiplexer outputs added 62 ps.
+The frozen layout on the updated rules gives 2.197 ns and 314 ps. A native
+build routes every net in one pass, with no late reroute beside the
+switch, so it should land near that figure, well inside the bounds. The
+edge-path script measures every build of the grade at every corner.
+
