@@ -183,7 +183,7 @@ ci-function-tdca: sdc
 
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
-ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case
+ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case gate-bench-case
 
 ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca
 	@echo "ci: every step passed"

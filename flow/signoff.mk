@@ -150,6 +150,7 @@ signoff:
 	step signoff-tdca-110 signoff run signoff/tdca_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_RESULTS)/tdca; \
 	step banned-cells-quadrant-110 $(GRADE_MAKE) banned-cells-quadrant $(GRADE_CHECK_VARS); \
 	step banned-cells-tdca-110 $(GRADE_MAKE) banned-cells-tdca $(GRADE_CHECK_VARS); \
+	step gate-bench-tdca-110 $(GRADE_MAKE) gate-bench-tdca; \
 	step scan-shift-110 $(GRADE_MAKE) scan-shift $(GRADE_CHECK_VARS); \
 	step reset-x-110 $(GRADE_MAKE) reset-x-netlist $(GRADE_CHECK_VARS); \
 	step edge-paths-quadrant-110 $(GRADE_MAKE) edge-paths-quadrant; \

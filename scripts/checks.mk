@@ -113,3 +113,20 @@ floorplan-final-quadrant:
 
 channels-final-top:
 	$(PYTHON) scripts/check_channels.py --def $(TOP_FINAL_DEF) --lef $(CHECK_QUADRANT_LEF)
+
+# The top's testbench on its final netlist in four states, quadrants as RTL
+GATE_BENCH_NETLIST ?= $(TOP_FINAL_NETLIST)
+GATE_BENCH_WORK ?= $(BUILD)/checks/gate_bench
+.PHONY: gate-bench-tdca gate-bench-case
+gate-bench-tdca:
+	$(PYTHON) scripts/gate_bench.py --netlist $(GATE_BENCH_NETLIST) --work $(GATE_BENCH_WORK)
+
+# Show the bench failing on a top whose frame mark has lost its driver
+gate-bench-case: $(BUILD)/tdca/synth.v
+	@mkdir -p $(BUILD)/checks/gate_bench_case
+	$(PYTHON) tests/cases/cut_output.py $< $(BUILD)/checks/gate_bench_case/cut.v --port readout_first
+	@$(PYTHON) scripts/gate_bench.py --netlist $(BUILD)/checks/gate_bench_case/cut.v --run "+test=readout" \
+	  --work $(BUILD)/checks/gate_bench_case > $(BUILD)/checks/gate_bench_case/run.log 2>&1; status=$$?; \
+	tail -n 2 $(BUILD)/checks/gate_bench_case/run.log; \
+	if [ $$status -eq 1 ] && grep -q '^gate_bench: FAIL 1 of 1 runs' $(BUILD)/checks/gate_bench_case/run.log; then \
+	  echo "gate_bench: undriven frame mark caught"; else echo "gate_bench: undriven frame mark missed"; exit 1; fi
