@@ -21,3 +21,7 @@ set banned_cells {
   sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_sdfbbp_1
 }
 set dont_use_cells [lsort -unique [concat $dont_use_cells $banned_cells]]
+
+# Placement
+# Placement repair left one inverter of the grade with no load, and flat timing counts its net as unannotated.
+set remove_dead_logic 1

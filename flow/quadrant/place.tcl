@@ -159,6 +159,52 @@ if {[llength $names] > 0} {
   remove_buffers {*}[get_cells $names]
 }
 
+# Remove logic that drives nothing, where the settings ask for it
+# Timing repair can hand every load of a cell to a copy and leave the cell
+# behind, with an output net that no extraction annotates.
+if {[info exists remove_dead_logic] && $remove_dead_logic} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set outputs 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          set loaded 1
+        }
+      }
+      if {$outputs == 0 || $loaded} {
+        continue
+      }
+      set dead_nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend dead_nets [$iterm getNet]
+        }
+      }
+      puts "dead logic: removing [$inst getName] ([$master getName])"
+      odb::dbInst_destroy $inst
+      foreach net $dead_nets {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "dead logic: [set removed] cells removed"
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
