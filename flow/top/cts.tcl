@@ -76,6 +76,27 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 join_regions
 detailed_placement
 
+# Give tree buffers that drive long wires a strong drive, where the settings ask for it
+# The tree builder balances on estimated wires, and sign-off's slow corner
+# slows a long branch behind a small buffer most.
+if {[info exists clock_long_wire]} {
+  lassign $clock_long_wire long_wire_um long_wire_driver
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] eq $long_wire_driver} {
+      continue
+    }
+    set box [[[$inst findITerm X] getNet] getTermBBox]
+    set length [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]}]]
+    if {$length > $long_wire_um} {
+      $inst swapMaster [[ord::get_db] findMaster $long_wire_driver]
+      incr resized
+    }
+  }
+  puts "clock buffers driving more than $long_wire_um um, resized to $long_wire_driver: $resized"
+  detailed_placement
+}
+
 # Time the ports against the tree, as sign-off does
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

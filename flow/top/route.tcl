@@ -55,6 +55,10 @@ global_route -start_incremental
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $route_hold_margin
+# Repair slew and capacitance once more behind the hold buffers, where the settings ask for it
+if {[info exists drv_after_hold] && $drv_after_hold} {
+  repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+}
 join_regions
 detailed_placement
 global_route -end_incremental
