@@ -15,6 +15,22 @@ quadrant,setup_slack_ns,0.96854
 quadrant,synth_cells,22625
 quadrant,timed_endpoints,34234
 quadrant,wire_length_um,1.86969e+06
+quadrant_110,bench_cycles,12766
+quadrant_110,bench_hit_lanes,2
+quadrant_110,bench_hits_per_kcycle,2000
+quadrant_110,cell_area_um2,487179
+quadrant_110,core_area_um2,1.97116e+06
+quadrant_110,die_area_um2,2.03297e+06
+quadrant_110,excepted_endpoints,240
+quadrant_110,exceptions,15
+quadrant_110,hold_slack_ns,0.110497
+quadrant_110,max_delays_ns,6.4
+quadrant_110,period_ns,9.09
+quadrant_110,power_mw,30.7484
+quadrant_110,setup_slack_ns,0.562343
+quadrant_110,synth_cells,22628
+quadrant_110,timed_endpoints,34234
+quadrant_110,wire_length_um,1.89405e+06
 quadrant_eco,bench_cycles,12766
 quadrant_eco,bench_hit_lanes,2
 quadrant_eco,bench_hits_per_kcycle,2000
@@ -47,6 +63,22 @@ tdca,setup_slack_ns,1.11534
 tdca,synth_cells,5492
 tdca,timed_endpoints,21870
 tdca,wire_length_um,2.23366e+06
+tdca_110,bench_cycles,12766
+tdca_110,bench_hit_lanes,2
+tdca_110,bench_hits_per_kcycle,2000
+tdca_110,cell_area_um2,224534
+tdca_110,core_area_um2,1.00569e+07
+tdca_110,die_area_um2,1.00932e+07
+tdca_110,excepted_endpoints,336
+tdca_110,exceptions,15
+tdca_110,hold_slack_ns,0.054699
+tdca_110,max_delays_ns,4
+tdca_110,period_ns,9.09
+tdca_110,power_mw,141.864
+tdca_110,setup_slack_ns,0.725816
+tdca_110,synth_cells,5499
+tdca_110,timed_endpoints,21870
+tdca_110,wire_length_um,2.13354e+06
 tdca_eco,bench_cycles,12766
 tdca_eco,bench_hit_lanes,2
 tdca_eco,bench_hits_per_kcycle,2000
