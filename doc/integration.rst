@@ -317,3 +317,67 @@ These parts of the views rest on the memories' own models and are estimates:
   characterized at -55 C against the cells' -40 C
 * power and static IR drop, because the memories' model gives no output
   internal power and no leakage
+
+110 MHz grade
+-------------
+
+The 110 MHz grade is a speed grade of this block for a sensor variant that
+runs ``clk_core`` at 110 MHz (period 9.09 ns). It is built from the same RTL
+on the kit's late release, natively, and takes release 1.0's place at the
+chip top without a change there: its die, pins, pin layers and pin order at
+both levels are those of release 1.0's ECO'd layouts. Sign-off's frozen check
+compares the grade's layouts of both levels with release 1.0's and finds the
+pins, their order and the outline unchanged. Everything else in these notes
+holds for the grade, except the clock period and the figures below.
+
+``make GRADE=110 handoff`` builds the grade's views into
+``build/grade_110/handoff/``, in the same folders and with the same file
+names as release 1.0's. Its SDC files carry the period of 9.09 ns, and the
+self-test mode's file reads the functional one beside it in the hand-off
+folder (``source tdca_func.sdc``), so run it from that folder.
+
+The top's port budgets are release 1.0's in ns: the converter codes 4.5 ns,
+the command stream 5.0 ns in and out, the readout stream 5.6 ns and the
+intensity bus 4.4 ns, on ``clk_fmt`` at 80 MHz as before. The blocks outside
+must meet them at 110 MHz, which leaves the TDC bank and the sequencer the
+same delays as in release 1.0. The edge path stays within 4.0 ns with a
+spread under 600 ps.
+
+The grade's Liberty gives these insertion delays, at a transition of
+0.0966 ns at the clock pin, rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` min
+     - ``clk_core`` max
+     - ``clk_fmt`` min
+     - ``clk_fmt`` max
+     - Liberty (sha256)
+   * - slow
+     - 1.61 ns
+     - 2.82 ns
+     - 1.46 ns
+     - 2.48 ns
+     - ``tdca_slow.lib`` (503bb175edc3)
+   * - typ
+     - 1.01 ns
+     - 1.79 ns
+     - 0.90 ns
+     - 1.54 ns
+     - ``tdca_typ.lib`` (a4915c5178ed)
+   * - fast
+     - 0.67 ns
+     - 1.20 ns
+     - 0.59 ns
+     - 1.00 ns
+     - ``tdca_fast.lib`` (58c52ceac4a4)
+
+The figures were read by ``scripts/clock_insertion.py`` from
+``build/grade_110/tdca/tdca_<corner>.lib``, written by ``make GRADE=110
+top-views`` with the flow of commit ffb7caf. They are 0.05 to 0.56 ns
+earlier than release 1.0's, because the grade's top drives its long tree
+wires from drive-8 buffers and its ``clk_fmt`` root takes 3 delay buffers
+where release 1.0's takes 12. Balance the chip's trees with the grade's own
+figures.

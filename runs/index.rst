@@ -37,6 +37,12 @@ frozen release, top    27a08b3   SIGNOFF PASS         +1.12    0       +0.027   
 ECO quadrant           a20b0ac   SIGNOFF PASS         +0.61    0       +0.083   0         0      0.486           `ECO <eco.rst>`__
 ECO top                a20b0ac   SIGNOFF PASS         +0.64    0       +0.040   0         0      0.236           `ECO <eco.rst>`__
 release 1.0            b45d40c   every step passed    +0.61    0       +0.027   0         0      0.486, 0.236    `release <release.rst>`__
+grade quadrant 1       9df52f1   SIGNOFF FAIL         +0.60    0       +0.100   0         0      0.487           `grade <grade_110.rst>`__
+grade quadrant 2       3fefe75   SIGNOFF PASS         +0.60    0       +0.100   0         0      0.487           `grade <grade_110.rst>`__
+grade top 1            3fefe75   SIGNOFF FAIL         +0.47    0       +0.055   0         0      0.226           `grade <grade_110.rst>`__
+grade quadrant 3       224b1c8   SIGNOFF PASS         +0.56    0       +0.111   0         0      0.487           `grade <grade_110.rst>`__
+grade top 2            224b1c8   stopped, clocks      n/a      n/a     n/a      0         n/a    n/a             `grade <grade_110.rst>`__
+grade top 3            ffb7caf   SIGNOFF PASS         +0.73    0       +0.055   0         0      0.225           `grade <grade_110.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the

@@ -23,7 +23,16 @@ by `make top-routed-picture` in a clean checkout of commit 38a3519, from
 layouts whose DEF checksums equal release 1.0's (each picture prints its
 DEF's checksum).
 
-## Release 1.0
+![110 MHz grade, routed top](runs/grade_110_top_routed.png)
+
+The 110 MHz grade's routed top, drawn the same way by `make
+top-routed-picture` in a clean checkout of commit 224b1c8. It has release
+1.0's outline, pins and pin order, so it looks the same from outside; the
+trees and the top's cells differ.
+
+## Releases
+
+### Release 1.0
 
 Release 1.0 is commit b45d40c. `make signoff` in a clean clone
 of that commit rebuilt both levels from the RTL to GDS, applied the kit update
@@ -37,11 +46,74 @@ the hand-off holds 30 files. The record is in
 after the release commit. They add make targets and records, and change no
 step of `make signoff`.
 
+### Release 1.1
+
+Release 1.1 adds the 110 MHz grade to release 1.0, which stays as it was:
+its four layouts keep their DEF checksums and its sign-off and hand-off read
+constraint files equal to commit 247e7a6's (`make release-layouts-check`,
+`make sdc-release-check`, `make handoff-sdc-check`). Release 1.1 is commit
+e47c8fa. Its run of `make signoff` from a clean checkout is recorded in
+[runs/release.rst](runs/release.rst) once it ends; until then the figures of
+the grade below come from its whole sign-off runs.
+
+## 110 MHz grade
+
+The grade runs `clk_core` at 110 MHz (period 9.09 ns) for a sensor variant
+with 10% more hits per second. It is built natively from the frozen RTL on the
+kit's late release, with none of its eight banned cells and with Metal2 to
+Metal5 capacitance 12% over the kit in the flow's and sign-off's extraction,
+inside release 1.0's outline and on its pins, so that the chip takes it in
+place of release 1.0. `make GRADE=110 ...` builds it into `build/grade_110`
+from the same scripts and SDC files, with the grade's values filled in. The
+plan is in the specification, section "110 MHz grade", and the runs in
+[runs/grade_110.rst](runs/grade_110.rst).
+
+Both levels of the grade end SIGNOFF PASS in whole sign-off runs with
+`--record` on the flow of commit ffb7caf (quadrant 30 checks, top 31), and
+every project check passes on its layouts ([runs/grade_110.rst](runs/grade_110.rst)).
+`signoff/pending` is empty, so `make signoff` signs the grade off with the
+release bars. Closing it took an antenna stage after routing, removal of
+logic that placement repair left driving nothing, drive-8 buffers on the top
+tree's long wires and a second slew and capacitance repair after the top's
+hold repair, all settings of the grade alone.
+
+| Target | Grade | Measured | Run |
+|---|---|---|---|
+| clk_core, quadrant, every mode | 110 MHz (9.09 ns, 0.273 ns uncertainty) at slow and fast | setup +0.562 ns, hold +0.111 ns | sign-off quadrant_110, commit 224b1c8 (its layout is unchanged at ffb7caf) |
+| clk_core and clk_fmt, top, every mode | 110 MHz and 80 MHz | setup +0.726 ns, hold +0.055 ns | sign-off tdca_110, commit ffb7caf |
+| Flat timing across the hierarchy | every mode and corner | setup +0.562 ns at slow, hold +0.055 ns at fast | own flat timing |
+| Edge path, quadrant | 3.4 ns and 520 ps | 2.377 ns and 412 ps at slow | own edge paths |
+| Edge path, flat | 4.0 ns and 600 ps | 2.786 ns and 411 ps at slow | own edge paths |
+| Port budgets | TDC codes 4.5 ns, commands 5.0 ns, readout 5.6 ns, intensity 4.4 ns | met in every mode | sign-off tdca_110 |
+| Banned cells | none at either level | none | own banned-cell check |
+| Outline and pins | release 1.0's die, core, pins and pin order | unchanged at both levels | sign-off frozen |
+| Channels | 40 um at most | 39.84 um | own channel check |
+| Static IR drop | 2.0% quadrant, 1.0% top | 0.070%, 0.148% | sign-off ir |
+| Current density | within the DC limits | worst 0.105 (quadrant), 0.247 (top) | own current density |
+| Hold buffers | under 10% of cell area | 0.54% (quadrant), 1.68% (top) | own hold buffers |
+| Sustained hits per quadrant | 1,990 per 1,000 cycles or more | 2,000 | sign-off bench |
+| Scan | 8 chains shifting at 25 MHz | 8 chains of 2,252 to 2,466 flops shift and compare | own scan shift |
+| Reset | four-state reset check passes | passed, 626 samples, none unknown | own reset check |
+| Gate-level runs, top | every bench run on the final netlist | sign-off 24 of 24, own four-state run 12 of 12 | sign-off tdca_110, own gate bench |
+
 ## Status
 
 - **Signed off.** The frozen build and the ECO end SIGNOFF PASS at both levels
   under the release bars, and every project check passes on both
   ([runs/release.rst](runs/release.rst)). `signoff/pending` is empty.
+- **110 MHz grade.** Both levels end SIGNOFF PASS in whole runs, and every
+  project check passes on its layouts (above). Its plan was reviewed, and the
+  seven faults found are in the design review with their fixes.
+- Sign-off's gate-level runs start the top from three fixed random states.
+  From some other states the top's reset synchronizer begins at its asserted
+  level, the quadrants, simulated as RTL, see no falling reset edge, and
+  their offset registers behind closed clock gates are never reset, so
+  counts land in wrong bins. This was seen on the grade's first top (start
+  2) and, by running the release's own binaries, on release 1.0's frozen top
+  (start 6) and ECO'd top (starts 8 and 9). Silicon resets these registers by
+  level. `make gate-bench-tdca` runs every bench run on the top's final
+  netlist from an unknown start in four states, and passes on the grade; it
+  runs in the grade's lane of `make signoff`, not on release 1.0's layouts.
 - **Kit update.** The ECO replaced 4,075 and 2,074 banned scan flops
   (`sg13g2_sdfrbpq_1` by `sg13g2_sdfrbpq_2`), and no other banned master was
   present. Beyond the replacements it changed 1.41% of the quadrant's
@@ -129,7 +201,10 @@ steps in [tools/README.rst](tools/README.rst).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the quadrant's flow through placement with its stage checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, the checks' bad inputs, and design, bench, coverage and mutants of both configurations |
-| `make signoff` | rebuilds every level to GDS, applies the ECO, runs sign-off with the release bars on the frozen and ECO'd quadrant and top, the project's own checks on both, and the hand-off views |
+| `make signoff` | rebuilds every level to GDS, applies the ECO, builds the 110 MHz grade, runs sign-off with the release bars on release 1.0's frozen and ECO'd quadrant and top and on the grade (with the bars only while `signoff/pending` holds no row of it), the project's own checks on all three, release 1.0's checksum and constraint comparisons, and both hand-offs |
+| `make GRADE=110 synth quadrant-final quadrant-views top-final top-views` | the 110 MHz grade's netlists, layouts and views in `build/grade_110` |
+| `make GRADE=110 handoff` | the grade's hand-off views into `build/grade_110/handoff/` |
+| `make release-layouts-check sdc-release-check handoff-sdc-check` | release 1.0's DEF checksums, written constraints and hand-off constraints against commit 247e7a6 |
 | `make synth`, `make bench` | synthesis of both levels, every run of the testbench |
 | `make quadrant-final top-final` | each level's frozen layout to GDS |
 | `make eco` | the kit update's ECO on both frozen layouts, with GDS and views |
