@@ -769,6 +769,10 @@ each level. The project's own scripts cover the rest:
 * the hold-buffer script
 * the current density of the grid
 * for the kit update, the banned-cell check and the change count
+* for the 110 MHz grade, the banned-cell check and every bench run on the
+  top's final netlist in four states
+* release 1.0's DEF checksums and written constraints against its own, on
+  every run of ``make signoff``
 
 Continuous integration runs the lock, design and bench checks of sign-off, the
 flow of the quadrant through global placement with an equivalence check of its
@@ -960,11 +964,16 @@ extraction     the kit's rules and ``setRC.tcl``    Metal2 to Metal5 capacitance
                                                     over the kit in ``setRC.tcl`` and
                                                     the rules; the views add the LEF's
                                                     cut resistance and sign-off's spread
-placement      density 0.60                         unchanged
+placement      density 0.60                         unchanged, and logic that placement
+                                                    repair leaves driving nothing is
+                                                    removed
 clock tree     FIFO SRAM clock pins moved four      the same, with ``sg13g2_buf_8``
                levels up the tree                   driving each net that takes them
+                                                    and every top tree wire over 300 um
 repair         setup margin 0.3 ns, hold 0.1 ns,    unchanged, with the banned cells
-               slew and capacitance 30%             dont-use from placement on
+               slew and capacitance 30%             dont-use from placement on, and the
+                                                    top's slew and capacitance repaired
+                                                    again after its hold repair
 antenna        the router's check after routing     sign-off's check on the routed
                                                     layout, a diode at each pin it
                                                     names, those nets routed again
