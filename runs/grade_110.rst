@@ -14,7 +14,12 @@ First layouts
 The first build (flow of commit c7f5f6b) met timing at both levels on its
 first attempt. Synthesis for 9.09 ns gave 22,632 quadrant cells, three more
 than at 10 ns, and its estimate met the period with 0.008 ns to spare.
-Sign-off's timing checks on the quadrant (``--only
+In the final build (commit 224b1c8) the estimate's worst path is the arm
+loop, from ``u_pixel_state.dead_count[424]`` to ``u_pixel_state.armed[63]``,
+arriving at 8.572 ns against 8.580 ns. After placement the router reads
++0.54 ns of setup slack there, the worst path then from ``rst_core_n`` into
+the armed bits, which the clock-tree stage's reset tree shortens, and
+-0.33 ns of hold before any hold repair. In the first build, sign-off's timing checks on the quadrant (``--only
 slack,electrical,frozen,sdc,clocks``) passed with +0.820 ns of setup slack at
 the slow corner and +0.097 ns of hold slack at the fast one, and the frozen
 check found pins, pin order and outline equal to release 1.0's ECO'd
