@@ -26,9 +26,10 @@ DEF's checksum).
 ![110 MHz grade, routed top](runs/grade_110_top_routed.png)
 
 The 110 MHz grade's routed top, drawn the same way by `make
-top-routed-picture` in a clean checkout of commit 224b1c8. It has release
-1.0's outline, pins and pin order, so it looks the same from outside; the
-trees and the top's cells differ.
+top-routed-picture` in a clean checkout of commit e70a262, from the layout
+that the flow of commit ffb7caf builds. It has release 1.0's outline, pins
+and pin order, so it looks the same from outside; the trees and the top's
+cells differ.
 
 ## Releases
 
