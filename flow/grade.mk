@@ -7,9 +7,11 @@ PYTHON ?= python3
 SDC_DIR := $(BUILD)/sdc
 SDC_MODES := func shift bist
 
+# Each build's self-test mode reads that build's written functional file, so
+# that sign-off reads no template
 ifeq ($(GRADE),)
-QUADRANT_SDC_VALUES :=
-TOP_SDC_VALUES :=
+QUADRANT_SDC_VALUES := --set func_sdc=$(SDC_DIR)/quadrant/func.sdc
+TOP_SDC_VALUES := --set func_sdc=$(SDC_DIR)/tdca/func.sdc
 QUADRANT_GRADE_SETUP :=
 TOP_GRADE_SETUP :=
 QUADRANT_GRADE_ENV :=
@@ -71,8 +73,17 @@ $(call level_sdc,tdca) &: FORCE
 .PHONY: sdc
 sdc: $(call level_sdc,quadrant) $(call level_sdc,tdca)
 
-# Release 1.0's written constraints against the text that its sign-off and hand-off read at release,
-# by the SHA-256 of each file at commit 247e7a6
+# Release 1.0's constraints against those of commit 247e7a6, by SHA-256
+# The hand-off files are compared as they are. The files that sign-off reads
+# are compared with each sourced SDC file put in place, since the self-test
+# mode's file now reads the build's written functional file.
+SDC_RELEASE_EXPANDED_SUMS := \
+  quadrant/func.sdc:74f0f22a99048a96fa8398c7534ebdd75372aad5b09ee6baf6fc5909cd306bfe \
+  quadrant/shift.sdc:675d9f989bf255d1aa72ae17622c5442e9774abbb8541b28be32a6de66b8a1ab \
+  quadrant/bist.sdc:5a636dd81afc96c9edaa9f9864a64aafe3244947f48b5705b35572bb5971b730 \
+  tdca/func.sdc:af90278c0061f101768e3b73085a512757a4882d56b29a7b601f0d55fd72809d \
+  tdca/shift.sdc:63e3b3085ec9be1fb041c644cdcbaa6e41b295b26c21c9ea5df7f053e61c3e93 \
+  tdca/bist.sdc:5dc697d317b9bd317d23ef6f3b83b9d1e96b00391f6263c10bc1d0b848e5c2d4
 SDC_RELEASE_SUMS := \
   quadrant/func.sdc:74f0f22a99048a96fa8398c7534ebdd75372aad5b09ee6baf6fc5909cd306bfe \
   quadrant/shift.sdc:675d9f989bf255d1aa72ae17622c5442e9774abbb8541b28be32a6de66b8a1ab \
@@ -85,14 +96,15 @@ SDC_RELEASE_SUMS := \
 sdc-release-check:
 	@test -z "$(GRADE)" || { echo "compare_sdc: FAIL, run without GRADE"; exit 1; }
 	@$(MAKE) --no-print-directory sdc
-	$(PYTHON) scripts/compare_sdc.py --dir $(SDC_DIR) --release "commit 247e7a6" $(addprefix --expect ,$(SDC_RELEASE_SUMS))
+	$(PYTHON) scripts/compare_sdc.py --dir $(SDC_DIR) --release "commit 247e7a6" --expand \
+	  $(addprefix --expect ,$(SDC_RELEASE_EXPANDED_SUMS))
 
 # Show the comparison failing on a copy with one period changed
 sdc-release-case: sdc
 	@rm -rf $(BUILD)/checks/sdc_case && mkdir -p $(BUILD)/checks/sdc_case && cp -r $(SDC_DIR)/quadrant $(SDC_DIR)/tdca $(BUILD)/checks/sdc_case/
 	@sed -i 's/-period 10.0 /-period 9.09 /' $(BUILD)/checks/sdc_case/quadrant/func.sdc
-	@$(PYTHON) scripts/compare_sdc.py --dir $(BUILD)/checks/sdc_case --release "commit 247e7a6" \
-	  $(addprefix --expect ,$(SDC_RELEASE_SUMS)) > $(BUILD)/checks/sdc_case.log; \
+	@$(PYTHON) scripts/compare_sdc.py --dir $(BUILD)/checks/sdc_case --release "commit 247e7a6" --expand \
+	  $(addprefix --expect ,$(SDC_RELEASE_EXPANDED_SUMS)) > $(BUILD)/checks/sdc_case.log; \
 	status=$$?; cat $(BUILD)/checks/sdc_case.log; \
 	if [ $$status -eq 1 ] && grep -q 'quadrant/func.sdc DIFFERS' $(BUILD)/checks/sdc_case.log; then \
 	  echo "compare_sdc: changed period caught"; else echo "compare_sdc: changed period missed"; exit 1; fi

@@ -12,14 +12,15 @@ HANDOFF_QUADRANT := $(ECO_RESULTS)/quadrant
 HANDOFF_TOP := $(ECO_RESULTS)/tdca
 HANDOFF_SIGNOFF := $(ECO_SIGNOFF_RESULTS)
 HANDOFF_LAYOUT := the ECO'd
-HANDOFF_SDC_SOURCES :=
+# The self-test mode's file names the functional one as release 1.0 handed it off
+HANDOFF_SDC_SOURCE = constraints/$(1)/func.sdc
 else
 HANDOFF_QUADRANT := $(QUADRANT_RESULTS)
 HANDOFF_TOP := $(TOP_RESULTS)
 HANDOFF_SIGNOFF := $(SIGNOFF_RESULTS)
 HANDOFF_LAYOUT := the $(GRADE) MHz grade's
 # The self-test mode's file reads the functional one beside it in the hand-off folder
-HANDOFF_SDC_SOURCES := yes
+HANDOFF_SDC_SOURCE = $(2)_func.sdc
 endif
 PYTHON ?= python3
 
@@ -36,7 +37,7 @@ HANDOFF_INPUTS := $(HANDOFF_QUADRANT)/final.gds $(HANDOFF_TOP)/final.gds \
 
 # Constraint values of each level's hand-off files
 handoff_sdc_values = $(if $(filter quadrant,$(1)),$(QUADRANT_SDC_VALUES),$(TOP_SDC_VALUES)) \
-  $(if $(HANDOFF_SDC_SOURCES),--set func_sdc=$(2)_func.sdc)
+  --set func_sdc=$(call HANDOFF_SDC_SOURCE,$(1),$(2))
 
 # Copy one file and list it in the README beside it: source, destination, what made the source
 define handoff_copy

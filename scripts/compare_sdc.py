@@ -4,7 +4,22 @@
 import argparse
 import hashlib
 import os
+import re
 import sys
+
+SOURCE = re.compile(r"^source\s+(\S+\.sdc)\s*$", re.MULTILINE)
+
+
+def expand(text, depth=0):
+    """Put each sourced SDC file's text in place of its source line, as a reader sees it."""
+    if depth > 4:
+        raise OSError("source lines nest too deep")
+
+    def inline(match):
+        with open(match.group(1)) as handle:
+            return expand(handle.read(), depth + 1).rstrip("\n")
+
+    return SOURCE.sub(inline, text)
 
 
 def main():
@@ -13,6 +28,8 @@ def main():
     parser.add_argument("--expect", action="append", required=True, metavar="LEVEL/FILE:SHA256",
                         help="a file under --dir and the SHA-256 of the release's text")
     parser.add_argument("--release", default="the release", help="name of the release in the report")
+    parser.add_argument("--expand", action="store_true",
+                        help="compare the text with every sourced SDC file put in place, as sign-off reads it")
     args = parser.parse_args()
 
     differ = []
@@ -23,8 +40,11 @@ def main():
             return 1
         path = os.path.join(args.dir, name)
         try:
-            with open(path, "rb") as handle:
-                found = hashlib.sha256(handle.read()).hexdigest()
+            with open(path) as handle:
+                text = handle.read()
+            if args.expand:
+                text = expand(text)
+            found = hashlib.sha256(text.encode()).hexdigest()
         except OSError as error:
             print(f"compare_sdc: FAIL cannot read {path}: {error}")
             return 1
