@@ -123,9 +123,9 @@ hold repair, all settings of the grade alone.
 - The RTL is frozen at commit c4757c2, and the frozen layout scripts are
   unchanged since commit 69457d9. The ECO is a script on the frozen databases
   (`flow/eco/`) and changes no RTL or test, so it has no patch to apply.
-- `.ci/run` passed in a clean clone of commit e47c8fa (release 1.1) with an
-  empty HOME in 20.0 minutes, while the release run of `make signoff` shared
-  the machine.
+- `.ci/run` passed in a clean clone of commit c302596 (release 1.1) with an
+  empty HOME in 19.6 minutes, while the release run of `make signoff` shared
+  the machine (and in a clean clone of commit e47c8fa in 20.0 minutes).
 - The router's own final report of the frozen top reads -0.016 ns of hold at
   the slow corner, where sign-off reads +0.044 ns. The cause is its nominal
   extraction with the platform's via resistance
