@@ -43,6 +43,7 @@ grade top 1            3fefe75   SIGNOFF FAIL         +0.47    0       +0.055   
 grade quadrant 3       224b1c8   SIGNOFF PASS         +0.56    0       +0.111   0         0      0.487           `grade <grade_110.rst>`__
 grade top 2            224b1c8   stopped, clocks      n/a      n/a     n/a      0         n/a    n/a             `grade <grade_110.rst>`__
 grade top 3            ffb7caf   SIGNOFF PASS         +0.73    0       +0.055   0         0      0.225           `grade <grade_110.rst>`__
+release 1.1            c302596   every step passed    +0.56    0       +0.027   0         0      0.487, 0.225    `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the

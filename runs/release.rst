@@ -1,6 +1,87 @@
 Rebuild from a clean checkout
 =============================
 
+Release 1.1, commit c302596
+---------------------------
+
+``make signoff SIGNOFF_JOBS=5`` ran in a fresh clone of commit c302596 with an
+empty build folder. It synthesized and laid out release 1.0's frozen build,
+applied the kit update by ECO, built the 110 MHz grade, compared release
+1.0's four DEF checksums and its written constraints with commit 247e7a6's,
+and then ran three lanes side by side: release 1.0's frozen build, its ECO
+and the grade, each with its sign-offs and the project's own checks. Every
+sign-off ran with ``--release``, the grade's too, since ``signoff/pending``
+holds no row of it. Both hand-offs were built at the end, and release 1.0's
+hand-off constraints were compared with commit 247e7a6's. The whole run took
+1 hour 40 minutes and ended with exit 0; 56 of 56 steps passed.
+
+.. code-block:: text
+
+   synthesis                      PASS     13s  Note: [BASE-009] generated-by: gatesyn 0.19.0 source=058d8684d804 build=rules; sha256: /var/cache/tdca-re
+   quadrant-layout                PASS     85s  make[1]: Nothing to be done for 'quadrant-views'.
+   top-layout                     PASS     74s    > build/tdca/logs/final_picture.log 2>&1
+   eco-layout                     PASS    172s    || { tail -n 20 build/eco/tdca/logs/gds.log; rm -f build/eco/tdca/final.gds; echo "eco tdca: gds failed
+   grade-110-layout               PASS    244s  scale_parasitics: PASS
+   release-1.0-layouts            PASS      2s  release_layouts: PASS, release 1.0's layouts are unchanged
+   release-1.0-constraints        PASS      2s  compare_sdc: PASS 6 files equal those of commit 247e7a6
+   signoff-quadrant-110           PASS   1611s  SIGNOFF PASS quadrant_110: 31 passed; not applicable: rebuilt, levels, faults
+   signoff-quadrant-eco           PASS   1630s  SIGNOFF PASS quadrant_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff-quadrant               PASS   1681s  SIGNOFF PASS quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff-tdca-110               PASS   1923s  SIGNOFF PASS tdca_110: 32 passed; not applicable: rebuilt, faults
+   banned-cells-quadrant-110      PASS      4s  check_banned: PASS, quadrant: no banned cell
+   banned-cells-tdca-110          PASS      6s  check_banned: PASS, tdca: no banned cell
+   signoff-tdca                   PASS   1931s  SIGNOFF PASS tdca: 31 passed; not applicable: frozen, rebuilt, faults
+   gate-bench-tdca-110            PASS     97s  gate_bench: PASS every one of 12 runs
+   scan-shift                     PASS     29s  scan shift: passed, 8 chains, lengths 2252, 2253, 2257, 2252, 2253, 2257, 2462, 2466
+   reset-x                        PASS      4s  reset x: passed on the netlist: 626 samples of cmd_ready, readout_valid, tdc_edge and intensity_out, all 
+   scan-shift-110                 PASS     36s  scan shift: passed, 8 chains, lengths 2252, 2253, 2257, 2252, 2253, 2257, 2462, 2466
+   reset-x-110                    PASS      2s  reset x: passed on the netlist: 626 samples of cmd_ready, readout_valid, tdc_edge and intensity_out, all 
+   edge-paths-quadrant            PASS     55s  edge_paths: PASS
+   edge-paths-quadrant-110        PASS     48s  edge_paths: PASS
+   signoff-tdca-eco               PASS   2200s  SIGNOFF PASS tdca_eco: 32 passed; not applicable: rebuilt, faults
+   banned-cells-quadrant          PASS      3s  check_banned: PASS, quadrant: no banned cell
+   banned-cells-tdca              PASS      4s  check_banned: PASS, tdca: no banned cell
+   eco-changes-quadrant           PASS      3s  check_eco_changes: PASS, quadrant: changes 1.41% of 27655 standard cells, macros in place
+   eco-changes-tdca               PASS      9s  check_eco_changes: PASS, tdca: changes 3.38% of 12731 standard cells, macros in place
+   scan-shift-eco                 PASS     26s  scan shift: passed, 8 chains, lengths 2252, 2253, 2257, 2252, 2253, 2257, 2462, 2466
+   reset-x-eco                    PASS      2s  reset x: passed on the netlist: 626 samples of cmd_ready, readout_valid, tdc_edge and intensity_out, all 
+   edge-paths-top                 PASS    184s  edge_paths: PASS
+   edge-paths-top-110             PASS    180s  edge_paths: PASS
+   edge-paths-quadrant-eco        PASS     48s  edge_paths: PASS
+   edge-paths-top-eco             PASS    239s  edge_paths: PASS
+   flat-timing                    PASS   1184s  flat_timing: PASS
+   hold-buffers-quadrant          PASS     22s  hold_buffers: PASS
+   hold-buffers-tdca              PASS      4s  hold_buffers: PASS
+   floorplan-quadrant             PASS      3s  check: floorplan check passed
+   channels-top                   PASS      1s  channels: 3 of 3 channels within 40.00 um
+   current-density-quadrant       PASS     11s  current_density: quadrant PASS: every segment and via within the DC limit, worst 0.105 of the limit on VD
+   flat-timing-110                PASS   1208s  flat_timing: PASS
+   current-density-tdca           PASS     14s  current_density: tdca PASS: every segment and via within the DC limit, worst 0.234 of the limit on VDD Me
+   hold-buffers-quadrant-110      PASS     20s  hold_buffers: PASS
+   hold-buffers-tdca-110          PASS      4s  hold_buffers: PASS
+   floorplan-quadrant-110         PASS      4s  check: floorplan check passed
+   channels-top-110               PASS      1s  channels: 3 of 3 channels within 40.00 um
+   current-density-quadrant-110   PASS     14s  current_density: quadrant PASS: every segment and via within the DC limit, worst 0.105 of the limit on VD
+   current-density-tdca-110       PASS     12s  current_density: tdca PASS: every segment and via within the DC limit, worst 0.247 of the limit on VDD Me
+   flat-timing-eco                PASS   1222s  flat_timing: PASS
+   hold-buffers-quadrant-eco      PASS     22s  hold_buffers: PASS
+   hold-buffers-tdca-eco          PASS      4s  hold_buffers: PASS
+   floorplan-quadrant-eco         PASS      7s  check: floorplan check passed
+   channels-top-eco               PASS      4s  channels: 3 of 3 channels within 40.00 um
+   current-density-quadrant-eco   PASS     14s  current_density: quadrant PASS: every segment and via within the DC limit, worst 0.110 of the limit on VS
+   current-density-tdca-eco       PASS     19s  current_density: tdca PASS: every segment and via within the DC limit, worst 0.257 of the limit on VDD Me
+   handoff                        PASS      4s  handoff: PASS, 30 files in build/handoff
+   release-1.0-handoff-sdc        PASS      1s  compare_sdc: PASS 6 files equal those of commit 247e7a6
+   handoff-110                    PASS      3s  handoff: PASS, 30 files in build/grade_110/handoff
+
+The first release run, of commit e47c8fa, was stopped after the quadrants'
+sign-offs: release 1.0's quadrant and ECO'd quadrant failed their record,
+23 timing exceptions counted against 15 recorded, because release 1.0's
+self-test constraints then sourced the functional template. Commit c302596
+makes every build's self-test file source its written functional file, and
+release 1.0's sign-off again counts 15. The grade's quadrant had passed with
+the release bars in that run too.
+
 Release 1.0, commit b45d40c
 ---------------------------
 

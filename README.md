@@ -53,9 +53,17 @@ Release 1.1 adds the 110 MHz grade to release 1.0, which stays as it was:
 its four layouts keep their DEF checksums and its sign-off and hand-off read
 constraint files equal to commit 247e7a6's (`make release-layouts-check`,
 `make sdc-release-check`, `make handoff-sdc-check`). Release 1.1 is commit
-e47c8fa. Its run of `make signoff` from a clean checkout is recorded in
-[runs/release.rst](runs/release.rst) once it ends; until then the figures of
-the grade below come from its whole sign-off runs.
+c302596. `make signoff SIGNOFF_JOBS=5` in a clean clone of it rebuilt release
+1.0's frozen build and ECO and the 110 MHz grade from the RTL to GDS, found
+release 1.0's layouts and constraints unchanged, ran all six sign-off
+configurations with the release bars and every project check on the three
+builds, and built both hand-offs (30 files each). All 56 steps passed in 1
+hour 41 minutes. The six sign-offs end SIGNOFF PASS: quadrant 30, top 31,
+ECO'd quadrant 31, ECO'd top 32, the grade's quadrant 31 and the grade's top
+32 checks passed. The record is in [runs/release.rst](runs/release.rst). A
+first release run of commit e47c8fa was stopped when release 1.0's quadrants
+failed their record on the count of timing exceptions, which commit c302596
+mended.
 
 ## 110 MHz grade
 
@@ -69,11 +77,13 @@ from the same scripts and SDC files, with the grade's values filled in. The
 plan is in the specification, section "110 MHz grade", and the runs in
 [runs/grade_110.rst](runs/grade_110.rst).
 
-Both levels of the grade end SIGNOFF PASS in whole sign-off runs with
-`--record` on the flow of commit ffb7caf (quadrant 30 checks, top 31), and
-every project check passes on its layouts ([runs/grade_110.rst](runs/grade_110.rst)).
-`signoff/pending` is empty, so `make signoff` signs the grade off with the
-release bars. Closing it took an antenna stage after routing, removal of
+**The grade is signed off.** Both levels end SIGNOFF PASS under the release
+bars in the release 1.1 run (quadrant 31 checks, top 32), after whole runs
+with `--record` on the flow of commit ffb7caf, and every project check
+passes on its layouts ([runs/grade_110.rst](runs/grade_110.rst),
+[runs/signoff_quadrant_110.txt](runs/signoff_quadrant_110.txt),
+[runs/signoff_top_110.txt](runs/signoff_top_110.txt)). `signoff/pending` is
+empty. Closing it took an antenna stage after routing, removal of
 logic that placement repair left driving nothing, drive-8 buffers on the top
 tree's long wires and a second slew and capacitance repair after the top's
 hold repair, all settings of the grade alone.
@@ -102,8 +112,9 @@ hold repair, all settings of the grade alone.
 - **Signed off.** The frozen build and the ECO end SIGNOFF PASS at both levels
   under the release bars, and every project check passes on both
   ([runs/release.rst](runs/release.rst)). `signoff/pending` is empty.
-- **110 MHz grade.** Both levels end SIGNOFF PASS in whole runs, and every
-  project check passes on its layouts (above). Its plan was reviewed, and the
+- **110 MHz grade.** Both levels end SIGNOFF PASS with the release bars in
+  the release 1.1 run, and every project check passes on its layouts
+  (above). Its plan was reviewed, and the
   seven faults found are in the design review with their fixes.
 - Sign-off's gate-level runs start the top from three fixed random states.
   From some other states the top's reset synchronizer begins at its asserted
