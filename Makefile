@@ -19,6 +19,7 @@ include scripts/proofs.mk
 -include flow/route.mk
 -include flow/top_route.mk
 -include flow/eco.mk
+-include flow/late_bin.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
 include scripts/checks.mk
