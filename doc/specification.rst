@@ -1004,3 +1004,161 @@ build routes every net in one pass, with no late reroute beside the
 switch, so it should land near that figure, well inside the bounds. The
 edge-path script measures every build of the grade at every corner.
 
+
+Late-hit bin (release 1.2)
+--------------------------
+
+Release 1.2 adds ``CONTROL.LATE_BIN`` (interface specification, "Late hits")
+as a functional ECO on release 1.0's ECO'd quadrant and top, on the updated
+kit at 100 MHz. The base is the pair of layouts that ``make eco`` builds (DEF
+sha256 531e15e40381 and 299f7b73c28f). Releases 1.0 and 1.1 keep building and
+signing off unchanged.
+
+The frozen RTL, testbench and model stay where they are. The change is a set
+of patches in ``eco/late_bin/`` that ``make late-bin-sources`` applies to a
+copy in ``build/late_bin/src``, and the design files
+``designs/quadrant_late_bin.json`` and ``designs/tdca_late_bin.json`` point
+at that copy. ``make late-bin-synth`` synthesizes the patched RTL with the
+kit's banned cells as dont-use. Its netlists are the reference of sign-off's
+equivalence check; the layout is patched by hand.
+
+Changed logic
+~~~~~~~~~~~~~
+
+In RTL terms each hit lane gains
+
+.. code-block:: systemverilog
+
+   assign late = late_bin && stage_valid && !relative[15] && !in_window;
+   bin_valid   <= (stage_valid && in_window) || late;
+   bin_address <= {stage_pixel[5:2], bin[6:1] | {6{late}}};
+   bin_half    <= bin[0] | late;
+
+and ``tdca_config`` gains the register ``late_bin``, loaded with
+``cfg_data[1]`` by the write that loads ``clear_on_read``. The top passes all
+of ``cfg_data`` already, so its logic does not change.
+
+The routed quadrant keeps every register name, but not the names of the
+combinational nets. Each lane's ``bin_valid`` register input is the base's
+``stage_valid && in_window``, so the hand patch needs only the sign of
+``relative`` beyond the names that survive:
+
+.. code-block:: text
+
+   force      = LATE_BIN & stage_valid & !sign & !bin_valid_in
+   bin_valid  = bin_valid_in | force
+   address[i] = address_in[i] | force        i = 0 to 5
+   bin_half   = bin_half_in | force
+
+``scripts/find_nets.py`` finds the sign by its function. It simulates the
+base netlist with random values on every register and memory output, computes
+``relative[15]`` from each lane's ``stage_code_from_window`` and
+``stage_offset`` registers, and searches the fan-in cone of the lane's
+``bin_valid`` register for a net equal to it or to its complement, and then
+for an OR of two such nets. Lane 1 has the complement as one net. Lane 0 has
+none, because its difference is formed in 15 bits: both upper bits of the
+minuend are ``stage_code_from_window[14]``, so the sign is that register OR
+the net that carries ``relative[14]``, and the script finds exactly that pair.
+
+==========================  ======================================  =====
+Cells                       Function                                Count
+==========================  ======================================  =====
+``sg13g2_sdfrbpq_2``        ``u_config.late_bin``, the new register 1
+``sg13g2_mux2_1``           its load from ``cfg_data[1]``           1
+``sg13g2_nand2_1``          LATE_BIN and ``stage_valid``, per lane  2
+``sg13g2_inv_1``            sign from its complement, lane 1        1
+``sg13g2_nor3_2``,          ``force``, per lane                     2
+``sg13g2_nor4_2``
+``sg13g2_or2_1``            one per patched register input          16
+==========================  ======================================  =====
+
+The 23 cells are added. No base cell is removed, resized or moved, and the
+patch runs on the base's nets, so the change beyond spares is 23 of 27,664
+standard cells in the quadrant (0.08% against 1%) and none at the top.
+
+The register takes the load multiplexer's select from the multiplexer that
+loads ``clear_on_read`` (the CONTROL write enable) and ``cfg_data[1]`` after
+its port buffer. It sits on ``clear_on_read``'s clock leaf. Its reset and scan
+enable come from the nearest leaf of the same buffer trees that can take one
+more load, because ``clear_on_read``'s leaves already drive eight, the kit's
+fanout limit. The new cells are placed beside the registers they feed and
+legalized with every base cell locked, and only the nets on new cells are
+routed again.
+
+Scan
+~~~~
+
+The quadrant's eight chains hold 4,091 flops, five chains of 511 and three of
+512. The new register goes into a chain of 511, ahead of the flop of such a
+chain that lies nearest to it, taking over that flop's scan input. The chains
+are then four of 511 and four of 512, within one flop of each other. A chain
+of 512 would have made one of 513.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares are added at both levels for a later metal-only fix. Every spare is
+named ``spare_NNN_CELL_I``, where ``spare_NNN`` names its group. Each input is
+held low by a tie cell of the group (``sg13g2_tielo``, eight inputs at most),
+outputs are left open, and spares are marked dont-touch.
+
+=========  ==================================================  =========================
+Level      Group                                               Tie cells
+=========  ==================================================  =========================
+quadrant   ``sg13g2_sdfrbpq_2``, ``sg13g2_inv_2``,              two
+           ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
+           ``sg13g2_nor2_1``
+top        ``sg13g2_inv_1``, ``sg13g2_buf_1``,                  one, two with the flop
+           ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, and in every
+           eighth group ``sg13g2_sdfrbpq_2``
+=========  ==================================================  =========================
+
+The top's rows are thin strips (a strip about 245 um high along the north
+edge, 20 um along the south edge and the FIFO area), so its groups are small
+and many. None of the eight banned cells is used.
+
+Every row site outside a hard placement blockage must lie within 200 um of a
+group's center, counted as x plus y, which is the length of a Manhattan
+route. The quadrant-pin channels of the top are hard blockages and take no
+cell, so they need no spares. ``scripts/spare_places.py`` samples the rows
+every 20 um and chooses group places greedily, each covering the most samples
+left, at 180 um in the quadrant and 185 um at the top, then drops places that
+others cover. The groups are legalized with every base cell locked, and the
+flow then samples the rows every 10 um and adds a group wherever a sample is
+more than 195 um from a center, which holds 200 um at every site. The spares
+may take 2% of the level's standard-cell area.
+
+Change budget
+~~~~~~~~~~~~~
+
+Changes are counted against the base DEF, by instance name: a cell added,
+removed, given another master, or moved. Spares and fill are counted apart.
+At most 1% of each level's standard cells may change beyond the spares (276
+in the quadrant, 128 at the top), no base cell may move, and at the top only
+spares may be added unless a timing report calls for a repair, which then
+counts in the 1%.
+
+Sign-off uses ``signoff/quadrant_late_bin.toml`` and
+``signoff/tdca_late_bin.toml``: the locked 100 MHz limits, the updated rules at
+every corner, ``files.synth`` the patched netlists, and a ``[frozen]`` table
+that starts at the base DEF and keeps pins, pin order, outline and placement,
+with the spares listed under ``except``.
+
+ECO stages
+~~~~~~~~~~
+
+=============  ===================================================================
+Stage          What it does
+=============  ===================================================================
+base netlist   writes the base quadrant's netlist, and finds each lane's sign nets
+patch          the 23 cells, the scan stitch, placement and routing of their nets
+spares         spare groups, legalized alone, tie nets routed (first stage at the
+               top)
+func, shift    times each mode on the updated parasitics and repairs only where a
+               report shows a miss
+antenna        sign-off's antenna check, with diodes where it names a pin
+finish         fill, a routing and antenna check, the final database and views
+=============  ===================================================================
+
+The top takes the new quadrant's LEF and timing views at every stage, and the
+GDS merge takes its GDS.

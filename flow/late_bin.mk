@@ -180,3 +180,16 @@ LATE_BIN_TOP_VIEWS := $(LATE_BIN_TOP)/tdca.lef $(foreach corner,$(QUADRANT_CORNE
 
 late-bin-tdca: $(LATE_BIN_TOP)/final.odb $(LATE_BIN_TOP)/final.gds $(LATE_BIN_TOP_VIEWS)
 late-bin: late-bin-quadrant late-bin-tdca
+
+# Show the net search failing where lane 0's cone is cut off its register
+.PHONY: find-nets-case
+find-nets-case: $(LATE_BIN_QUADRANT)/base.v
+	@mkdir -p $(LATE_BIN)/cases
+	$(PYTHON) tests/cases/cut_lane_cone.py --netlist $< --out $(LATE_BIN)/cases/cut_lane_cone.v
+	@log=$(LATE_BIN)/cases/find_nets.log; \
+	$(PYTHON) scripts/find_nets.py --netlist $(LATE_BIN)/cases/cut_lane_cone.v --liberty $(LATE_BIN_LIBERTY) \
+	  --tcl $(LATE_BIN)/cases/found_nets.tcl > $$log 2>&1; status=$$?; \
+	grep 'FAIL' $$log; \
+	if [ $$status -eq 1 ] && grep -q '^find_nets: FAIL, lane 0: no net' $$log; then \
+	  echo "find_nets: a cut cone was refused, as it must be"; \
+	else echo "find_nets: a cut cone was not refused (exit $$status)"; exit 1; fi
