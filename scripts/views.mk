@@ -31,3 +31,22 @@ pin-order-case:
 	if [ $$status -eq 1 ] && grep -q '^pin_order: FAIL tdc_bank: .*tdc_valid\[0\] on the south edge' \
 	  $(BUILD)/checks/pin_order_case.log; then echo "pin_order: south converter pin caught"; \
 	else echo "pin_order: south converter pin missed (exit $$status)"; exit 1; fi
+
+# Draw the late-bin patch and the spare groups of both levels
+# The top's DEF holds no patch cell, so the quadrant's DEF is given as a block
+# to mark the patch in each quadrant instance.
+LATE_BIN_PICTURE_QUADRANT ?= $(BUILD)/late_bin/quadrant
+LATE_BIN_PICTURE_TOP ?= $(BUILD)/late_bin/tdca
+LATE_BIN_PICTURE_LEFS = $(VIEW_PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEW_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(VIEW_SRAM_LEF)
+LATE_BIN_PICTURE_RUN = make late-bin-pictures at commit $$(git describe --always --dirty)
+
+.PHONY: late-bin-pictures
+late-bin-pictures:
+	$(PYTHON) scripts/late_bin_picture.py --def $(LATE_BIN_PICTURE_QUADRANT)/final.def \
+	  $(addprefix --lef ,$(LATE_BIN_PICTURE_LEFS)) --out $(LATE_BIN_PICTURE_QUADRANT)/late_bin.png \
+	  --title "tdca_quadrant routed, release 1.2 late-bin ECO" --run "$(LATE_BIN_PICTURE_RUN)"
+	$(PYTHON) scripts/late_bin_picture.py --def $(LATE_BIN_PICTURE_TOP)/final.def \
+	  $(addprefix --lef ,$(LATE_BIN_PICTURE_LEFS)) --lef $(LATE_BIN_PICTURE_QUADRANT)/tdca_quadrant.lef \
+	  --block-def $(LATE_BIN_PICTURE_QUADRANT)/final.def --out $(LATE_BIN_PICTURE_TOP)/late_bin.png \
+	  --title "tdca routed, release 1.2 late-bin ECO" --run "$(LATE_BIN_PICTURE_RUN)"
