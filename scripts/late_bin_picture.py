@@ -257,9 +257,9 @@ def draw(args):
     for group, points in sorted(groups.items()):
         mean = (round(sum(x for x, _ in points) / len(points)), round(sum(y for _, y in points) / len(points)))
         spare_marks.insert(diamond(mean, pixels(SPARE_SYMBOL / 2)))
-    sizes = sorted(len(points) for points in groups.values())
-    progress(f"spares: {len(groups)} groups, {sum(sizes)} cells"
-             + (f", {sizes[0]} to {sizes[-1]} cells a group" if sizes else ""))
+    sizes = sorted({len(points) for points in groups.values()})
+    progress(f"spares: {len(groups)} groups of {' or '.join(map(str, sizes)) or 'no'} cells,"
+             f" {sum(len(points) for points in groups.values())} cells")
 
     # Draw the legend under the die
     outline.insert(db.Box(*die))
