@@ -266,7 +266,7 @@ def check_layers(design, layers, settings, report):
     report.result("grid layers", set(grid) <= allowed, f"{', '.join(grid) or 'none'}")
 
 
-def check_scan(design, masters, site, settings, report):
+def check_scan(design, masters, site, settings, report, spare_prefix=None):
     components = design["components"]
     flops = {name for name, item in components.items() if SCAN_FLOP.match(item["master"])}
     loads = defaultdict(list)
@@ -337,7 +337,16 @@ def check_scan(design, masters, site, settings, report):
     if lengths:
         report.result("scan chain lengths", max(lengths) - min(lengths) <= 1,
                       f"{min(lengths)} to {max(lengths)} flops")
-    report.result("every scan flop chained", chained == flops, f"{len(chained)} of {len(flops)}")
+
+    # Leave out the spare flops, by name
+    spares = set()
+    if spare_prefix:
+        spares = {name for name in flops - chained if name.replace("\\", "").startswith(spare_prefix)}
+        progress(f"{len(spares)} spare scan flops named {spare_prefix}* left out, because spares are on no chain")
+        flops = flops - spares
+    unchained = sorted(flops - chained)
+    report.result("every scan flop chained", chained == flops, f"{len(chained)} of {len(flops)}"
+                  + (f", first unchained {unchained[0]}" if unchained else ""))
 
     # Drive scan enable through a buffer tree
     enable_net = next((net for net, ports in port_of_net.items() if "scan_en" in ports), None)
@@ -345,6 +354,7 @@ def check_scan(design, masters, site, settings, report):
         report.result("scan enable tree", False, "scan_en has no net")
     else:
         enabled, _ = reach(enable_net, "SCE")
+        enabled = [name for name in enabled if name not in spares]
         direct = sum(1 for owner, pin in loads[enable_net] if pin == "SCE")
         report.result("scan enable tree", set(enabled) == flops and direct < len(flops),
                       f"{len(set(enabled))} of {len(flops)} SCE pins reached, {direct} on the port's own net")
@@ -373,6 +383,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the quadrant")
     parser.add_argument("--settings", required=True, help="the quadrant flow's settings.tcl")
     parser.add_argument("--lef", action="append", help="LEF files (default: the platform's and the SRAMs')")
+    parser.add_argument("--spare-prefix", help="leave out the scan flops on no chain whose name begins with this")
     args = parser.parse_args()
 
     report = Report()
@@ -389,7 +400,7 @@ def main():
         check_utilization(design, masters, site, settings, boxes, report)
         check_pins(design, layers, settings, boxes, report)
         check_layers(design, layers, settings, report)
-        check_scan(design, masters, site, settings, report)
+        check_scan(design, masters, site, settings, report, args.spare_prefix)
     except (CheckError, KeyError, ValueError, IndexError) as error:
         print(f"check: ERROR: {error}", flush=True)
         print("check: floorplan check failed", flush=True)

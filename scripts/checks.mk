@@ -109,7 +109,7 @@ channels-placed-top:
 	$(PYTHON) scripts/check_channels.py --def $(TOP_PLACED_DEF) --lef $(QUADRANT_RESULTS)/tdca_quadrant.lef
 
 floorplan-final-quadrant:
-	$(PYTHON) scripts/check_floorplan.py --def $(QUADRANT_FINAL_DEF) --settings flow/quadrant/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(QUADRANT_FINAL_DEF) --settings flow/quadrant/settings.tcl $(SCAN_SPARE_OPTION)
 
 channels-final-top:
 	$(PYTHON) scripts/check_channels.py --def $(TOP_FINAL_DEF) --lef $(CHECK_QUADRANT_LEF)
@@ -117,9 +117,10 @@ channels-final-top:
 # The top's testbench on its final netlist in four states, quadrants as RTL
 GATE_BENCH_NETLIST ?= $(TOP_FINAL_NETLIST)
 GATE_BENCH_WORK ?= $(BUILD)/checks/gate_bench
+GATE_BENCH_DESIGNS ?=
 .PHONY: gate-bench-tdca gate-bench-case
 gate-bench-tdca:
-	$(PYTHON) scripts/gate_bench.py --netlist $(GATE_BENCH_NETLIST) --work $(GATE_BENCH_WORK)
+	$(PYTHON) scripts/gate_bench.py --netlist $(GATE_BENCH_NETLIST) --work $(GATE_BENCH_WORK) $(GATE_BENCH_DESIGNS)
 
 # Show the bench failing on a top whose frame mark has lost its driver
 gate-bench-case: $(BUILD)/tdca/synth.v

@@ -42,3 +42,36 @@ spares-case: $(BUILD)/quadrant/4_place.odb
 	run area 'spare area .* over 2%' --copies 2; \
 	if [ $$failed -ne 0 ]; then echo "check_spares: a case was missed"; exit 1; fi; \
 	echo "check_spares: missing group, banned flop, second prefix and spare area caught, the full set passed"
+
+# Show the scan and floorplan checks leaving the spare flops out, and failing on a flop on no chain
+# The unchained flop has a name of its own and no connection, as a new register
+# that the ECO forgot to stitch would look to both checks. The placed quadrant
+# has no late_bin register, which the shift check must report.
+.PHONY: spare-flops-case
+spare-flops-case: $(BUILD)/quadrant/4_place.odb
+	@rm -rf $(LATE_BIN_CASES)/spare_flops && mkdir -p $(LATE_BIN_CASES)/spare_flops
+	@cases=$(LATE_BIN_CASES)/spare_flops; failed=0; \
+	for name in spares unchained; do \
+	  $(PYTHON) tests/cases/add_spares.py --def $(BUILD)/quadrant/4_place.def --out $$cases/$$name.def --pitch 260 \
+	    $$([ $$name = unchained ] && echo --unchained-flop u_unchained_flop) || exit 1; \
+	  $(PYTHON) scripts/check_floorplan.py --def $$cases/$$name.def --settings flow/quadrant/settings.tcl \
+	    --spare-prefix $(SPARE_PREFIX) > $$cases/floorplan_$$name.log 2>&1; floorplan=$$?; \
+	  register=$$([ $$name = unchained ] && echo late_bin || echo clear_on_read); \
+	  $(PYTHON) scripts/scan_shift.py --def $$cases/$$name.def --top tdca_quadrant --segment-order own \
+	    --spare-prefix $(SPARE_PREFIX) --on-chain u_config.$$register --work $$cases/scan_$$name \
+	    > $$cases/scan_$$name.log 2>&1; scan=$$?; \
+	  grep -h -E 'spare scan flops|every scan flop chained|floorplan check|on no chain|u_config.*of .* on chain|scan shift: (passed|FAILED)' \
+	    $$cases/floorplan_$$name.log $$cases/scan_$$name.log; \
+	  if [ $$name = spares ]; then \
+	    [ $$floorplan -eq 0 ] && [ $$scan -eq 0 ] || { echo "spare flops: the spares alone were refused"; failed=1; }; \
+	  else \
+	    grep -q 'every scan flop chained: FAIL (.*first unchained u_unchained_flop)' $$cases/floorplan_$$name.log \
+	      && [ $$floorplan -eq 1 ] || { echo "spare flops: floorplan check missed the unchained flop"; failed=1; }; \
+	    grep -q 'fault: 1 scan flops on no chain, e.g. u_unchained_flop' $$cases/scan_$$name.log \
+	      && [ $$scan -eq 1 ] || { echo "spare flops: scan shift missed the unchained flop"; failed=1; }; \
+	    grep -q 'fault: u_config.late_bin is on no chain' $$cases/scan_$$name.log \
+	      || { echo "spare flops: scan shift missed the absent late_bin register"; failed=1; }; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then exit 1; fi; \
+	echo "spare flops: spares left out by name, the unchained flop refused by both checks, the absent late_bin register reported"

@@ -8,18 +8,29 @@ SCAN_TOP_DEF ?= $(BUILD)/tdca/3_place.def
 SCAN_QUADRANT_LEF ?= $(BUILD)/quadrant/tdca_quadrant.lef
 RESET_X_NETLISTS ?= $(BUILD)/tdca/synth.v $(BUILD)/quadrant/synth.v
 RESET_X_WORK ?= $(BUILD)/checks/reset_x/netlist
+
+# Spare flops are on no chain, so a layout with spares names their prefix here
+# and both the shift and the floorplan check leave them out. Any other flop
+# that is on no chain still fails.
+SCAN_SPARE_PREFIX ?=
+SCAN_SPARE_OPTION = $(if $(SCAN_SPARE_PREFIX),--spare-prefix $(SCAN_SPARE_PREFIX))
+
+# Registers that must be on a chain, in the quadrant and in each quadrant of the top
+SCAN_ON_CHAIN ?=
 .PHONY: scan-shift scan-shift-quadrant scan-shift-tdca reset-x reset-x-rtl reset-x-netlist check-cases
 
 scan-shift: scan-shift-quadrant scan-shift-tdca
 
 scan-shift-quadrant:
 	python3 scripts/scan_shift.py --def $(SCAN_QUADRANT_DEF) --top tdca_quadrant \
-	  --segment-order own --work $(SCAN_WORK)/quadrant
+	  --segment-order own --work $(SCAN_WORK)/quadrant $(SCAN_SPARE_OPTION) \
+	  $(addprefix --on-chain ,$(SCAN_ON_CHAIN))
 
 scan-shift-tdca: scan-shift-quadrant
 	python3 scripts/scan_shift.py --def $(SCAN_TOP_DEF) --lef $(SCAN_QUADRANT_LEF) \
 	  --netlist $(SCAN_WORK)/quadrant/tdca_quadrant_scan.v --top tdca --late clk_fmt=5 \
-	  --segment-order u_quadrant0,u_quadrant1,u_quadrant2,u_quadrant3,own --work $(SCAN_WORK)/tdca
+	  --segment-order u_quadrant0,u_quadrant1,u_quadrant2,u_quadrant3,own --work $(SCAN_WORK)/tdca $(SCAN_SPARE_OPTION) \
+	  $(addprefix --on-chain ,$(SCAN_ON_CHAIN))
 
 # Control outputs known after reset, on the RTL and on the synthesis netlists
 reset-x: reset-x-rtl reset-x-netlist

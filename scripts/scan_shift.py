@@ -45,7 +45,9 @@ class Tracer:
         self.chains = {}
 
     def is_scan_flop(self, instance):
-        return "SCD" in instance.pins and "SCE" in instance.pins and instance.cell not in self.modules
+        # Judge by the cell's own pins, so that a flop with open pins still counts
+        pins = self.cells.get(instance.cell, instance.pins)
+        return "SCD" in pins and "SCE" in pins and instance.cell not in self.modules
 
     def view(self, name):
         if name in self.views:
@@ -240,7 +242,7 @@ def describe(item):
     return f"{thing[0].name}/scan_in[{thing[1]}]"
 
 
-def check_structure(tracer, top, chains, segment_order):
+def check_structure(tracer, top, chains, segment_order, spare_prefix=None):
     """Trace every chain; returns the chains found and the list of faults."""
     faults = []
     found = {}
@@ -275,6 +277,15 @@ def check_structure(tracer, top, chains, segment_order):
     for chain, path in found.items():
         for name in path.flops:
             on_chains.setdefault(name, []).append(chain)
+
+    # Leave out the spare flops, by name
+    if spare_prefix:
+        spares = [name for name in flops if name not in on_chains
+                  and name.rsplit("/", 1)[-1].lstrip("\\").startswith(spare_prefix)]
+        chained = [name for name in on_chains if name.rsplit("/", 1)[-1].lstrip("\\").startswith(spare_prefix)]
+        say(TAG, f"{len(spares)} spare scan flops named {spare_prefix}* left out, because spares are on no chain"
+                 + (f"; {len(chained)} such flops are chained and count, e.g. {chained[0]}" if chained else ""))
+        flops = [name for name in flops if name not in set(spares)]
     missing = [name for name in flops if name not in on_chains]
     twice = [name for name, where in on_chains.items() if len(where) > 1]
     say(TAG, f"{len(flops)} scan flops in the netlist, {sum(len(p.flops) for p in found.values())} on "
@@ -439,6 +450,10 @@ def main():
     parser.add_argument("--late", action="append", default=[], metavar="CLOCK=NS",
                         help="clock input that lags the shift clock, to exercise the lockup latches")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--on-chain", action="append", default=[], metavar="FLOP",
+                        help="register that must be on a chain, at this level or in every block")
+    parser.add_argument("--spare-prefix",
+                        help="leave out the scan flops on no chain whose instance name begins with this")
     args = parser.parse_args()
     late = {}
     for item in args.late:
@@ -465,9 +480,19 @@ def main():
             raise Failure(f"no module {args.top} in the netlists")
         tracer = Tracer(modules, read_cell_ports())
         order = args.segment_order.split(",") if args.segment_order else None
-        found, flops, faults = check_structure(tracer, args.top, args.chains, order)
+        found, flops, faults = check_structure(tracer, args.top, args.chains, order, args.spare_prefix)
         if not flops:
             raise Failure("the netlist holds no scan flop")
+
+        # Find the flops that must be chained, by register name with or without the cell's suffix
+        for wanted in args.on_chain:
+            places = [(chain, position + 1, name) for chain, path in sorted(found.items())
+                      for position, name in enumerate(path.flops)
+                      if name.rsplit("/", 1)[-1].lstrip("\\").split("$")[0] == wanted.split("$")[0]]
+            for chain, position, name in places:
+                say(TAG, f"{name} is flop {position} of {len(found[chain].flops)} on chain {chain}")
+            if not places:
+                faults.append(f"{wanted} is on no chain")
         bound = max([len(path.flops) for path in found.values()] + [0])
         if len(found) < args.chains:
             bound = len(flops)
