@@ -75,3 +75,36 @@ spare-flops-case: $(BUILD)/quadrant/4_place.odb
 	done; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
 	echo "spare flops: spares left out by name, the unchained flop refused by both checks, the absent late_bin register reported"
+
+# Cells added, removed, resized or moved against the base, spares and fill apart
+# At the top only spares may change, unless the ECO's logs report a repair.
+LATE_BIN_REPAIR_LOGS ?= $(LATE_BIN_RESULTS)/tdca/logs
+.PHONY: late-bin-changes-quadrant late-bin-changes-tdca late-bin-changes-case
+late-bin-changes-quadrant:
+	$(PYTHON) scripts/check_eco_changes.py --late-bin --frozen $(LATE_BIN_BASE_QUADRANT_DEF) --eco $(LATE_BIN_QUADRANT_DEF) \
+	  --spare-prefix $(SPARE_PREFIX) --level quadrant
+
+late-bin-changes-tdca:
+	$(PYTHON) scripts/check_eco_changes.py --late-bin --frozen $(LATE_BIN_BASE_TDCA_DEF) --eco $(LATE_BIN_TDCA_DEF) \
+	  --spare-prefix $(SPARE_PREFIX) --level tdca --spares-only --repair-logs $(LATE_BIN_REPAIR_LOGS)
+
+# Show the count failing over 1%, on a moved cell and on a top cell without a repair
+late-bin-changes-case:
+	@rm -rf $(LATE_BIN_CASES)/changes
+	$(PYTHON) tests/cases/late_bin_change_defs.py --out $(LATE_BIN_CASES)/changes
+	@cases=$(LATE_BIN_CASES)/changes; failed=0; \
+	run() { name=$$1; want=$$2; shift 2; \
+	  $(PYTHON) scripts/check_eco_changes.py --late-bin --frozen $$cases/base.def --level $$name "$$@" \
+	    > $$cases/$$name.log 2>&1; status=$$?; grep '^check_eco_changes: \(PASS\|FAIL\)' $$cases/$$name.log; \
+	  if [ "$$want" = pass ] && [ $$status -eq 0 ]; then return; fi; \
+	  if [ "$$want" != pass ] && [ $$status -eq 1 ] && grep -q "^check_eco_changes: FAIL, $$name: .*$$want" $$cases/$$name.log; then \
+	    return; fi; \
+	  echo "check_eco_changes: $$name gave exit $$status, not $$want"; failed=1; }; \
+	run at_limit pass --eco $$cases/at_limit.def; \
+	run over 'changes 4 of 300 standard cells (1.33%) over 1%' --eco $$cases/over.def; \
+	run moved '1 base cells moved' --eco $$cases/moved.def; \
+	run top_plain 'changes beside the spares and no repair' --eco $$cases/top_cell.def --spares-only \
+	  --repair-logs $$cases/logs_plain; \
+	run top_repair pass --eco $$cases/top_cell.def --spares-only --repair-logs $$cases/logs_repair; \
+	if [ $$failed -ne 0 ]; then echo "check_eco_changes: a late-bin case was missed"; exit 1; fi; \
+	echo "check_eco_changes: 1.33% and a moved cell refused, a top cell refused without a repair, 1% passed"
