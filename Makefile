@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/grade.mk
 include tools/sim_checks.mk
 include tools/proofs.mk
+include tools/late_bin_equiv.mk
 include scripts/proofs.mk
 -include flow/flow.mk
 -include flow/route.mk
