@@ -221,7 +221,7 @@ def main():
         failures.append("no spare group")
     print(f"{'group':<12} {'cells':>5} {'x um':>9} {'y um':>9} {'span um':>8}  masters")
     compositions = Counter()
-    boxes = []
+    members = []
     for group in sorted(groups, key=lambda word: (len(word), word)):
         cells = groups[group]
         centres = []
@@ -232,12 +232,11 @@ def main():
         xs = [centre[0] for centre in centres]
         ys = [centre[1] for centre in centres]
         span = max(xs) - min(xs) + max(ys) - min(ys)
-        boxes.append((((max(xs) + min(xs)) / 2, (max(ys) + min(ys)) / 2), span / 2))
+        members.append(centres)
         census = Counter(entry[0] for _, entry in cells)
         text = ", ".join(f"{count} {master.replace('sg13g2_', '')}" for master, count in sorted(census.items()))
         compositions[text] += 1
-        print(f"{group:<12} {len(cells):>5} {boxes[-1][0][0]:>9.1f} {boxes[-1][0][1]:>9.1f} {span:>8.1f}  {text}")
-    boxes.sort()
+        print(f"{group:<12} {len(cells):>5} {sum(xs) / len(xs):>9.1f} {sum(ys) / len(ys):>9.1f} {span:>8.1f}  {text}")
     progress(f"{len(spares)} spares in {len(groups)} groups, {len(compositions)} kinds of group")
     for text, count in compositions.most_common():
         progress(f"  {count} groups of {text}")
@@ -268,9 +267,9 @@ def main():
     if banned:
         failures.append(f"{sum(banned.values())} spares of banned masters")
 
-    # Measure the distance of every site to the nearest group
-    # A group counts from the centre of the box round its cells, plus half the box's
-    # width and height, so that every cell of the nearest group lies within the distance.
+    # Measure the distance of every site to the farthest cell of its nearest group
+    # In one row the distance to a group's farthest cell is |x - v| + h for the
+    # group's own v and h, so a sweep along the row finds the nearest group.
     sites = 0
     worst = (-1.0, (0.0, 0.0))
     far_sites = 0
@@ -284,7 +283,12 @@ def main():
                 return 1
             row_y = y / dbu + site[1] / 2
             centres = [(x + (index + 0.5) * (step or site[0] * dbu)) / dbu for index in range(count)]
-            reach = [(centre[0], abs(centre[1] - row_y) + extra) for centre, extra in boxes]
+            reach = []
+            for cells in members:
+                left = max(abs(y_cell - row_y) - x_cell for x_cell, y_cell in cells)
+                right = max(abs(y_cell - row_y) + x_cell for x_cell, y_cell in cells)
+                reach.append(((right - left) / 2, (right + left) / 2))
+            reach.sort()
             distance, site_x, best = sweep_row(centres, reach)
             sites += count
             over = sum(1 for value in best if value > args.reach + 1e-6)
