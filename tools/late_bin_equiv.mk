@@ -3,18 +3,20 @@
 .PHONY: late-bin-equiv late-bin-equiv-routed late-bin-equiv-base late-bin-equiv-case late-bin-equiv-routed-case
 
 LATE_BIN_EQUIV := $(BUILD)/checks/late_bin_equiv
-LATE_BIN_EQUIV_NETLIST ?= $(SIGNOFF_RESULTS)/late_bin/quadrant/layout/final.v
+LATE_BIN_EQUIV_NETLIST ?= $(BUILD)/late_bin/quadrant/final.odb
 LATE_BIN_EQUIV_STAGES ?= $(BUILD)/late_bin/quadrant/stages
-LATE_BIN_BASE_NETLIST ?= $(SIGNOFF_RESULTS)/eco/quadrant/layout/final.v
+LATE_BIN_BASE_NETLIST ?= $(BUILD)/eco/quadrant/final.odb
 LATE_BIN_BASE_STAGES ?= $(BUILD)/quadrant/stages
 LATE_BIN_EQUIV_LIBERTY = $(STDCELL_SLOW_LIB), $(call MEMORY_SLOW_LIBS,$(QUADRANT_MEMORIES))
 
-# Netlist, reference and job in a folder: folder, netlist, stages, job template, netlist edit
+# Netlist, reference and job in a folder: folder, database or netlist, stages, job template, netlist edit
+# A database is written out by the router, as the check of the routed quadrant does.
 define late_bin_equiv_steps
-	@test -f $(2) || { echo "late-bin equiv: no netlist $(2)"; exit 1; }
+	@test -f $(2) || { echo "late-bin equiv: no netlist or database $(2)"; exit 1; }
 	@test -d $(3) || { echo "late-bin equiv: no synthesis stages $(3)"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/in
-	python3 scripts/drop_ports.py $(2) $(1)/in/final.v --port scan_out
+	$(if $(filter %.odb,$(2)),STAGE_DB=$(2) NETLIST=$(1)/final_full.v $(ROUTER) flow/write_netlist.tcl > $(1)/netlist.log 2>&1,cp $(2) $(1)/final_full.v)
+	python3 scripts/drop_ports.py $(1)/final_full.v $(1)/in/final.v --port scan_out
 	$(5)
 	cp -r $(3) $(1)/in/stages
 	$(call WRITE_REFERENCE_WITHOUT,tdca_quadrant,$(QUADRANT_MEMORIES),$(1)/in/ref.v,scan_out,$(LATE_BIN_QUADRANT_RTL)) \
@@ -36,7 +38,7 @@ late-bin-equiv: late-bin-equiv-routed late-bin-equiv-base
 # Routed late-bin quadrant against the late-bin RTL, scan held off
 late-bin-equiv-routed: late-bin-sources
 	$(call late_bin_equiv_steps,$(LATE_BIN_EQUIV)/routed,$(LATE_BIN_EQUIV_NETLIST),$(LATE_BIN_EQUIV_STAGES),tools/equiv_final.yaml,)
-	@echo "late-bin equiv: $(LATE_BIN_EQUIV_NETLIST) against the late-bin RTL, scan_en and scan_mode at 0"
+	@echo "late-bin equiv: $(LATE_BIN_EQUIV_NETLIST) against the late-bin RTL, scan_en and scan_mode at 0, scan_out off both sides"
 	@start=$$SECONDS; \
 	$(call CHECK_EQUIVALENCE,$(LATE_BIN_EQUIV)/routed,job.yaml) > $(LATE_BIN_EQUIV)/routed/equiv.log 2>&1 \
 	  || { tail -n 20 $(LATE_BIN_EQUIV)/routed/equiv.log; echo "late-bin equiv: FAIL, routed quadrant"; exit 1; }; \
@@ -53,11 +55,9 @@ late-bin-equiv-base: late-bin-sources
 # wherever the flow has reached placement.
 late-bin-equiv-case: $(BUILD)/quadrant/4_place.odb late-bin-sources
 	@rm -rf $(LATE_BIN_EQUIV)/case && mkdir -p $(LATE_BIN_EQUIV)/case
-	STAGE_DB=$(BUILD)/quadrant/4_place.odb NETLIST=$(LATE_BIN_EQUIV)/case/placed.v $(ROUTER) flow/write_netlist.tcl \
-	  > $(LATE_BIN_EQUIV)/case/netlist.log 2>&1
-	$(call late_bin_equiv_steps,$(LATE_BIN_EQUIV)/case/plain,$(LATE_BIN_EQUIV)/case/placed.v,$(BUILD)/quadrant/stages,tools/equiv_late_bin_base.yaml,)
+	$(call late_bin_equiv_steps,$(LATE_BIN_EQUIV)/case/plain,$(BUILD)/quadrant/4_place.odb,$(BUILD)/quadrant/stages,tools/equiv_late_bin_base.yaml,)
 	$(call late_bin_points,$(LATE_BIN_EQUIV)/case/plain)
-	$(call late_bin_equiv_steps,$(LATE_BIN_EQUIV)/case/crossed,$(LATE_BIN_EQUIV)/case/placed.v,$(BUILD)/quadrant/stages,tools/equiv_late_bin_base.yaml,python3 tests/cases/crossed_dropped_bits.py $(LATE_BIN_EQUIV)/case/crossed/in/final.v)
+	$(call late_bin_equiv_steps,$(LATE_BIN_EQUIV)/case/crossed,$(BUILD)/quadrant/4_place.odb,$(BUILD)/quadrant/stages,tools/equiv_late_bin_base.yaml,python3 tests/cases/crossed_dropped_bits.py $(LATE_BIN_EQUIV)/case/crossed/in/final.v)
 	@$(call CHECK_EQUIVALENCE,$(LATE_BIN_EQUIV)/case/crossed,job.yaml) > $(LATE_BIN_EQUIV)/case/crossed/equiv.log 2>&1; \
 	status=0; python3 tools/late_bin_points.py --report $(LATE_BIN_EQUIV)/case/crossed/report.json \
 	  --reference $(LATE_BIN_EQUIV)/case/crossed/in/ref.v > $(LATE_BIN_EQUIV)/case/crossed/points.log 2>&1 || status=$$?; \
@@ -70,10 +70,8 @@ late-bin-equiv-case: $(BUILD)/quadrant/4_place.odb late-bin-sources
 # Show the routed check failing on release 1.0's placed quadrant, which has no late bin
 late-bin-equiv-routed-case: $(BUILD)/quadrant/4_place.odb late-bin-sources
 	@rm -rf $(LATE_BIN_EQUIV)/routed_case && mkdir -p $(LATE_BIN_EQUIV)/routed_case
-	STAGE_DB=$(BUILD)/quadrant/4_place.odb NETLIST=$(LATE_BIN_EQUIV)/routed_case/placed.v $(ROUTER) flow/write_netlist.tcl \
-	  > $(LATE_BIN_EQUIV)/routed_case/netlist.log 2>&1
 	@status=0; $(MAKE) --no-print-directory late-bin-equiv-routed LATE_BIN_EQUIV=$(LATE_BIN_EQUIV)/routed_case \
-	  LATE_BIN_EQUIV_NETLIST=$(LATE_BIN_EQUIV)/routed_case/placed.v LATE_BIN_EQUIV_STAGES=$(BUILD)/quadrant/stages \
+	  LATE_BIN_EQUIV_NETLIST=$(BUILD)/quadrant/4_place.odb LATE_BIN_EQUIV_STAGES=$(BUILD)/quadrant/stages \
 	  > $(LATE_BIN_EQUIV)/routed_case/run.log 2>&1 || status=$$?; \
 	grep -a -E 'Found difference|Verdict|late-bin equiv: (PASS|FAIL)' $(LATE_BIN_EQUIV)/routed_case/run.log | cut -c1-200; \
 	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LATE_BIN_EQUIV)/routed_case/routed/equiv.log; then \

@@ -71,7 +71,7 @@ def main():
     except (OSError, ValueError) as error:
         print(f"late_bin_points: FAIL, {error}")
         return 1
-    progress(f"{len(registers)} registers named in {args.reference}")
+    progress(f"{len(registers)} registers read from {args.reference}")
 
     # Ask for a refuted comparison
     verdict = report.get("verdict")
