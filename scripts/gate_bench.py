@@ -29,14 +29,17 @@ def main():
     parser.add_argument("--run", action="append", default=[],
                         help="plusargs of one run, repeatable; default every run of design.json")
     parser.add_argument("--timeout", type=int, default=900, help="seconds a run")
+    parser.add_argument("--design", default="design.json", help="design file of the top, for its bench")
+    parser.add_argument("--quadrant-design", default="designs/quadrant.json",
+                        help="design file of the quadrant, whose RTL stands in for the quadrants")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     failed = []
     try:
-        design = json.loads((REPO / "design.json").read_text())
-        quadrant = json.loads((REPO / "designs/quadrant.json").read_text())
+        design = json.loads((REPO / args.design).read_text())
+        quadrant = json.loads((REPO / args.quadrant_design).read_text())
         netlist = Path(args.netlist).resolve()
         if not netlist.is_file():
             raise Failure(f"no netlist {netlist}")
@@ -51,6 +54,8 @@ def main():
         period = design["clocks"][0]["period_ns"]
         runs = args.run or design["bench"]["plusargs"]
         say(TAG, f"{len(runs)} runs of {design['bench']['top']} on {netlist}, quadrants as RTL")
+        if args.design != "design.json" or args.quadrant_design != "designs/quadrant.json":
+            say(TAG, f"bench and runs of {args.design}, quadrant RTL of {args.quadrant_design}")
 
         simulator = args.simulator or os.environ.get("GATE_SIM")
         for plusargs in runs:

@@ -7,8 +7,48 @@ LATE_BIN_QUADRANT_LEF ?= $(LATE_BIN_RESULTS)/quadrant/tdca_quadrant.lef
 LATE_BIN_BASE_QUADRANT_DEF ?= $(BUILD)/eco/quadrant/final.def
 LATE_BIN_BASE_TDCA_DEF ?= $(BUILD)/eco/tdca/final.def
 LATE_BIN_CASES := $(BUILD)/checks/late_bin_cases
+LATE_BIN_SIGNOFF_RESULTS ?= $(SIGNOFF_RESULTS)/late_bin
 SPARE_PREFIX := spare_
 PYTHON ?= python3
+
+# Release 1.0's ECO checks on the late-bin layouts, sign-off's netlists and parasitics
+# The new register must sit on a chain, and the spare flops on none.
+LATE_BIN_CHECK_VARS = QUADRANT_FINAL_DEF=$(LATE_BIN_QUADRANT_DEF) TOP_FINAL_DEF=$(LATE_BIN_TDCA_DEF) \
+  CHECK_QUADRANT_LEF=$(LATE_BIN_QUADRANT_LEF) \
+  SIGNOFF_RESULTS=$(LATE_BIN_SIGNOFF_RESULTS) CHECK_RESULTS=$(BUILD)/timing_checks_late_bin \
+  SCAN_QUADRANT_DEF=$(LATE_BIN_QUADRANT_DEF) SCAN_TOP_DEF=$(LATE_BIN_TDCA_DEF) \
+  SCAN_QUADRANT_LEF=$(LATE_BIN_QUADRANT_LEF) SCAN_WORK=$(BUILD)/checks/scan_late_bin \
+  SCAN_SPARE_PREFIX=$(SPARE_PREFIX) SCAN_ON_CHAIN=u_config.late_bin \
+  RESET_X_NETLISTS="$(LATE_BIN_SIGNOFF_RESULTS)/tdca/layout/final.v $(LATE_BIN_SIGNOFF_RESULTS)/quadrant/layout/final.v" \
+  RESET_X_WORK=$(BUILD)/checks/reset_x_late_bin EDGE_BUDGET=update \
+  ECO_QUADRANT_DEF=$(LATE_BIN_QUADRANT_DEF) ECO_TDCA_DEF=$(LATE_BIN_TDCA_DEF) \
+  ECO_QUADRANT_NETLIST=$(LATE_BIN_SIGNOFF_RESULTS)/quadrant/layout/final.v \
+  ECO_TDCA_NETLIST=$(LATE_BIN_SIGNOFF_RESULTS)/tdca/layout/final.v \
+  GATE_BENCH_NETLIST=$(LATE_BIN_SIGNOFF_RESULTS)/tdca/layout/final.v GATE_BENCH_WORK=$(BUILD)/checks/gate_bench_late_bin \
+  GATE_BENCH_DESIGNS="--design designs/tdca_late_bin.json --quadrant-design designs/quadrant_late_bin.json"
+LATE_BIN_MAKE = $(MAKE) --no-print-directory
+
+# One target for each check of release 1.0's ECO
+LATE_BIN_ECO_CHECKS := flat-timing edge-paths-quadrant edge-paths-top hold-buffers-quadrant hold-buffers-tdca \
+  current-density-quadrant current-density-tdca scan-shift reset-x-netlist floorplan-final-quadrant \
+  channels-final-top banned-cells-quadrant banned-cells-tdca gate-bench-tdca
+.PHONY: $(addprefix late-bin-,$(LATE_BIN_ECO_CHECKS)) eco-gate-bench-tdca late-bin-checks late-bin-cases
+
+$(addprefix late-bin-,$(LATE_BIN_ECO_CHECKS)): late-bin-%:
+	$(LATE_BIN_MAKE) $* $(LATE_BIN_CHECK_VARS)
+
+# The quadrants of the late-bin top's bench are the patched RTL
+late-bin-gate-bench-tdca: late-bin-sources
+
+# Release 1.0's ECO'd top on its own bench
+eco-gate-bench-tdca:
+	$(LATE_BIN_MAKE) gate-bench-tdca GATE_BENCH_NETLIST=$(ECO_SIGNOFF_RESULTS)/tdca/layout/final.v \
+	  GATE_BENCH_WORK=$(BUILD)/checks/gate_bench_eco
+
+late-bin-checks: $(addprefix late-bin-,$(LATE_BIN_ECO_CHECKS)) late-bin-changes-quadrant late-bin-changes-tdca \
+  late-bin-spares-quadrant late-bin-spares-tdca late-bin-equiv eco-gate-bench-tdca
+
+late-bin-cases: spares-case spare-flops-case late-bin-changes-case late-bin-equiv-case late-bin-equiv-routed-case
 
 .PHONY: late-bin-spares-quadrant late-bin-spares-tdca spares-case
 
