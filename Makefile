@@ -172,7 +172,8 @@ floorplan-check-case: $(BUILD)/quadrant/4_place.odb
 
 # Continuous integration
 # The function checks (bench, coverage, mutants) judge RTL and bench alone; the flow runs through
-# placement of the quadrant, whose netlist is proved against the RTL.
+# placement of the quadrant, whose netlist is proved against the RTL. The late-bin
+# routed equivalence case takes a minute and a half, so it runs in make signoff.
 CI_CORES ?= 6
 
 ci-model:
@@ -186,7 +187,8 @@ ci-function-tdca: sdc
 
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
-ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case gate-bench-case
+ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case gate-bench-case \
+  spares-case spare-flops-case late-bin-changes-case late-bin-equiv-case
 
 ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca
 	@echo "ci: every step passed"

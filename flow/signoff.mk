@@ -56,6 +56,9 @@ GRADE_CHECK_VARS = SCAN_QUADRANT_DEF=$(GRADE_BUILD)/quadrant/final.def SCAN_TOP_
   ECO_QUADRANT_NETLIST=$(GRADE_SIGNOFF_RESULTS)/quadrant/layout/final.v \
   ECO_TDCA_NETLIST=$(GRADE_SIGNOFF_RESULTS)/tdca/layout/final.v
 
+# The late-bin ECO of release 1.2 takes the release bars only while the pending list holds no row of it
+LATE_BIN_RELEASE = $(if $(shell grep -E '^(quadrant_late_bin|tdca_late_bin)' signoff/pending),,$(SIGNOFF_RELEASE))
+
 # Release 1.0's four layouts, by the first 12 hex digits of each DEF's SHA-256 in a clean build of commit 247e7a6
 RELEASE_LAYOUTS_ROOT ?= $(BUILD)
 RELEASE_LAYOUTS ?= quadrant/final.def:e8a6bdb386ff tdca/final.def:27663430aa6f \
@@ -86,6 +89,9 @@ release-layouts-case:
 	if [ $$status -ne 0 ] && grep -q 'b.def .* DIFFERS' $$root/run.log && grep -q 'a.def .* equals' $$root/run.log; then \
 	  echo "release_layouts: changed layout caught"; else echo "release_layouts: changed layout missed"; exit 1; fi
 
+# The late-bin ECO of release 1.2 runs in a fourth lane with its own checks.
+# The bench of release 1.0's ECO'd top reads the ECO lane's sign-off netlist,
+# so it runs once every lane has ended.
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	summary=$(SIGNOFF_LOGS)/summary.txt; : > $$summary; \
@@ -109,6 +115,7 @@ signoff:
 	step top-layout $(SIGNOFF_MAKE) top-final; \
 	step eco-layout $(SIGNOFF_MAKE) eco; \
 	step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; \
+	step late-bin-layout $(SIGNOFF_MAKE) late-bin; \
 	step release-1.0-layouts $(SIGNOFF_MAKE) release-layouts-check; \
 	step release-1.0-constraints $(SIGNOFF_MAKE) sdc-release-check; \
 	( \
@@ -163,7 +170,35 @@ signoff:
 	step current-density-quadrant-110 $(GRADE_MAKE) current-density-quadrant; \
 	step current-density-tdca-110 $(GRADE_MAKE) current-density-tdca; \
 	) & grade=$$!; \
-	wait $$frozen $$eco $$grade; \
+	( \
+	step signoff-quadrant-late-bin signoff run signoff/quadrant_late_bin.toml $(LATE_BIN_RELEASE) -j $(SIGNOFF_JOBS) \
+	  --out $(LATE_BIN_SIGNOFF_RESULTS)/quadrant; \
+	step signoff-tdca-late-bin signoff run signoff/tdca_late_bin.toml $(LATE_BIN_RELEASE) -j $(SIGNOFF_JOBS) \
+	  --out $(LATE_BIN_SIGNOFF_RESULTS)/tdca; \
+	step banned-cells-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-banned-cells-quadrant; \
+	step banned-cells-tdca-late-bin $(SIGNOFF_MAKE) late-bin-banned-cells-tdca; \
+	step changes-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-changes-quadrant; \
+	step changes-tdca-late-bin $(SIGNOFF_MAKE) late-bin-changes-tdca; \
+	step spares-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-spares-quadrant; \
+	step spares-tdca-late-bin $(SIGNOFF_MAKE) late-bin-spares-tdca; \
+	step equiv-routed-late-bin $(SIGNOFF_MAKE) late-bin-equiv-routed; \
+	step equiv-base-late-bin $(SIGNOFF_MAKE) late-bin-equiv-base; \
+	step equiv-routed-case-late-bin $(SIGNOFF_MAKE) late-bin-equiv-routed-case; \
+	step gate-bench-tdca-late-bin $(SIGNOFF_MAKE) late-bin-gate-bench-tdca; \
+	step scan-shift-late-bin $(SIGNOFF_MAKE) late-bin-scan-shift; \
+	step reset-x-late-bin $(SIGNOFF_MAKE) late-bin-reset-x-netlist; \
+	step edge-paths-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-edge-paths-quadrant; \
+	step edge-paths-top-late-bin $(SIGNOFF_MAKE) late-bin-edge-paths-top; \
+	step flat-timing-late-bin $(SIGNOFF_MAKE) late-bin-flat-timing; \
+	step hold-buffers-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-hold-buffers-quadrant; \
+	step hold-buffers-tdca-late-bin $(SIGNOFF_MAKE) late-bin-hold-buffers-tdca; \
+	step floorplan-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-floorplan-final-quadrant; \
+	step channels-top-late-bin $(SIGNOFF_MAKE) late-bin-channels-final-top; \
+	step current-density-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-current-density-quadrant; \
+	step current-density-tdca-late-bin $(SIGNOFF_MAKE) late-bin-current-density-tdca; \
+	) & late_bin=$$!; \
+	wait $$frozen $$eco $$grade $$late_bin; \
+	step gate-bench-tdca-eco $(SIGNOFF_MAKE) eco-gate-bench-tdca; \
 	step handoff $(SIGNOFF_MAKE) handoff; \
 	step release-1.0-handoff-sdc $(SIGNOFF_MAKE) handoff-sdc-check; \
 	step handoff-110 $(GRADE_MAKE) handoff; \
