@@ -95,6 +95,39 @@ def read_rows(path):
     return rows, dbu
 
 
+def read_hard_blockages(path):
+    """Return the rectangles of the DEF's hard placement blockages, in DEF units."""
+    rectangles = []
+    inside = False
+    statement = ""
+    try:
+        with open(path) as handle:
+            for line in handle:
+                if not inside:
+                    if re.match(r"^BLOCKAGES\s+\d+\s*;", line):
+                        inside = True
+                    elif line.startswith(("SPECIALNETS", "NETS", "END DESIGN")):
+                        return rectangles
+                    continue
+                if line.startswith("END BLOCKAGES"):
+                    return rectangles
+                statement += " " + line.strip()
+                if not statement.rstrip().endswith(";"):
+                    continue
+                words = statement.split()
+                if words[:2] == ["-", "PLACEMENT"] and "SOFT" not in words and "PARTIAL" not in words:
+                    for numbers in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                              statement):
+                        x0, y0, x1, y1 = (int(value) for value in numbers)
+                        rectangles.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                statement = ""
+    except OSError as error:
+        raise SpareError(f"cannot read {path}: {error}")
+    if inside:
+        raise SpareError(f"{path} has no END BLOCKAGES")
+    return rectangles
+
+
 def read_driven_pins(path):
     """Return the set of (instance, pin) that the DEF's NETS section connects."""
     connected = set()
@@ -168,6 +201,7 @@ def main():
         site = read_site(lefs[0])
         progress(f"reading {args.def_path}")
         rows, dbu = read_rows(args.def_path)
+        blockages = read_hard_blockages(args.def_path)
         components = eco_netlists.read_components(args.def_path)
         connected = read_driven_pins(args.def_path)
     except (SpareError, eco_netlists.ReadError) as error:
@@ -269,8 +303,11 @@ def main():
 
     # Measure the distance of every site to the farthest cell of its nearest group
     # In one row the distance to a group's farthest cell is |x - v| + h for the
-    # group's own v and h, so a sweep along the row finds the nearest group.
+    # group's own v and h, so a sweep along the row finds the nearest group. Sites
+    # under a hard placement blockage, such as the top's channels, take no cell and
+    # are left out.
     sites = 0
+    blocked_sites = 0
     worst = (-1.0, (0.0, 0.0))
     far_sites = 0
     far_rows = []
@@ -289,14 +326,27 @@ def main():
                 right = max(abs(y_cell - row_y) + x_cell for x_cell, y_cell in cells)
                 reach.append(((right - left) / 2, (right + left) / 2))
             reach.sort()
-            distance, site_x, best = sweep_row(centres, reach)
-            sites += count
+            _, _, best = sweep_row(centres, reach)
+            row_centre = y + round(site[1] * dbu / 2)
+            covers = [(box[0], box[2]) for box in blockages if box[1] <= row_centre < box[3]]
+            if covers:
+                kept = [index for index, centre in enumerate(centres)
+                        if not any(left <= centre * dbu < right for left, right in covers)]
+                blocked_sites += count - len(kept)
+                if not kept:
+                    continue
+                centres = [centres[index] for index in kept]
+                best = [best[index] for index in kept]
+            worst_index = max(range(len(best)), key=best.__getitem__)
+            distance, site_x = best[worst_index], centres[worst_index]
+            sites += len(best)
             over = sum(1 for value in best if value > args.reach + 1e-6)
             if over:
                 far_sites += over
                 far_rows.append((distance, site_x, row_y, over))
             if distance > worst[0]:
                 worst = (distance, (site_x, row_y))
+        progress(f"{blocked_sites} sites under {len(blockages)} hard placement blockages left out")
         progress(f"{sites} sites in {len(rows)} rows, farthest {worst[0]:.1f} um (Manhattan) from every cell of "
                  f"its nearest group, at ({worst[1][0]:.1f}, {worst[1][1]:.1f}) um, reach {args.reach:g} um")
         for distance, site_x, row_y, over in sorted(far_rows, reverse=True)[:args.show]:

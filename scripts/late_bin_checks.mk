@@ -119,6 +119,7 @@ spare-flops-case: $(BUILD)/quadrant/4_place.odb
 # Cells added, removed, resized or moved against the base, spares and fill apart
 # At the top only spares may change, unless the ECO's logs report a repair.
 LATE_BIN_REPAIR_LOGS ?= $(LATE_BIN_RESULTS)/tdca/logs
+LATE_BIN_REPAIR_PATTERN ?= repair changed [1-9][0-9]* cells
 .PHONY: late-bin-changes-quadrant late-bin-changes-tdca late-bin-changes-case
 late-bin-changes-quadrant:
 	$(PYTHON) scripts/check_eco_changes.py --late-bin --frozen $(LATE_BIN_BASE_QUADRANT_DEF) --eco $(LATE_BIN_QUADRANT_DEF) \
@@ -126,7 +127,8 @@ late-bin-changes-quadrant:
 
 late-bin-changes-tdca:
 	$(PYTHON) scripts/check_eco_changes.py --late-bin --frozen $(LATE_BIN_BASE_TDCA_DEF) --eco $(LATE_BIN_TDCA_DEF) \
-	  --spare-prefix $(SPARE_PREFIX) --level tdca --spares-only --repair-logs $(LATE_BIN_REPAIR_LOGS)
+	  --spare-prefix $(SPARE_PREFIX) --level tdca --spares-only --repair-logs $(LATE_BIN_REPAIR_LOGS) \
+	  --repair-pattern '$(LATE_BIN_REPAIR_PATTERN)'
 
 # Show the count failing over 1%, on a moved cell and on a top cell without a repair
 late-bin-changes-case:
