@@ -23,7 +23,7 @@ def progress(text):
 
 
 def read_lef_masters(paths):
-    """Return {master: (width, height, class words, output pins)} in um."""
+    """Return {master: (width, height, class words, output pins, input pins)} in um."""
     masters = {}
     for path in paths:
         try:
@@ -38,9 +38,12 @@ def read_lef_masters(paths):
             kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
             if not size or not kind:
                 raise SpareError(f"{path}: MACRO {name} has no SIZE or CLASS")
-            outputs = {pin.group(1) for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S)
-                       if re.search(r"DIRECTION\s+OUTPUT", pin.group(2))}
-            masters[name] = (float(size.group(1)), float(size.group(2)), kind.group(1).split(), outputs)
+            pins = {pin.group(1): pin.group(2) for pin in
+                    re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S)
+                    if not re.search(r"USE\s+(POWER|GROUND)", pin.group(2))}
+            outputs = {pin for pin, text in pins.items() if re.search(r"DIRECTION\s+OUTPUT", text)}
+            inputs = {pin for pin, text in pins.items() if re.search(r"DIRECTION\s+INPUT", text)}
+            masters[name] = (float(size.group(1)), float(size.group(2)), kind.group(1).split(), outputs, inputs)
             found += 1
         if not found:
             raise SpareError(f"{path} defines no MACRO")
@@ -148,7 +151,7 @@ def read_driven_pins(path):
 
 
 def sweep_row(sites, points):
-    """Return the largest Manhattan distance from a row's sites to the nearest point, and its site.
+    """Return the Manhattan distance from each of a row's sites to its nearest point.
 
     sites are the x of the site centres in increasing order; points are (x, vertical distance) in order of x.
     """
@@ -170,8 +173,7 @@ def sweep_row(sites, points):
             running = min(running, points[index][1] + points[index][0])
             index -= 1
         best[position] = min(best[position], running - x)
-    worst = max(range(len(sites)), key=best.__getitem__)
-    return best[worst], sites[worst], best
+    return best
 
 
 def main():
@@ -182,7 +184,7 @@ def main():
     parser.add_argument("--level", default="", help="name printed in the summary")
     parser.add_argument("--prefix", default="spare_", help="the one name prefix of every spare")
     parser.add_argument("--reach", type=float, default=200.0,
-                        help="largest Manhattan distance in um from any site to the nearest spare group")
+                        help="largest Manhattan distance in um from any site to every cell of its nearest spare group")
     parser.add_argument("--area-limit", type=float, default=2.0,
                         help="largest spare area in percent of the level's standard-cell area")
     parser.add_argument("--show", type=int, default=5, help="names printed for each fault")
@@ -219,7 +221,7 @@ def main():
     logic_count = 0
     fill_count = 0
     for name, (master, status, point, orient) in components.items():
-        width, height, kind, _ = masters[master]
+        width, height, kind = masters[master][:3]
         if kind[0] != "CORE":
             continue
         if len(kind) > 1 and kind[1] in FILL_CLASSES:
@@ -260,7 +262,7 @@ def main():
         cells = groups[group]
         centres = []
         for name, (master, point, _) in cells:
-            width, height, _, _ = masters[master]
+            width, height = masters[master][:2]
             centre = (point[0] / dbu + width / 2, point[1] / dbu + height / 2)
             centres.append(centre)
         xs = [centre[0] for centre in centres]
@@ -283,7 +285,7 @@ def main():
     for name, (master, status, point, orient) in components.items():
         if name in spares:
             continue
-        width, height, kind, outputs = masters[master]
+        kind, outputs = masters[master][2:4]
         plain = name.replace("\\", "")
         if not re.search(r"[./]", plain) and lookalike.match(plain):
             others.append(f"{name} ({master}), named like a spare")
@@ -293,6 +295,11 @@ def main():
         print(f"  not {args.prefix}*: {text}")
     if others:
         failures.append(f"{len(others)} cells look like spares without the prefix {args.prefix}")
+
+    # Report spares with an open input, which a metal fix would have to tie
+    open_inputs = [name for name, entry in spares.items()
+                   if any((name, pin) not in connected for pin in masters[entry[0]][4])]
+    progress(f"{len(open_inputs)} spares with an open input" + (f", first {open_inputs[0]}" if open_inputs else ""))
 
     # Refuse banned masters among the spares
     banned = Counter(entry[0] for entry in spares.values() if entry[0] in eco_netlists.BANNED)
@@ -326,7 +333,7 @@ def main():
                 right = max(abs(y_cell - row_y) + x_cell for x_cell, y_cell in cells)
                 reach.append(((right - left) / 2, (right + left) / 2))
             reach.sort()
-            _, _, best = sweep_row(centres, reach)
+            best = sweep_row(centres, reach)
             row_centre = y + round(site[1] * dbu / 2)
             covers = [(box[0], box[2]) for box in blockages if box[1] <= row_centre < box[3]]
             if covers:
