@@ -297,3 +297,128 @@ feedthrough measures 0.22 ns), the control and status budgets, the edge-path
 legs (0.41 ns), the SRAM read path at 9.09 ns (0.86 ns left with balanced
 clocks), the hold-buffer share, the crossing bounds, the gate-enable bound,
 IR drop and current density, or the outline.
+
+Review of the late-hit bin (release 1.2)
+----------------------------------------
+
+The ECO's plan (`specification <specification.html>`__, section "Late-hit bin
+(release 1.2)") was reviewed by a reviewer who had no part in it and read the
+requirements, the release's targets, the plan, the interface text, release
+1.0's records and the ECO's scripts and first results. E1 to E5 were found
+while the release was defined, E6 to E13 by the review. Each was fixed or
+answered before the release's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare scan flops are on no chain, so the scan-shift check and the
+       floorplan check would fail at both levels.
+     - high
+     - Both checks exclude cells named ``spare_*`` on the late-bin layouts,
+       with the reason written in the make target. Release 1.0's and the
+       grade's runs are unchanged.
+     - a case in ``tests/cases/`` with an unlisted unchained flop, which
+       still fails both checks, and both checks on the late-bin layouts
+       (``make signoff``)
+   * - E2
+     - A thirteenth bench run fails sign-off's design check, and an extra
+       bench does not count at a release.
+     - high
+     - The window run is extended for the new bit, in the bench patch.
+     - sign-off's bench and coverage checks on the patched design
+   * - E3
+     - Editing ``rtl/`` or ``tb/`` in place would fail the six earlier
+       sign-offs on the frozen RTL.
+     - high
+     - The RTL, bench and model changes are patches in ``eco/late_bin/``,
+       applied to a copy by ``make late-bin-sources``.
+     - sign-off's lock check, release 1.0's layout checksums and constraint
+       comparisons, and the six earlier sign-offs in ``make signoff``
+   * - E4
+     - Copying the resynthesized cones whole adds and removes about 350 cells
+       against the 276 (1% of 27,664) allowed.
+     - high
+     - A hand patch of 23 cells on the base's nets, with the lanes' sign
+       nets found by function.
+     - the change check, sign-off's frozen figures and its equivalence check
+   * - E5
+     - A chain of 513 flops breaks the one-flop balance, because the chains
+       are five of 511 and three of 512.
+     - medium
+     - The register goes into a chain of 511.
+     - the floorplan and scan-shift checks on the late-bin quadrant
+   * - E6
+     - The frozen bench writes random values into the bits of CONTROL above
+       bit 0, and neither the bench nor the model knows bit 1, so the patched
+       RTL fails the random and readout runs. The extra bench at the
+       quadrant's pins reads the frozen ``tb/``.
+     - high
+     - The bench and model patch teaches both the bit. The extra bench takes
+       the patched copy.
+     - sign-off's bench, gatesim, coverage and mutant checks on the patched
+       design, and the patched design's function checks in CI
+   * - E7
+     - The plan listed the spares under ``frozen.except``, but the placement
+       item counts only base cells, and sign-off fails an ``except`` name
+       that matches no change.
+     - high
+     - No ``except`` entry. The reason says why.
+     - sign-off's frozen check at both levels
+   * - E8
+     - Neither configuration bounded the change, sign-off's added cells
+       include the spares, and the kit update's change check counted spares
+       as added against a 5% limit.
+     - medium
+     - Goals on moved (0), removed and resized cells (1%), and a change check
+       with the spares counted apart and a 1% limit.
+     - the change check and its failing case, sign-off's goals
+   * - E9
+     - The plan held only sites outside hard blockages to the 200 um reach,
+       while the top's channel rows lie up to 766 um from any group. The flow
+       sampled rows every 10 um without their last site and took group
+       places from the cells' corners.
+     - medium
+     - The spare stage removes rows that lie wholly under a hard blockage,
+       samples each row's last site, and takes groups' centers from the
+       cells' centers.
+     - the spare check over every row site of both final DEFs
+   * - E10
+     - The ECO timed only the functional and shift modes before sign-off.
+     - low
+     - A self-test mode stage. The typical corner is left to sign-off and
+       the flat timing check.
+     - the ``bist`` stage log, sign-off's slack check, the flat timing check
+   * - E11
+     - The interface text said that a hit past bin 127 is counted in its own
+       bin when LATE_BIN is 1, and the register table left out the relative
+       >= 0 condition.
+     - low
+     - One rule in the histogram list, and the condition in the table.
+     - the window run's cases for bins 126, 127, 128 and relative -1
+   * - E12
+     - The request asks for the base netlist to be shown to differ from the
+       patched RTL at the late-bin logic, and the plan had no run for it.
+     - medium
+     - An own equivalence run of the routed late-bin quadrant, which must
+       pass, and of the base quadrant, which must fail at the late-bin
+       registers only.
+     - the own equivalence run and its failing case
+   * - E13
+     - Synthesis of the patched RTL barred seven of the eight banned cells,
+       leaving out ``sg13g2_sdfbbp_1``.
+     - low
+     - All eight, from one list file.
+     - the banned-cell check on the late-bin layouts
+
+The reviewer checked and found sound: the base checksums, the 23 patch cells
+against the plan's table, the lanes' sign nets against the sign of the
+stage-2 difference over all 2^27 inputs of the cone, the chain lengths, the
+spares' cells and area, and the flow's own slack. IR drop, current density,
+the edge paths, DRC, LVS and gate-level simulation were left to the runs.

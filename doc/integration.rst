@@ -381,3 +381,54 @@ earlier than release 1.0's, because the grade's top drives its long tree
 wires from drive-8 buffers and its ``clk_fmt`` root takes 3 delay buffers
 where release 1.0's takes 12. Balance the chip's trees with the grade's own
 figures.
+
+Release 1.2: late-hit bin and spare cells
+-----------------------------------------
+
+Release 1.2 adds ``CONTROL.LATE_BIN`` (register 0x47, bit 1; interface
+specification, "Late hits"), which counts a valid hit past bin 127 in bin 127,
+and spare cells at both levels. It is a functional ECO on release 1.0's
+ECO'd layouts at 100 MHz: the die, the pins, their layers and order, the
+macros and every base cell keep their places, and no port changes. Firmware
+that never writes bit 1 sees release 1.0's behaviour. Releases 1.0 and 1.1
+ignore the bit.
+
+``make handoff-late-bin`` builds the release into ``build/late_bin/handoff/``
+with release 1.0's folders and file names, plus ``spares/``. Take again every
+file that depends on the layout: GDS, LEF, Liberty per corner, netlists and
+SPEF of both levels. The SDC files equal release 1.0's ECO hand-off
+(``make late-bin-handoff-sdc-check`` compares them), and so do the pin-order
+files. The top's Liberty gives the same clock insertion delays as release
+1.0's ECO'd top at every corner (``scripts/clock_insertion.py`` on
+``build/late_bin/tdca/tdca_<corner>.lib``, sha256 ff0929f9df88 slow,
+9945e0d2fdc3 typ and 45c5698c2838 fast, written at commit 654e236).
+
+The new register sits on quadrant chain 1, so chain 1 of each quadrant has
+512 flops and the top's chain 1 has four more than in release 1.0. The
+quadrant chains hold 511, 512, 512, 511, 511, 512, 511 and 512 flops, and the
+top's chains 2,252, 2,257, 2,257, 2,252, 2,253, 2,257, 2,462 and 2,466. The
+spare flops are on no chain.
+
+Spare cells
+~~~~~~~~~~~
+
+``spares/tdca_quadrant_spares.csv`` and ``spares/tdca_spares.csv`` list every
+spare cell with its group, cell, place (lower-left corner, um) and
+orientation. A quadrant group holds a drive-2 scan flop, an inverter, a
+buffer, two NAND2 and two NOR2 gates. A top group holds an inverter, a buffer,
+a NAND2 and a NOR2 gate, and every eighth one a scan flop as well. Every row
+site that can take a cell lies within 200 um of a group's center, counted as
+x plus y.
+
+Each spare input is held low by a tie cell of its group (``spare_NNN_tie_I``),
+and each output is open. For a metal-only fix:
+
+1. Choose spares from a group near the logic to be changed.
+2. Disconnect the used inputs from the tie net and connect them to the
+   signals they need, and connect the outputs. Leave unused inputs tied.
+3. A spare flop needs its clock from a nearby leaf of the clock tree, its
+   reset from a leaf of the reset tree and its scan enable from the scan
+   enable tree. Leaves carry eight loads at most, the kit's fanout limit.
+4. Route only the changed nets, keep the base layers, and check timing,
+   antennas and the scan chains again. Adding a spare flop to a chain
+   changes that chain's length.

@@ -124,8 +124,9 @@ Histogram. For a hit of pixel p with code c:
 * relative = corrected - ``WINDOW_START``
 * the hit is dropped if relative < 0, which includes every negative corrected code
 * bin = relative >> ``BIN_SHIFT``
-* the hit is dropped if bin > 127, unless ``LATE_BIN`` is 1
-* otherwise count[p][bin] is incremented, saturating at 65535.
+* if bin > 127, the hit is dropped, or counted as bin 127 when
+  ``CONTROL.LATE_BIN`` is 1 (release 1.2)
+* count[p][bin] is incremented, saturating at 65535.
 
 Late hits (release 1.2). With ``CONTROL.LATE_BIN`` at 1, a hit with
 relative >= 0 and bin > 127 increments count[p][127] instead of being dropped,
@@ -225,7 +226,7 @@ Address        Name          Bits     Reset   Function
 0x45           WINDOW_START  [13:0]   0       code at the start of bin 0
 0x46           BIN_SHIFT     [2:0]    0       a bin is 2^BIN_SHIFT code LSB wide
 0x47           CONTROL       [0]      0       1: clear-on-read
-0x47           CONTROL       [1]      0       ``LATE_BIN``, release 1.2. 1: a hit past bin 127 counts in bin 127
+0x47           CONTROL       [1]      0       ``LATE_BIN``, release 1.2. 1: a hit with relative >= 0 and bin > 127 counts in bin 127
 =============  ============  =======  ======  ===========================================
 
 Bits above those listed are ignored.

@@ -1019,7 +1019,7 @@ of patches in ``eco/late_bin/`` that ``make late-bin-sources`` applies to a
 copy in ``build/late_bin/src``, and the design files
 ``designs/quadrant_late_bin.json`` and ``designs/tdca_late_bin.json`` point
 at that copy. ``make late-bin-synth`` synthesizes the patched RTL with the
-kit's banned cells as dont-use. Its netlists are the reference of sign-off's
+kit's eight banned cells as dont-use. Its netlists are the reference of sign-off's
 equivalence check; the layout is patched by hand.
 
 Changed logic
@@ -1117,16 +1117,20 @@ The top's rows are thin strips (a strip about 245 um high along the north
 edge, 20 um along the south edge and the FIFO area), so its groups are small
 and many. None of the eight banned cells is used.
 
-Every row site outside a hard placement blockage must lie within 200 um of a
-group's center, counted as x plus y, which is the length of a Manhattan
-route. The quadrant-pin channels of the top are hard blockages and take no
-cell, so they need no spares. ``scripts/spare_places.py`` samples the rows
-every 20 um and chooses group places greedily, each covering the most samples
-left, at 180 um in the quadrant and 185 um at the top, then drops places that
-others cover. The groups are legalized with every base cell locked, and the
-flow then samples the rows every 10 um and adds a group wherever a sample is
-more than 195 um from a center, which holds 200 um at every site. The spares
-may take 2% of the level's standard-cell area.
+Every row site must lie within 200 um of a group's center, counted as x plus
+y, which is the length of a Manhattan route. The three channels between the
+top's quadrants are hard placement blockages, 39.84 um wide, whose rows can
+never hold a cell and lie up to 766 um from any place that can. The spare
+stage removes every row that lies wholly under a hard blockage (the top's
+channel rows; the quadrant has none), so every site left can take a cell and
+is held to the 200 um. ``scripts/spare_places.py`` samples the rows every
+20 um and chooses group places greedily, each covering the most samples left,
+at 180 um in the quadrant and 185 um at the top, then drops places that
+others cover. The groups are legalized with every base cell locked. The flow
+then samples every row every 10 um and at its last site, and adds a group
+wherever a sample is more than 195 um from a group's center (the mean of its
+cells' centers), which holds 200 um at every site's center. The spares may
+take 2% of the level's standard-cell area.
 
 Change budget
 ~~~~~~~~~~~~~
@@ -1141,8 +1145,13 @@ counts in the 1%.
 Sign-off uses ``signoff/quadrant_late_bin.toml`` and
 ``signoff/tdca_late_bin.toml``: the locked 100 MHz limits, the updated rules at
 every corner, ``files.synth`` the patched netlists, and a ``[frozen]`` table
-that starts at the base DEF and keeps pins, pin order, outline and placement,
-with the spares listed under ``except``.
+that starts at the base DEF and keeps pins, pin order, outline and placement.
+Its placement item counts moved and removed base cells only, so the new cells
+need no ``except`` entry, and sign-off fails a name under ``except`` that
+matches no change. Goals hold sign-off's moved cells at 0 and its removed and
+resized cells at the 1%. Sign-off counts the spares among its added cells, so
+the project's change check judges the added cells, with the spares counted
+apart by name.
 
 ECO stages
 ~~~~~~~~~~
@@ -1154,8 +1163,9 @@ base netlist   writes the base quadrant's netlist, and finds each lane's sign ne
 patch          the 23 cells, the scan stitch, placement and routing of their nets
 spares         spare groups, legalized alone, tie nets routed (first stage at the
                top)
-func, shift    times each mode on the updated parasitics and repairs only where a
-               report shows a miss
+func, shift,   times each mode on the updated parasitics at the slow and fast
+bist           corners, and repairs only where a report shows a miss (the typical
+               corner is left to sign-off and the flat timing check)
 antenna        sign-off's antenna check, with diodes where it names a pin
 finish         fill, a routing and antenna check, the final database and views
 =============  ===================================================================

@@ -7,8 +7,8 @@ LATE_BIN_SRC := $(LATE_BIN)/src
 LATE_BIN_PATCHES := eco/late_bin/rtl.patch
 LATE_BIN_QUADRANT_RTL = $(call read_json,designs/quadrant_late_bin.json,["files"])
 LATE_BIN_TOP_RTL = $(call read_json,designs/tdca_late_bin.json,["files"])
-LATE_BIN_DONT_USE := sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
-  sg13g2_dlygate4sd3_1 sg13g2_buf_16 sg13g2_inv_16
+# The kit's eight banned cells, barred from synthesis
+LATE_BIN_DONT_USE := $(shell cat flow/late_bin/dont_use.txt)
 
 .PHONY: late-bin-sources late-bin-synth
 
@@ -30,7 +30,7 @@ late-bin-sources: $(LATE_BIN_SRC)/applied
 # Synthesize the patched RTL on the updated kit's cell list
 $(LATE_BIN)/%/synth.stamp: $(LATE_BIN_SRC)/applied $(SDC_DIR)/%/func.sdc FORCE
 	$(call update_stamp,$(LATE_BIN_SRC)/applied $(if $(filter quadrant,$*),$(LATE_BIN_QUADRANT_RTL),$(LATE_BIN_TOP_RTL)) \
-	  $(SDC_DIR)/$*/func.sdc tools/synth.tcl tools/tools.mk)
+	  $(SDC_DIR)/$*/func.sdc tools/synth.tcl tools/tools.mk flow/late_bin/dont_use.txt)
 
 $(LATE_BIN)/%/synth.v: $(LATE_BIN)/%/synth.stamp
 	rm -rf $(@D)/stages
@@ -78,8 +78,8 @@ $(LATE_BIN_QUADRANT)/lb_1_patch.odb: $(ECO_QUADRANT)/final.odb $(LATE_BIN_QUADRA
 
 # Spare places, within a design reach below the 200 um target, which leaves
 # room for legalization: the quadrant's rows are fuller than the top's
-LATE_BIN_QUADRANT_REACH := 180
-LATE_BIN_TOP_REACH := 185
+LATE_BIN_QUADRANT_REACH := 175
+LATE_BIN_TOP_REACH := 180
 
 # Keep each level's reach in a file, rewritten only when it changes
 $(LATE_BIN)/%/spare_reach.txt: FORCE
@@ -102,12 +102,15 @@ $(LATE_BIN_QUADRANT)/lb_3_func.odb: $(LATE_BIN_QUADRANT)/lb_2_spares.odb $(call 
 $(LATE_BIN_QUADRANT)/lb_4_shift.odb: $(LATE_BIN_QUADRANT)/lb_3_func.odb $(call stamps,$(SDC_DIR)/quadrant/shift.sdc)
 	$(call late_bin_stage,quadrant,$(LATE_BIN_QUADRANT),shift,STAGE_IN=lb_3_func STAGE=lb_4_shift ECO_SDC=$(SDC_DIR)/quadrant/shift.sdc,$(LATE_BIN_FLOW)/repair.tcl)
 
-$(LATE_BIN_QUADRANT)/lb_5_antenna.odb: $(LATE_BIN_QUADRANT)/lb_4_shift.odb $(call stamps,$(ANTENNA_SETUP))
-	$(call late_bin_stage,quadrant,$(LATE_BIN_QUADRANT),antenna,STAGE_IN=lb_4_shift STAGE=lb_5_antenna QUADRANT_LEF= ANTENNA_CHECKER="$(OPENROAD) -exit -no_splash -threads 4",flow/antenna.tcl)
+$(LATE_BIN_QUADRANT)/lb_5_bist.odb: $(LATE_BIN_QUADRANT)/lb_4_shift.odb $(call stamps,$(SDC_DIR)/quadrant/bist.sdc)
+	$(call late_bin_stage,quadrant,$(LATE_BIN_QUADRANT),bist,STAGE_IN=lb_4_shift STAGE=lb_5_bist ECO_SDC=$(SDC_DIR)/quadrant/bist.sdc,$(LATE_BIN_FLOW)/repair.tcl)
+
+$(LATE_BIN_QUADRANT)/lb_6_antenna.odb: $(LATE_BIN_QUADRANT)/lb_5_bist.odb $(call stamps,$(ANTENNA_SETUP))
+	$(call late_bin_stage,quadrant,$(LATE_BIN_QUADRANT),antenna,STAGE_IN=lb_5_bist STAGE=lb_6_antenna QUADRANT_LEF= ANTENNA_CHECKER="$(OPENROAD) -exit -no_splash -threads 4",flow/antenna.tcl)
 
 $(LATE_BIN_QUADRANT)/final.def: $(LATE_BIN_QUADRANT)/final.odb
-$(LATE_BIN_QUADRANT)/final.odb: $(LATE_BIN_QUADRANT)/lb_5_antenna.odb $(call stamps,$(ECO_FLOW)/finish.tcl)
-	$(call late_bin_stage,quadrant,$(LATE_BIN_QUADRANT),finish,STAGE_IN=lb_5_antenna,$(ECO_FLOW)/finish.tcl)
+$(LATE_BIN_QUADRANT)/final.odb: $(LATE_BIN_QUADRANT)/lb_6_antenna.odb $(call stamps,$(ECO_FLOW)/finish.tcl)
+	$(call late_bin_stage,quadrant,$(LATE_BIN_QUADRANT),finish,STAGE_IN=lb_6_antenna,$(ECO_FLOW)/finish.tcl)
 
 $(LATE_BIN_QUADRANT)/final.gds: $(LATE_BIN_QUADRANT)/final.def $(call stamps,$(QUADRANT_FLOW)/gds.py)
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@.new -rd map=$(QUADRANT_PLATFORM)/sg13g2.map \
@@ -151,12 +154,15 @@ $(LATE_BIN_TOP)/lb_2_func.odb: $(LATE_BIN_TOP)/lb_1_spares.odb $(call stamps,$(L
 $(LATE_BIN_TOP)/lb_3_shift.odb: $(LATE_BIN_TOP)/lb_2_func.odb $(call stamps,$(SDC_DIR)/tdca/shift.sdc)
 	$(call late_bin_stage,tdca,$(LATE_BIN_TOP),shift,STAGE_IN=lb_2_func STAGE=lb_3_shift ECO_SDC=$(SDC_DIR)/tdca/shift.sdc,$(LATE_BIN_FLOW)/repair.tcl)
 
-$(LATE_BIN_TOP)/lb_4_antenna.odb: $(LATE_BIN_TOP)/lb_3_shift.odb $(call stamps,$(ANTENNA_SETUP))
-	$(call late_bin_stage,tdca,$(LATE_BIN_TOP),antenna,STAGE_IN=lb_3_shift STAGE=lb_4_antenna ANTENNA_CHECKER="$(OPENROAD) -exit -no_splash -threads 4",flow/antenna.tcl)
+$(LATE_BIN_TOP)/lb_4_bist.odb: $(LATE_BIN_TOP)/lb_3_shift.odb $(call stamps,$(SDC_DIR)/tdca/bist.sdc)
+	$(call late_bin_stage,tdca,$(LATE_BIN_TOP),bist,STAGE_IN=lb_3_shift STAGE=lb_4_bist ECO_SDC=$(SDC_DIR)/tdca/bist.sdc,$(LATE_BIN_FLOW)/repair.tcl)
+
+$(LATE_BIN_TOP)/lb_5_antenna.odb: $(LATE_BIN_TOP)/lb_4_bist.odb $(call stamps,$(ANTENNA_SETUP))
+	$(call late_bin_stage,tdca,$(LATE_BIN_TOP),antenna,STAGE_IN=lb_4_bist STAGE=lb_5_antenna ANTENNA_CHECKER="$(OPENROAD) -exit -no_splash -threads 4",flow/antenna.tcl)
 
 $(LATE_BIN_TOP)/final.def: $(LATE_BIN_TOP)/final.odb
-$(LATE_BIN_TOP)/final.odb: $(LATE_BIN_TOP)/lb_4_antenna.odb $(call stamps,$(ECO_FLOW)/finish.tcl)
-	$(call late_bin_stage,tdca,$(LATE_BIN_TOP),finish,STAGE_IN=lb_4_antenna,$(ECO_FLOW)/finish.tcl)
+$(LATE_BIN_TOP)/final.odb: $(LATE_BIN_TOP)/lb_5_antenna.odb $(call stamps,$(ECO_FLOW)/finish.tcl)
+	$(call late_bin_stage,tdca,$(LATE_BIN_TOP),finish,STAGE_IN=lb_5_antenna,$(ECO_FLOW)/finish.tcl)
 
 $(LATE_BIN_TOP)/final.gds: $(LATE_BIN_TOP)/final.def $(LATE_BIN_QUADRANT)/final.gds $(LATE_BIN_QUADRANT)/tdca_quadrant.lef \
   $(call stamps,$(TOP_FLOW)/merge_gds.py)

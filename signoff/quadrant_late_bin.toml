@@ -14,8 +14,7 @@ gds = "build/late_bin/quadrant/final.gds"
 [frozen]
 start = "build/eco/quadrant/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["spare_*"]
-reason = "release 1.2 adds the late-hit bin by a hand patch on release 1.0's ECO'd routed layout, with every base cell locked in place; the spare cells are new"
+reason = "release 1.2 adds the late-hit bin by a hand patch on release 1.0's ECO'd routed layout, with every base cell locked in place; the patch cells and the spares are new cells, which the placement item does not count, so no name is listed under except"
 
 # Updated parasitics: Metal2 to Metal5 capacitance 12% over the kit's rules
 [[corner]]
@@ -30,6 +29,21 @@ rcx = "build/eco/parasitics/IHP_rcx_patterns.rules"
 name = "fast_1p32V_m40C"
 rcx = "build/eco/parasitics/IHP_rcx_patterns.rules"
 
+# Changes against the base, 1% of its 27,664 standard cells
+# No base cell may move. The patch and the spares are added cells, which the
+# project's own change check counts apart, spares by their name.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 276
+
+[[goal]]
+figure = "cells_resized"
+max = 276
+
 # Histogram memories
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
@@ -38,7 +52,7 @@ model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 # Readout port at the quadrant's own pins
 [[extra_bench]]
 top = "tdca_quadrant_tb"
-files = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v", "tb/tdca_quadrant_tb.sv"]
+files = ["build/late_bin/src/tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v", "build/late_bin/src/tb/tdca_quadrant_tb.sv"]
 plusargs = ["+test=stream", "+test=abort"]
 
 # Modes

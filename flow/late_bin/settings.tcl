@@ -23,12 +23,16 @@ if {$level eq "quadrant"} {
   set spare_flop_every 8
 }
 set spare_flop sg13g2_sdfrbpq_2
+
+# A group goes into one gap of a row if one lies within this distance of its
+# place, else each cell goes into the nearest gap that takes it
+set spare_gap_um 20
 set spare_tie sg13g2_tielo
 set spare_tie_loads 8
 
 # Reach: every row site within 200 um of a group's center, counted in x plus y
-# The rows are sampled every 10 um, so 195 um at the samples holds 200 um at
-# every site.
+# The rows are sampled every 10 um and at their last site, so 195 um at the
+# samples holds 200 um at every site's center.
 set spare_reach_um 195
 set spare_sample_um 10
 set spare_area_percent 2.0
