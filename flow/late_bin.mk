@@ -4,7 +4,7 @@
 
 LATE_BIN := build/late_bin
 LATE_BIN_SRC := $(LATE_BIN)/src
-LATE_BIN_PATCHES := eco/late_bin/rtl.patch
+LATE_BIN_PATCHES := eco/late_bin/rtl.patch eco/late_bin/bench.patch
 LATE_BIN_QUADRANT_RTL = $(call read_json,designs/quadrant_late_bin.json,["files"])
 LATE_BIN_TOP_RTL = $(call read_json,designs/tdca_late_bin.json,["files"])
 LATE_BIN_DONT_USE := sg13g2_sdfrbpq_1 sg13g2_sdfrbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 \
