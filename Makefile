@@ -200,16 +200,23 @@ ci-function-quadrant: sdc
 ci-function-tdca: sdc
 	signoff run signoff/tdca.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/tdca
 
+ci-function-late-bin: sdc late-bin-sources $(ECO_RULES)
+	signoff run signoff/quadrant_late_bin.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(BUILD)/ci/quadrant_late_bin
+	signoff run signoff/tdca_late_bin.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
+	  --out $(BUILD)/ci/tdca_late_bin
+
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
 ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case gate-bench-case \
   late-bin-cases-check late-bin-cases-case
 
-ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca
+ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-late-bin
 	@echo "ci: every step passed"
 
 .PHONY: stage-check-quadrant equiv-placed early-placed early-tdca-placed stage-check-case floorplan-check-case \
-  late-bin-cases-check late-bin-cases-case ci ci-model ci-function-quadrant ci-function-tdca ci-flow ci-cases
+  late-bin-cases-check late-bin-cases-case ci ci-model ci-function-quadrant ci-function-tdca ci-function-late-bin \
+  ci-flow ci-cases
 
 clean:
 	rm -rf $(BUILD)/quadrant/synth* $(BUILD)/quadrant/stages $(BUILD)/quadrant/equiv \
