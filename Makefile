@@ -200,11 +200,12 @@ ci-function-quadrant: sdc
 ci-function-tdca: sdc
 	signoff run signoff/tdca.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/tdca
 
+# The late-hit bin's function checks run at the quadrant, whose RTL it changes, and
+# not at the top as well, which would add as long again to CI. Its sign-off
+# configurations name the ECO's parasitics, which must exist even here.
 ci-function-late-bin: sdc late-bin-sources $(ECO_RULES)
 	signoff run signoff/quadrant_late_bin.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(BUILD)/ci/quadrant_late_bin
-	signoff run signoff/tdca_late_bin.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
-	  --out $(BUILD)/ci/tdca_late_bin
 
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 

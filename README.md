@@ -213,7 +213,8 @@ steps in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the quadrant's flow through placement with its stage checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, the checks' bad inputs, and design, bench, coverage and mutants of both configurations |
+| `make ci` | the test command: model tests, the quadrant's flow through placement with its stage checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, the checks' bad inputs, and design, bench, coverage and mutants of both configurations and of the late-hit bin's quadrant |
+| `make late-bin-sources late-bin-cases-check` | the late-hit bin's copy of `rtl/`, `tb/` and `model/` with `eco/late_bin/rtl.patch` and `bench.patch` applied, in `build/late_bin/src/`, and its window cases regenerated there and compared with `tests/cases/` |
 | `make signoff` | rebuilds every level to GDS, applies the ECO, builds the 110 MHz grade, runs sign-off with the release bars on release 1.0's frozen and ECO'd quadrant and top and on the grade (with the bars only while `signoff/pending` holds no row of it), the project's own checks on all three, release 1.0's checksum and constraint comparisons, and both hand-offs |
 | `make GRADE=110 synth quadrant-final quadrant-views top-final top-views` | the 110 MHz grade's netlists, layouts and views in `build/grade_110` |
 | `make GRADE=110 handoff` | the grade's hand-off views into `build/grade_110/handoff/` |
