@@ -44,6 +44,8 @@ grade quadrant 3       224b1c8   SIGNOFF PASS         +0.56    0       +0.111   
 grade top 2            224b1c8   stopped, clocks      n/a      n/a     n/a      0         n/a    n/a             `grade <grade_110.rst>`__
 grade top 3            ffb7caf   SIGNOFF PASS         +0.73    0       +0.055   0         0      0.225           `grade <grade_110.rst>`__
 release 1.1            c302596   every step passed    +0.56    0       +0.027   0         0      0.487, 0.225    `release <release.rst>`__
+late bin quadrant      a1e225c   function checks      n/a      n/a     n/a      n/a       n/a    n/a             `late-bin bench <late_bin_bench.rst>`__
+late bin top           a1e225c   function checks      n/a      n/a     n/a      n/a       n/a    n/a             `late-bin bench <late_bin_bench.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the
