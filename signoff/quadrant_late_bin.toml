@@ -47,7 +47,7 @@ max = 276
 # Histogram memories
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
+model = ["build/late_bin/src/tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 
 # Readout port at the quadrant's own pins
 [[extra_bench]]

@@ -47,11 +47,11 @@ max = 128
 # Memories, the quadrants' and the readout FIFO's
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
+model = ["build/late_bin/src/tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
+model = ["build/late_bin/src/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # Hardened quadrant, its late-bin layout and views
 [[macro]]
