@@ -115,7 +115,7 @@ signoff:
 	step top-layout $(SIGNOFF_MAKE) top-final; \
 	step eco-layout $(SIGNOFF_MAKE) eco; \
 	step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; \
-	step late-bin-layout $(SIGNOFF_MAKE) late-bin; \
+	step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin; \
 	step release-1.0-layouts $(SIGNOFF_MAKE) release-layouts-check; \
 	step release-1.0-constraints $(SIGNOFF_MAKE) sdc-release-check; \
 	( \
@@ -185,6 +185,8 @@ signoff:
 	step equiv-base-late-bin $(SIGNOFF_MAKE) late-bin-equiv-base; \
 	step equiv-routed-case-late-bin $(SIGNOFF_MAKE) late-bin-equiv-routed-case; \
 	step gate-bench-tdca-late-bin $(SIGNOFF_MAKE) late-bin-gate-bench-tdca; \
+	step find-nets-case-late-bin $(SIGNOFF_MAKE) find-nets-case; \
+	step window-cases-late-bin $(SIGNOFF_MAKE) late-bin-cases-check; \
 	step scan-shift-late-bin $(SIGNOFF_MAKE) late-bin-scan-shift; \
 	step reset-x-late-bin $(SIGNOFF_MAKE) late-bin-reset-x-netlist; \
 	step edge-paths-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-edge-paths-quadrant; \
@@ -202,6 +204,8 @@ signoff:
 	step handoff $(SIGNOFF_MAKE) handoff; \
 	step release-1.0-handoff-sdc $(SIGNOFF_MAKE) handoff-sdc-check; \
 	step handoff-110 $(GRADE_MAKE) handoff; \
+	step handoff-late-bin $(SIGNOFF_MAKE) handoff-late-bin; \
+	step late-bin-handoff-sdc $(SIGNOFF_MAKE) late-bin-handoff-sdc-check; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \
 	if [ $$failed -gt 0 ]; then echo "signoff: not signed off, $$failed steps failed or open"; exit 1; fi; \
