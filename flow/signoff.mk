@@ -90,6 +90,8 @@ release-layouts-case:
 	  echo "release_layouts: changed layout caught"; else echo "release_layouts: changed layout missed"; exit 1; fi
 
 # The late-bin ECO of release 1.2 runs in a fourth lane with its own checks.
+# A top's sign-off takes about 30 GB while its rule check runs, so the fourth
+# lane's top waits until the other three tops have ended.
 # The bench of release 1.0's ECO'd top reads the ECO lane's sign-off netlist,
 # so it runs once every lane has ended.
 signoff:
@@ -121,6 +123,7 @@ signoff:
 	( \
 	step signoff-quadrant signoff run signoff/quadrant.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/quadrant; \
 	step signoff-tdca signoff run signoff/tdca.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/tdca; \
+	touch $(SIGNOFF_LOGS)/top-frozen.ended; \
 	step scan-shift $(SIGNOFF_MAKE) scan-shift; \
 	step reset-x $(SIGNOFF_MAKE) reset-x; \
 	step edge-paths-quadrant $(SIGNOFF_MAKE) edge-paths-quadrant; \
@@ -136,6 +139,7 @@ signoff:
 	( \
 	step signoff-quadrant-eco signoff run signoff/quadrant_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RESULTS)/quadrant; \
 	step signoff-tdca-eco signoff run signoff/tdca_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RESULTS)/tdca; \
+	touch $(SIGNOFF_LOGS)/top-eco.ended; \
 	step banned-cells-quadrant $(SIGNOFF_MAKE) banned-cells-quadrant $(ECO_CHECK_VARS); \
 	step banned-cells-tdca $(SIGNOFF_MAKE) banned-cells-tdca $(ECO_CHECK_VARS); \
 	step eco-changes-quadrant $(SIGNOFF_MAKE) eco-changes-quadrant; \
@@ -155,6 +159,7 @@ signoff:
 	( \
 	step signoff-quadrant-110 signoff run signoff/quadrant_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_RESULTS)/quadrant; \
 	step signoff-tdca-110 signoff run signoff/tdca_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_RESULTS)/tdca; \
+	touch $(SIGNOFF_LOGS)/top-110.ended; \
 	step banned-cells-quadrant-110 $(GRADE_MAKE) banned-cells-quadrant $(GRADE_CHECK_VARS); \
 	step banned-cells-tdca-110 $(GRADE_MAKE) banned-cells-tdca $(GRADE_CHECK_VARS); \
 	step gate-bench-tdca-110 $(GRADE_MAKE) gate-bench-tdca; \
@@ -173,6 +178,8 @@ signoff:
 	( \
 	step signoff-quadrant-late-bin signoff run signoff/quadrant_late_bin.toml $(LATE_BIN_RELEASE) -j $(SIGNOFF_JOBS) \
 	  --out $(LATE_BIN_SIGNOFF_RESULTS)/quadrant; \
+	while [ ! -e $(SIGNOFF_LOGS)/top-frozen.ended ] || [ ! -e $(SIGNOFF_LOGS)/top-eco.ended ] \
+	  || [ ! -e $(SIGNOFF_LOGS)/top-110.ended ]; do sleep 20; done; \
 	step signoff-tdca-late-bin signoff run signoff/tdca_late_bin.toml $(LATE_BIN_RELEASE) -j $(SIGNOFF_JOBS) \
 	  --out $(LATE_BIN_SIGNOFF_RESULTS)/tdca; \
 	step banned-cells-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-banned-cells-quadrant; \
