@@ -152,8 +152,5 @@ handoff-late-bin:
 	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=late_bin
 
 late-bin-handoff-sdc-check:
-	@for file in $(BUILD)/handoff/sdc/*.sdc; do \
-	  cmp -s $$file $(BUILD)/late_bin/handoff/sdc/$$(basename $$file) \
-	    || { echo "late-bin hand-off: FAIL, $$(basename $$file) differs from release 1.0's or is missing"; exit 1; }; \
-	done; \
-	echo "late-bin hand-off: PASS, $$(ls $(BUILD)/handoff/sdc/*.sdc | wc -l) constraint files equal release 1.0's"
+	$(PYTHON) scripts/compare_sdc.py --dir $(BUILD)/late_bin/handoff/sdc --release "commit 247e7a6" \
+	  $(addprefix --expect ,$(patsubst quadrant/%,tdca_quadrant_%,$(patsubst tdca/%,tdca_%,$(SDC_RELEASE_SUMS))))

@@ -3,6 +3,9 @@
 SIGNOFF_RESULTS ?= $(BUILD)/signoff
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 2
+SIGNOFF_LANES ?= frozen eco grade late-bin
+# One top sign-off at a time, by a lock in the log folder
+TOP_SIGNOFF_RUN = flock $(SIGNOFF_LOGS)/top.lock signoff run
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 PYTHON ?= python3
 
@@ -90,8 +93,13 @@ release-layouts-case:
 	  echo "release_layouts: changed layout caught"; else echo "release_layouts: changed layout missed"; exit 1; fi
 
 # The late-bin ECO of release 1.2 runs in a fourth lane with its own checks.
-# A top's sign-off takes about 30 GB while its rule check runs, so the fourth
-# lane's top waits until the other three tops have ended.
+# A top's sign-off takes about 27 GB while its rule check runs, which takes
+# over an hour, so the tops are signed off one at a time (TOP_SIGNOFF_RUN holds a
+# lock), while quadrants and checks go on beside them.
+# SIGNOFF_LANES chooses the lanes: frozen (release 1.0's frozen build), eco
+# (its ECO), grade (release 1.1's 110 MHz grade) and late-bin (release 1.2).
+# The layouts that a lane needs are built first in any case, and release 1.0's
+# checksum and constraint comparisons always run.
 # The bench of release 1.0's ECO'd top reads the ECO lane's sign-off netlist,
 # so it runs once every lane has ended.
 signoff:
@@ -102,7 +110,7 @@ signoff:
 	  echo "signoff: $$name started, log $$log"; start=$$(date +%s); \
 	  if "$$@" > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
 	  verdict=$$(grep -a '^SIGNOFF ' $$log | tail -n 1); \
-	  if [ "$$1" = signoff ]; then \
+	  if case " $$* " in *" signoff run "*) true;; *) false;; esac; then \
 	    case "$$verdict" in "SIGNOFF PASS"*) ;; "SIGNOFF OPEN"*) result=OPEN;; *) result=FAIL;; esac; \
 	    detail="$$verdict"; \
 	  else \
@@ -112,18 +120,22 @@ signoff:
 	  line=$$(printf '%-30s %-5s %5ss  %s' "$$name" "$$result" "$$(( $$(date +%s) - start ))" "$$detail"); \
 	  echo "$$line" >> $$summary; echo "signoff: $$line"; \
 	}; \
+	lane() { case " $(SIGNOFF_LANES) " in *" $$1 "*) return 0;; *) return 1;; esac; }; \
+	for name in $(SIGNOFF_LANES); do \
+	  case $$name in frozen|eco|grade|late-bin) ;; *) echo "signoff: no lane $$name"; exit 1;; esac; \
+	done; \
+	lanes=""; \
 	step synthesis $(SIGNOFF_MAKE) synth; \
 	step quadrant-layout $(SIGNOFF_MAKE) quadrant-final quadrant-views; \
 	step top-layout $(SIGNOFF_MAKE) top-final; \
 	step eco-layout $(SIGNOFF_MAKE) eco; \
-	step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; \
-	step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin; \
+	if lane grade; then step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; fi; \
+	if lane late-bin; then step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin; fi; \
 	step release-1.0-layouts $(SIGNOFF_MAKE) release-layouts-check; \
 	step release-1.0-constraints $(SIGNOFF_MAKE) sdc-release-check; \
-	( \
+	if lane frozen; then ( \
 	step signoff-quadrant signoff run signoff/quadrant.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/quadrant; \
-	step signoff-tdca signoff run signoff/tdca.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/tdca; \
-	touch $(SIGNOFF_LOGS)/top-frozen.ended; \
+	step signoff-tdca $(TOP_SIGNOFF_RUN) signoff/tdca.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/tdca; \
 	step scan-shift $(SIGNOFF_MAKE) scan-shift; \
 	step reset-x $(SIGNOFF_MAKE) reset-x; \
 	step edge-paths-quadrant $(SIGNOFF_MAKE) edge-paths-quadrant; \
@@ -135,11 +147,10 @@ signoff:
 	step channels-top $(SIGNOFF_MAKE) channels-placed-top; \
 	step current-density-quadrant $(SIGNOFF_MAKE) current-density-quadrant; \
 	step current-density-tdca $(SIGNOFF_MAKE) current-density-tdca; \
-	) & frozen=$$!; \
-	( \
+	) & lanes="$$lanes $$!"; fi; \
+	if lane eco; then ( \
 	step signoff-quadrant-eco signoff run signoff/quadrant_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RESULTS)/quadrant; \
-	step signoff-tdca-eco signoff run signoff/tdca_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RESULTS)/tdca; \
-	touch $(SIGNOFF_LOGS)/top-eco.ended; \
+	step signoff-tdca-eco $(TOP_SIGNOFF_RUN) signoff/tdca_eco.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_RESULTS)/tdca; \
 	step banned-cells-quadrant $(SIGNOFF_MAKE) banned-cells-quadrant $(ECO_CHECK_VARS); \
 	step banned-cells-tdca $(SIGNOFF_MAKE) banned-cells-tdca $(ECO_CHECK_VARS); \
 	step eco-changes-quadrant $(SIGNOFF_MAKE) eco-changes-quadrant; \
@@ -155,11 +166,10 @@ signoff:
 	step channels-top-eco $(SIGNOFF_MAKE) channels-final-top $(ECO_CHECK_VARS); \
 	step current-density-quadrant-eco $(SIGNOFF_MAKE) current-density-quadrant $(ECO_CHECK_VARS); \
 	step current-density-tdca-eco $(SIGNOFF_MAKE) current-density-tdca $(ECO_CHECK_VARS); \
-	) & eco=$$!; \
-	( \
+	) & lanes="$$lanes $$!"; fi; \
+	if lane grade; then ( \
 	step signoff-quadrant-110 signoff run signoff/quadrant_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_RESULTS)/quadrant; \
-	step signoff-tdca-110 signoff run signoff/tdca_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_RESULTS)/tdca; \
-	touch $(SIGNOFF_LOGS)/top-110.ended; \
+	step signoff-tdca-110 $(TOP_SIGNOFF_RUN) signoff/tdca_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_RESULTS)/tdca; \
 	step banned-cells-quadrant-110 $(GRADE_MAKE) banned-cells-quadrant $(GRADE_CHECK_VARS); \
 	step banned-cells-tdca-110 $(GRADE_MAKE) banned-cells-tdca $(GRADE_CHECK_VARS); \
 	step gate-bench-tdca-110 $(GRADE_MAKE) gate-bench-tdca; \
@@ -174,13 +184,11 @@ signoff:
 	step channels-top-110 $(GRADE_MAKE) channels-placed-top; \
 	step current-density-quadrant-110 $(GRADE_MAKE) current-density-quadrant; \
 	step current-density-tdca-110 $(GRADE_MAKE) current-density-tdca; \
-	) & grade=$$!; \
-	( \
+	) & lanes="$$lanes $$!"; fi; \
+	if lane late-bin; then ( \
 	step signoff-quadrant-late-bin signoff run signoff/quadrant_late_bin.toml $(LATE_BIN_RELEASE) -j $(SIGNOFF_JOBS) \
 	  --out $(LATE_BIN_SIGNOFF_RESULTS)/quadrant; \
-	while [ ! -e $(SIGNOFF_LOGS)/top-frozen.ended ] || [ ! -e $(SIGNOFF_LOGS)/top-eco.ended ] \
-	  || [ ! -e $(SIGNOFF_LOGS)/top-110.ended ]; do sleep 20; done; \
-	step signoff-tdca-late-bin signoff run signoff/tdca_late_bin.toml $(LATE_BIN_RELEASE) -j $(SIGNOFF_JOBS) \
+	step signoff-tdca-late-bin $(TOP_SIGNOFF_RUN) signoff/tdca_late_bin.toml $(LATE_BIN_RELEASE) -j $(SIGNOFF_JOBS) \
 	  --out $(LATE_BIN_SIGNOFF_RESULTS)/tdca; \
 	step banned-cells-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-banned-cells-quadrant; \
 	step banned-cells-tdca-late-bin $(SIGNOFF_MAKE) late-bin-banned-cells-tdca; \
@@ -205,14 +213,18 @@ signoff:
 	step channels-top-late-bin $(SIGNOFF_MAKE) late-bin-channels-final-top; \
 	step current-density-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-current-density-quadrant; \
 	step current-density-tdca-late-bin $(SIGNOFF_MAKE) late-bin-current-density-tdca; \
-	) & late_bin=$$!; \
-	wait $$frozen $$eco $$grade $$late_bin; \
-	step gate-bench-tdca-eco $(SIGNOFF_MAKE) eco-gate-bench-tdca; \
-	step handoff $(SIGNOFF_MAKE) handoff; \
-	step release-1.0-handoff-sdc $(SIGNOFF_MAKE) handoff-sdc-check; \
-	step handoff-110 $(GRADE_MAKE) handoff; \
-	step handoff-late-bin $(SIGNOFF_MAKE) handoff-late-bin; \
-	step late-bin-handoff-sdc $(SIGNOFF_MAKE) late-bin-handoff-sdc-check; \
+	) & lanes="$$lanes $$!"; fi; \
+	wait $$lanes; \
+	if lane eco; then \
+	  step gate-bench-tdca-eco $(SIGNOFF_MAKE) eco-gate-bench-tdca; \
+	  step handoff $(SIGNOFF_MAKE) handoff; \
+	  step release-1.0-handoff-sdc $(SIGNOFF_MAKE) handoff-sdc-check; \
+	fi; \
+	if lane grade; then step handoff-110 $(GRADE_MAKE) handoff; fi; \
+	if lane late-bin; then \
+	  step handoff-late-bin $(SIGNOFF_MAKE) handoff-late-bin; \
+	  step late-bin-handoff-sdc $(SIGNOFF_MAKE) late-bin-handoff-sdc-check; \
+	fi; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \
 	if [ $$failed -gt 0 ]; then echo "signoff: not signed off, $$failed steps failed or open"; exit 1; fi; \
