@@ -30,20 +30,11 @@ proc blocked_at {x y blocked} {
   return 0
 }
 
-# Remove rows that lie wholly under a hard blockage, since they can never hold a cell
-set removed_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach area $blocked {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      odb::dbRow_destroy $row
-      incr removed_rows
-      break
-    }
-  }
-}
-puts "late bin: [llength $blocked] hard placement blockages, $removed_rows rows under them removed"
+# Rows under a hard blockage (the top's channels) stay as the base has them.
+# They can never take a cell, so they are left out of the samples below.
+# Removing them left the top's rows with a gap in y, on which OpenROAD's
+# check_placement stops with an index out of range.
+puts "late bin: [llength $blocked] hard placement blockages, their sites left out of the reach"
 
 # Sample each row every few um and at its last site, so that every site
 # center lies within half a step of a sample
