@@ -207,6 +207,7 @@ signoff:
 	step edge-paths-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-edge-paths-quadrant; \
 	step edge-paths-top-late-bin $(SIGNOFF_MAKE) late-bin-edge-paths-top; \
 	step flat-timing-late-bin $(SIGNOFF_MAKE) late-bin-flat-timing; \
+	step flat-timing-case-late-bin $(SIGNOFF_MAKE) late-bin-flat-timing-case; \
 	step hold-buffers-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-hold-buffers-quadrant; \
 	step hold-buffers-tdca-late-bin $(SIGNOFF_MAKE) late-bin-hold-buffers-tdca; \
 	step floorplan-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-floorplan-final-quadrant; \

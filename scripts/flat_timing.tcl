@@ -108,18 +108,63 @@ if {[env_or FLAT_IDEAL_CLOCKS 0]} {
 read_parasitics
 
 # Count drivers without parasitics
+# A driver whose net has no load, such as a spare cell's open output, has
+# nothing to time; it is counted apart and named in the log. Every other
+# driver without parasitics fails the check.
 sta::with_output_to_variable report {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
   puts $report
   fail "cannot parse the parasitic annotation report"
 }
-set problems {}
-if {$unannotated > 0 || $partial > 0} {
+set listed 0
+set unloaded {}
+set loaded {}
+set in_list 0
+foreach line [split $report \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set in_list 1
+    continue
+  }
+  if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    break
+  }
+  if {!$in_list || [string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+    puts $report
+    fail "cannot parse the line '$line' of the parasitic annotation report"
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    fail "cannot find the unannotated driver $name"
+  }
+  set loads 0
+  foreach net [get_nets -quiet -of_objects $pin] {
+    incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} {
+    lappend unloaded $name
+  } else {
+    lappend loaded $name
+  }
+}
+if {$listed != $unannotated} {
   puts $report
-  lappend problems "$unannotated drivers without parasitics and $partial partly annotated"
+  fail "the parasitic annotation report counts $unannotated unannotated drivers and lists $listed"
+}
+set problems {}
+if {[llength $unloaded] > 0} {
+  puts "flat_timing: [llength $unloaded] drivers without parasitics drive no load, such as [lrange $unloaded 0 2]"
+}
+if {[llength $loaded] > 0 || $partial > 0} {
+  puts $report
+  lappend problems "[llength $loaded] drivers with loads without parasitics, such as [lrange $loaded 0 2], and $partial partly annotated"
 } else {
-  puts "flat_timing: every driver annotated"
+  puts "flat_timing: every driver with a load annotated"
 }
 
 # Report slack

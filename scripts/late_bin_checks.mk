@@ -48,7 +48,18 @@ eco-gate-bench-tdca:
 late-bin-checks: $(addprefix late-bin-,$(LATE_BIN_ECO_CHECKS)) late-bin-changes-quadrant late-bin-changes-tdca \
   late-bin-spares-quadrant late-bin-spares-tdca late-bin-equiv eco-gate-bench-tdca
 
-late-bin-cases: spares-case spare-flops-case late-bin-changes-case late-bin-equiv-case late-bin-equiv-routed-case
+# Flat timing and edge paths must refuse the late-bin quadrant's parasitics
+# without the edge switch's nets, while spare outputs that drive no load pass
+.PHONY: late-bin-flat-timing-case
+late-bin-flat-timing-case:
+	@mkdir -p $(BUILD)/checks/flat_timing_case
+	$(PYTHON) tests/cases/stripped_spef.py --quadrant-netlist $(LATE_BIN_SIGNOFF_RESULTS)/quadrant/layout/final.v \
+	  --top-netlist $(LATE_BIN_SIGNOFF_RESULTS)/tdca/layout/final.v \
+	  --quadrant-spef $(LATE_BIN_SIGNOFF_RESULTS)/quadrant/parasitics/slow_1p08V_125C.spef \
+	  --top-spef $(LATE_BIN_SIGNOFF_RESULTS)/tdca/parasitics/slow_1p08V_125C.spef --sdc-dir $(SDC_DIR) \
+	  --out $(BUILD)/checks/flat_timing_case/quadrant_slow.spef --timer "$(FLAT_TIMER)"
+
+late-bin-cases: late-bin-flat-timing-case spares-case spare-flops-case late-bin-changes-case late-bin-equiv-case late-bin-equiv-routed-case
 
 .PHONY: late-bin-spares-quadrant late-bin-spares-tdca spares-case
 

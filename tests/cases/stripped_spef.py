@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--quadrant-spef", required=True)
     parser.add_argument("--top-spef", required=True)
+    parser.add_argument("--sdc-dir", required=True, help="the written constraints, with quadrant/ and tdca/ in it")
     parser.add_argument("--out", required=True, help="where to write the stripped quadrant SPEF")
     parser.add_argument("--timer", default="sta -no_splash -exit")
     args = parser.parse_args()
@@ -21,9 +22,22 @@ def main():
     # Drop every net that a cell of the edge switch drives
     with open(args.quadrant_spef) as handle:
         text = handle.read()
+    # Instances may be written by their number in the name map
+    names = {"u_edge_switch"}
+    section = re.search(r"(?ms)^\*NAME_MAP\s*\n(.*?)^\*(?:PORTS|D_NET|POWER_NETS|GROUND_NETS)\b", text)
+    if section:
+        for number, name in re.findall(r"(?m)^(\*\d+) (\S+)", section.group(1)):
+            if name.startswith("u_edge_switch"):
+                names.add(number)
     blocks = re.split(r"(?m)^(?=\*D_NET )", text)
-    kept = [block for block in blocks
-            if not re.search(r"(?m)^\*I u_edge_switch\S* O ", block)]
+
+    def edge_driven(block):
+        for instance in re.findall(r"(?m)^\*I (\S+):\S+ O ", block):
+            if instance in names or instance.startswith("u_edge_switch"):
+                return True
+        return False
+
+    kept = [block for block in blocks if not edge_driven(block)]
     dropped = len(blocks) - len(kept)
     if dropped == 0:
         print("stripped SPEF: no net of the edge switch in the SPEF")
@@ -35,7 +49,8 @@ def main():
     # Expect the check to name the bare drivers
     environment = dict(os.environ, CORNER="slow", MODE="func",
                        QUADRANT_NETLIST=args.quadrant_netlist, TOP_NETLIST=args.top_netlist,
-                       QUADRANT_SPEF=args.out, TOP_SPEF=args.top_spef)
+                       QUADRANT_SPEF=args.out, TOP_SPEF=args.top_spef,
+                       FLAT_SDC_DIR=os.path.join(args.sdc_dir, "tdca"))
     result = subprocess.run(args.timer.split() + ["scripts/flat_timing.tcl"], env=environment,
                             capture_output=True, text=True)
     for line in result.stdout.splitlines():
@@ -44,7 +59,9 @@ def main():
     flat_caught = result.returncode == 1 and re.search(r"(?m)^ u_quadrant0/u_edge_switch\S*/X$", result.stdout) is not None
 
     # Expect the edge path check to refuse the quadrant alone
-    result = subprocess.run([sys.executable, "scripts/edge_paths.py", "--quadrant-netlist", args.quadrant_netlist,
+    result = subprocess.run([sys.executable, "scripts/edge_paths.py", "--level", "quadrant", "--budget", "update",
+                             "--quadrant-netlist", args.quadrant_netlist,
+                             "--sdc", os.path.join(args.sdc_dir, "quadrant", "func.sdc"),
                              "--spef", args.out, "--corners", "slow", "--tool", args.timer],
                             capture_output=True, text=True)
     for line in result.stdout.splitlines():
