@@ -47,6 +47,22 @@ quadrant_eco,setup_slack_ns,0.605774
 quadrant_eco,synth_cells,22625
 quadrant_eco,timed_endpoints,34234
 quadrant_eco,wire_length_um,1.8868e+06
+quadrant_late_bin,bench_cycles,12766
+quadrant_late_bin,bench_hit_lanes,2
+quadrant_late_bin,bench_hits_per_kcycle,2000
+quadrant_late_bin,cell_area_um2,491379
+quadrant_late_bin,core_area_um2,1.97116e+06
+quadrant_late_bin,die_area_um2,2.03297e+06
+quadrant_late_bin,excepted_endpoints,240
+quadrant_late_bin,exceptions,15
+quadrant_late_bin,hold_slack_ns,0.082603
+quadrant_late_bin,max_delays_ns,6.1
+quadrant_late_bin,period_ns,10
+quadrant_late_bin,power_mw,28.2979
+quadrant_late_bin,setup_slack_ns,0.607297
+quadrant_late_bin,synth_cells,22462
+quadrant_late_bin,timed_endpoints,34242
+quadrant_late_bin,wire_length_um,1.89062e+06
 tdca,bench_cycles,12766
 tdca,bench_hit_lanes,2
 tdca,bench_hits_per_kcycle,2000
@@ -95,3 +111,19 @@ tdca_eco,setup_slack_ns,0.638697
 tdca_eco,synth_cells,5492
 tdca_eco,timed_endpoints,21870
 tdca_eco,wire_length_um,2.25956e+06
+tdca_late_bin,bench_cycles,12766
+tdca_late_bin,bench_hit_lanes,2
+tdca_late_bin,bench_hits_per_kcycle,2000
+tdca_late_bin,cell_area_um2,240564
+tdca_late_bin,core_area_um2,1.00569e+07
+tdca_late_bin,die_area_um2,1.00932e+07
+tdca_late_bin,excepted_endpoints,336
+tdca_late_bin,exceptions,15
+tdca_late_bin,hold_slack_ns,0.039646
+tdca_late_bin,max_delays_ns,7.7
+tdca_late_bin,period_ns,10
+tdca_late_bin,power_mw,17.3961
+tdca_late_bin,setup_slack_ns,0.636277
+tdca_late_bin,synth_cells,5498
+tdca_late_bin,timed_endpoints,21870
+tdca_late_bin,wire_length_um,2.26108e+06
