@@ -385,10 +385,15 @@ answered before the release's sign-off runs.
        sampled rows every 10 um without their last site and took group
        places from the cells' corners.
      - medium
-     - The spare stage removes rows that lie wholly under a hard blockage,
-       samples each row's last site, and takes groups' centers from the
-       cells' centers.
-     - the spare check over every row site of both final DEFs
+     - The spare stage samples each row's last site and measures to each
+       group's farthest cell. It first also removed the rows that lie wholly
+       under a hard blockage, but sign-off's placement legality check
+       (OpenROAD's ``check_placement``) then stopped with no verdict on the
+       top, whose rows had a gap in y, so the rows stay. The channels' 75,229
+       sites, where no cell can stand, are left out of the reach and listed
+       as open in the README.
+     - the spare check over every row site outside the hard blockages of
+       both final DEFs
    * - E10
      - The ECO timed only the functional and shift modes before sign-off.
      - low

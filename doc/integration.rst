@@ -396,12 +396,15 @@ ignore the bit.
 ``make handoff-late-bin`` builds the release into ``build/late_bin/handoff/``
 with release 1.0's folders and file names, plus ``spares/``. Take again every
 file that depends on the layout: GDS, LEF, Liberty per corner, netlists and
-SPEF of both levels. The SDC files equal release 1.0's ECO hand-off
-(``make late-bin-handoff-sdc-check`` compares them), and so do the pin-order
-files. The top's Liberty gives the same clock insertion delays as release
+SPEF of both levels. The SDC files equal release 1.0's hand-off files
+as commit 247e7a6 wrote them (``make late-bin-handoff-sdc-check`` compares
+them with that commit's checksums), and the pin-order files equal release
+1.0's. The top's Liberty gives the same clock insertion delays as release
 1.0's ECO'd top at every corner (``scripts/clock_insertion.py`` on
-``build/late_bin/tdca/tdca_<corner>.lib``, sha256 ff0929f9df88 slow,
-9945e0d2fdc3 typ and 45c5698c2838 fast, written at commit 654e236).
+``build/late_bin/tdca/tdca_<corner>.lib``, sha256 478e7915640c slow,
+ce641d690690 typ and e8ceb1685da5 fast, written by the flow of commit
+f7a38ff): clk_core 1.83 to 3.08 ns at slow, 1.17 to 1.92 ns at typ and 0.80
+to 1.25 ns at fast, clk_fmt 2.02 to 2.80, 1.27 to 1.75 and 0.85 to 1.16 ns.
 
 The new register sits on quadrant chain 1, so chain 1 of each quadrant has
 512 flops and the top's chain 1 has four more than in release 1.0. The
@@ -417,8 +420,9 @@ spare cell with its group, cell, place (lower-left corner, um) and
 orientation. A quadrant group holds a drive-2 scan flop, an inverter, a
 buffer, two NAND2 and two NOR2 gates. A top group holds an inverter, a buffer,
 a NAND2 and a NOR2 gate, and every eighth one a scan flop as well. Every row
-site that can take a cell lies within 200 um of a group's center, counted as
-x plus y.
+site outside a hard placement blockage lies within 200 um of every cell of a
+group, counted as x plus y. The rows in the top's channels between the
+quadrants lie under hard blockages, take no cell, and are farther.
 
 Each spare input is held low by a tie cell of its group (``spare_NNN_tie_I``),
 and each output is open. For a metal-only fix:

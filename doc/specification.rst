@@ -1060,17 +1060,17 @@ none, because its difference is formed in 15 bits: both upper bits of the
 minuend are ``stage_code_from_window[14]``, so the sign is that register OR
 the net that carries ``relative[14]``, and the script finds exactly that pair.
 
-==========================  ======================================  =====
-Cells                       Function                                Count
-==========================  ======================================  =====
-``sg13g2_sdfrbpq_2``        ``u_config.late_bin``, the new register 1
-``sg13g2_mux2_1``           its load from ``cfg_data[1]``           1
-``sg13g2_nand2_1``          LATE_BIN and ``stage_valid``, per lane  2
-``sg13g2_inv_1``            sign from its complement, lane 1        1
-``sg13g2_nor3_2``,          ``force``, per lane                     2
+==========================  ==========================================  =====
+Cells                       Function                                    Count
+==========================  ==========================================  =====
+``sg13g2_sdfrbpq_2``        ``u_config.late_bin``, the new register     1
+``sg13g2_mux2_1``           its load from ``cfg_data[1]``               1
+``sg13g2_nand2_1``          LATE_BIN and ``stage_valid``, per lane      2
+``sg13g2_inv_1``            sign from its complement, lane 1            1
+``sg13g2_nor3_2``,          ``force``, per lane                         2
 ``sg13g2_nor4_2``
-``sg13g2_or2_1``            one per patched register input          16
-==========================  ======================================  =====
+``sg13g2_or2_1``            one per patched register input              16
+==========================  ==========================================  =====
 
 The 23 cells are added. No base cell is removed, resized or moved, and the
 patch runs on the base's nets, so the change beyond spares is 23 of 27,664
@@ -1109,28 +1109,43 @@ quadrant   ``sg13g2_sdfrbpq_2``, ``sg13g2_inv_2``,              two
            ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
            ``sg13g2_nor2_1``
 top        ``sg13g2_inv_1``, ``sg13g2_buf_1``,                  one, two with the flop
-           ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, and in every
-           eighth group ``sg13g2_sdfrbpq_2``
+           ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, and in
+           every eighth group ``sg13g2_sdfrbpq_2``
 =========  ==================================================  =========================
 
 The top's rows are thin strips (a strip about 245 um high along the north
 edge, 20 um along the south edge and the FIFO area), so its groups are small
 and many. None of the eight banned cells is used.
 
-Every row site must lie within 200 um of a group's center, counted as x plus
-y, which is the length of a Manhattan route. The three channels between the
-top's quadrants are hard placement blockages, 39.84 um wide, whose rows can
-never hold a cell and lie up to 766 um from any place that can. The spare
-stage removes every row that lies wholly under a hard blockage (the top's
-channel rows; the quadrant has none), so every site left can take a cell and
-is held to the 200 um. ``scripts/spare_places.py`` samples the rows every
-20 um and chooses group places greedily, each covering the most samples left,
-at 180 um in the quadrant and 185 um at the top, then drops places that
-others cover. The groups are legalized with every base cell locked. The flow
-then samples every row every 10 um and at its last site, and adds a group
-wherever a sample is more than 195 um from a group's center (the mean of its
-cells' centers), which holds 200 um at every site's center. The spares may
-take 2% of the level's standard-cell area.
+Every row site must lie within 200 um of a group, counted as x plus y, which
+is the length of a Manhattan route, and measured to the group's farthest
+cell, so that every cell of the group is in reach. The three channels
+between the top's quadrants are hard placement blockages, 39.84 um wide,
+that release 1.0 put there; their rows can never hold a cell and lie up to
+766 um from any place that can. The reach is therefore held for every site
+outside a hard blockage, and the channels' sites (75,229 of the top's
+831,922, in its 974 channel rows; the quadrant has none) are left out. A
+first version removed the channel rows, so that every site left could take a
+cell, but OpenROAD's ``check_placement``, which sign-off's placement legality
+item runs, stops with an index out of range on rows with a gap in y, and the
+rows stay as the base has them.
+
+``scripts/spare_places.py`` samples the rows outside the blockages every 20
+um and chooses group places greedily, each covering the most samples left,
+at a design reach of 175 um in the quadrant and 180 um at the top, which
+leaves room for legalization, and then drops places that others cover. A
+group goes whole into a free gap of a row within 20 um of its place, else
+cell by cell into the nearest gaps, legalized with every base cell locked.
+The flow then samples every row outside the blockages every 10 um and at its
+last site, and adds a group of gates wherever a sample is more than 195 um
+from a group's farthest cell, which holds 200 um at every site's center. The
+spares may take 2% of the level's standard-cell area.
+
+The quadrant gets 42 groups (34 from the places, 8 added), 370 cells and
+0.97% of its standard-cell area; the top gets 98 groups (91 and 7), 514
+cells and 1.88% of its standard-cell area without fill, decap and antenna
+cells. The farthest sites outside the blockages lie 196.7 um and 197.0 um
+from a group (``make late-bin-spares-quadrant``, ``late-bin-spares-tdca``).
 
 Change budget
 ~~~~~~~~~~~~~

@@ -46,6 +46,8 @@ grade top 3            ffb7caf   SIGNOFF PASS         +0.73    0       +0.055   
 release 1.1            c302596   every step passed    +0.56    0       +0.027   0         0      0.487, 0.225    `release <release.rst>`__
 late bin quadrant      a1e225c   function checks      n/a      n/a     n/a      n/a       n/a    n/a             `late-bin bench <late_bin_bench.rst>`__
 late bin top           a1e225c   function checks      n/a      n/a     n/a      n/a       n/a    n/a             `late-bin bench <late_bin_bench.rst>`__
+late bin quadrant 2    f7a38ff   SIGNOFF PASS         +0.61    0       +0.083   0         0      0.491           `late bin <late_bin.rst>`__
+late bin top 2         f7a38ff   SIGNOFF FAIL         +0.64    0       +0.040   0         0      0.241           `late bin <late_bin.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the

@@ -184,23 +184,16 @@ the machine is busy.
 Continuous integration
 ----------------------
 
-``make ci-function-late-bin`` runs the quadrant's late-bin function checks,
-which took 9 min 1 s at four cores above. The top's took another 9 min 35 s,
-so the target leaves it out, and ``make ci-function-tdca`` still runs the top
-with release 1.0's bench. ``ci-cases`` gains about 3 s. CI took 19.6 minutes
-before this change, so it will take about 28 minutes, somewhat less at its
-own six cores. That is not near 20 minutes. Keeping CI near 20 minutes needs
-one of the function targets dropped, or the function targets run side by
-side.
+``make ci-function-late-bin`` runs ``--only lock,design,bench`` on both
+late-bin configurations, and leaves their coverage and mutants, about nine
+minutes a level, to ``make signoff``. ``.ci/run`` took 16.1 minutes (968 s)
+in a clean clone of commit f7a38ff with an empty HOME, while both late-bin
+sign-offs ran on the same machine.
 
-Not run
--------
+Gate-level simulation
+---------------------
 
-Gate-level simulation was not run, since the late-bin netlists and layouts do
-not exist yet. Both sign-off configurations name the frozen
-``tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v`` as the memory model, while
-the patched bench needs the patched copy in ``build/late_bin/src/tb/models/``,
-which loads the late-bin counts on the second preload event. The bench check
-builds from the design file's bench list, which names the patched copy, so
-these runs are not affected. Before gate-level simulation, the configurations
-must name the patched copy. ``make ci`` as a whole was not run.
+Both configurations name the patched memory model in
+``build/late_bin/src/tb/models/``. Sign-off's gate-level check on the routed
+late-bin quadrant passed all 24 runs in the record run of commit f7a38ff
+(``runs/signoff_quadrant_late_bin.txt``).

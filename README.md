@@ -31,6 +31,14 @@ that the flow of commit ffb7caf builds. It has release 1.0's outline, pins
 and pin order, so it looks the same from outside; the trees and the top's
 cells differ.
 
+![Release 1.2, late-bin quadrant](runs/late_bin_quadrant.png)
+
+Release 1.2's quadrant: release 1.0's ECO'd quadrant with the late-hit bin
+patched in by hand (23 cells beside the hit lanes' registers) and 42 spare
+groups. Drawn by `make late-bin-pictures` at commit f7a38ff from the layout
+that its flow builds; the top's picture is
+[runs/late_bin_top.png](runs/late_bin_top.png).
+
 ## Releases
 
 ### Release 1.0
@@ -64,6 +72,12 @@ ECO'd quadrant 31, ECO'd top 32, the grade's quadrant 31 and the grade's top
 first release run of commit e47c8fa was stopped when release 1.0's quadrants
 failed their record on the count of timing exceptions, which commit c302596
 mended.
+
+### Release 1.2
+
+Release 1.2 adds the late-hit bin by functional ECO on release 1.0's ECO'd
+layouts, with spare cells at both levels (below). Releases 1.0 and 1.1 stay
+as they were. Release 1.2 is commit d22d790. `make signoff SIGNOFF_JOBS=5 SIGNOFF_LANES=late-bin` runs in a clean clone of it; until it ends, release 1.2 is not signed off.
 
 ## 110 MHz grade
 
@@ -107,11 +121,61 @@ hold repair, all settings of the grade alone.
 | Reset | four-state reset check passes | passed, 626 samples, none unknown | own reset check |
 | Gate-level runs, top | every bench run on the final netlist | sign-off 24 of 24, own four-state run 12 of 12 | sign-off tdca_110, own gate bench |
 
+## Late-hit bin (release 1.2)
+
+Release 1.2 adds one register bit, `CONTROL.LATE_BIN` (address 0x47, bit
+1, reset 0): while it is set, a hit whose bin would lie above 127 counts in
+bin 127 instead of being dropped, so that the firmware can estimate each
+macropixel's ambient rate. It is a functional ECO on release 1.0's ECO'd
+quadrant and top (DEF checksums 531e15e40381 and 299f7b73c28f), on the
+updated kit at 100 MHz, with spare cells added at both levels for a later
+metal-only fix. The frozen RTL, testbench and model stay as they are: the
+change is two patches in `eco/late_bin/` that `make late-bin-sources` applies
+to a copy in `build/late_bin/src/`. `make late-bin` patches the routed
+quadrant by a script (23 cells, no base cell moved), adds the spares, times
+every mode and repairs only where a report calls for it (none did), and
+builds both levels' final databases, GDS and views. The plan is in the
+specification, section "Late-hit bin (release 1.2)", and the runs in
+[runs/late_bin.rst](runs/late_bin.rst) and
+[runs/late_bin_bench.rst](runs/late_bin_bench.rst).
+
+**Sign-off.** In whole runs with `--record` at commit f7a38ff, the quadrant
+ended SIGNOFF PASS (30 checks) and the top passed 28 checks and failed
+placement legality, the quadrant inside its LVS, and levels
+([runs/late_bin.rst](runs/late_bin.rst), section "Sign-off"). The placement
+failure came from the channel rows that the spare stage removed, which stay
+since commit 4fa9ba6. The other two ask for a run of the quadrant's own
+that passed on the same GDS; the top's run had started beside the
+quadrant's. Release 1.2's run of `make signoff` on commit d22d790 signs both off with the release bars; it had not ended when this was written. Figures below are from those
+runs and from the project's own checks on the same layouts
+([runs/signoff_quadrant_late_bin.txt](runs/signoff_quadrant_late_bin.txt)).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Change beyond spares | 1% of each level's standard cells added, removed or resized; no base cell moved; at the top only spares unless a repair is called for | quadrant 23 added (0.08% of 27,664), top none; no base cell moved, removed or resized; no repair called for | own change check, sign-off frozen and goals |
+| Spares | one prefix, no banned cell, a group within 200 um of every site, 2% of the standard-cell area | prefix `spare_`; none banned; 42 groups (370 cells), farthest site 196.7 um, 0.97% (quadrant); 98 groups (514 cells), 197.0 um, 1.88% (top) | own spare check |
+| clk_core, quadrant, every mode | 100 MHz, setup at slow, hold at every corner | setup +0.607 ns, hold +0.083 ns | sign-off quadrant_late_bin |
+| clk_core and clk_fmt, top, every mode | 100 MHz and 80 MHz | setup +0.636 ns, hold +0.040 ns | sign-off tdca_late_bin |
+| Flat timing across the hierarchy | every mode and corner | setup +0.607 ns at slow, hold +0.040 ns at fast | own flat timing |
+| Edge path, quadrant | 3.4 ns and 520 ps | 2.269 ns and 379 ps at slow | own edge paths |
+| Edge path, flat | 4.0 ns and 600 ps | 2.679 ns and 397 ps at slow | own edge paths |
+| Scan | 8 chains at 25 MHz, lengths within one flop, the new register on a chain | quadrant chains of 511 and 512 flops, `u_config.late_bin` on chain 1; top chains of 2,252 to 2,466 shift and compare | own scan shift |
+| Equivalence | routed ECO'd quadrant equal to the patched RTL; base shown to differ at the late-bin logic | equal (sign-off equiv and own proof); base differs at 17 points, all late-bin logic | sign-off equiv, own late-bin equivalence |
+| Static IR drop | 2.0% quadrant, 1.0% top | 0.05%, 0.16% | sign-off ir |
+| Current density | within the DC limits | worst 0.110 (quadrant), 0.262 (top) | own current density |
+| Hold buffers | under 10% of cell area | 0.39% (quadrant), 2.11% (top) | own hold buffers |
+| Channels | 40 um at most | 39.84 um | own channel check |
+| Banned cells | none | none at either level | own banned-cell check |
+| Sustained hits per quadrant | 1,990 per 1,000 cycles | 2,000 | sign-off bench |
+| Reset | four-state reset check passes | passed, 626 samples, none unknown | own reset check |
+| Gate-level runs | every bench run on the final netlists | sign-off 24 of 24 at each level, own four-state top runs 12 of 12 | sign-off gatesim, own gate bench |
+
 ## Status
 
 - **Signed off.** The frozen build and the ECO end SIGNOFF PASS at both levels
   under the release bars, and every project check passes on both
   ([runs/release.rst](runs/release.rst)). `signoff/pending` is empty.
+- **Release 1.2, late-hit bin.** Not yet signed off: the quadrant passed sign-off and every project check; the top passed every project check and 28 of 31 sign-off checks before the mend of commit 4fa9ba6, and its release run has not ended. The spares' reach leaves out the top's blocked channels (below).
 - **110 MHz grade.** Both levels end SIGNOFF PASS with the release bars in
   the release 1.1 run, and every project check passes on its layouts
   (above). Its plan was reviewed, and the
@@ -124,8 +188,10 @@ hold repair, all settings of the grade alone.
   2) and, by running the release's own binaries, on release 1.0's frozen top
   (start 6) and ECO'd top (starts 8 and 9). Silicon resets these registers by
   level. `make gate-bench-tdca` runs every bench run on the top's final
-  netlist from an unknown start in four states, and passes on the grade; it
-  runs in the grade's lane of `make signoff`, not on release 1.0's layouts.
+  netlist from an unknown start in four states. It passes on the grade and
+  on release 1.2's top (12 of 12 runs each). `make signoff` also runs it on
+  release 1.0's ECO'd top once every lane has ended; that step has not run
+  since it was added, as no whole `make signoff` has run since.
 - **Kit update.** The ECO replaced 4,075 and 2,074 banned scan flops
   (`sg13g2_sdfrbpq_1` by `sg13g2_sdfrbpq_2`), and no other banned master was
   present. Beyond the replacements it changed 1.41% of the quadrant's
@@ -134,9 +200,11 @@ hold repair, all settings of the grade alone.
 - The RTL is frozen at commit c4757c2, and the frozen layout scripts are
   unchanged since commit 69457d9. The ECO is a script on the frozen databases
   (`flow/eco/`) and changes no RTL or test, so it has no patch to apply.
-- `.ci/run` passed in a clean clone of commit c302596 (release 1.1) with an
-  empty HOME in 19.6 minutes, while the release run of `make signoff` shared
-  the machine (and in a clean clone of commit e47c8fa in 20.0 minutes).
+- `.ci/run` passed in a clean clone of commit d22d790 with an empty HOME
+  in 18.1 minutes, while release 1.2's run of `make signoff` shared the
+  machine (and in a clean clone of commit f7a38ff in 16.1 minutes, beside
+  two sign-offs). It passed for release 1.1 (commit c302596) in 19.6
+  minutes.
 - The router's own final report of the frozen top reads -0.016 ns of hold at
   the slow corner, where sign-off reads +0.044 ns. The cause is its nominal
   extraction with the platform's via resistance
@@ -166,6 +234,24 @@ hold repair, all settings of the grade alone.
     checked at either level. Both are left to the chip.
   - The installed kit states no version number of its own. The integration
     notes name what its files give.
+  - Release 1.2's spares are within 200 um of every row site outside a hard
+    placement blockage. The 75,229 sites in the top's channels between the
+    quadrants, blocked since release 1.0 so that no cell can stand there,
+    lie up to 766 um from a group. Removing those rows made sign-off's
+    placement legality item stop with no verdict (OpenROAD's
+    `check_placement` indexes out of range on rows with a gap in y), so
+    they stay ([runs/late_bin.rst](runs/late_bin.rst)).
+  - The comparison of release 1.0's ECO'd quadrant with the late-bin RTL
+    finds the 17 late-bin points that differ and none elsewhere, but leaves
+    1,430 points undecided, so it does not prove that the base differs only
+    there. The routed late-bin quadrant is proved equal to the late-bin RTL.
+  - The late-bin ECO's own stages time the slow and fast corners only; the
+    typical corner is timed by sign-off and the flat timing check.
+  - A whole `make signoff` of all four lanes has not run since the tops
+    were put one at a time; with four tops of over an hour each it takes
+    several hours here. Release 1.2's run covered its own lane only, and
+    release 1.0's and 1.1's sign-offs were not run again in this session.
+    Release 1.0's four layouts and its constraints were found unchanged.
 
 ## Targets and results
 
@@ -213,9 +299,13 @@ steps in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the quadrant's flow through placement with its stage checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, the checks' bad inputs, and design, bench, coverage and mutants of both configurations and of the late-hit bin's quadrant |
+| `make ci` | the test command: model tests, the quadrant's flow through placement with its stage checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, the checks' bad inputs, design, bench, coverage and mutants of release 1.0's quadrant and top, and design and bench of release 1.2's quadrant and top |
 | `make late-bin-sources late-bin-cases-check` | the late-hit bin's copy of `rtl/`, `tb/` and `model/` with `eco/late_bin/rtl.patch` and `bench.patch` applied, in `build/late_bin/src/`, and its window cases regenerated there and compared with `tests/cases/` |
-| `make signoff` | rebuilds every level to GDS, applies the ECO, builds the 110 MHz grade, runs sign-off with the release bars on release 1.0's frozen and ECO'd quadrant and top and on the grade (with the bars only while `signoff/pending` holds no row of it), the project's own checks on all three, release 1.0's checksum and constraint comparisons, and both hand-offs |
+| `make signoff` | rebuilds every level to GDS, applies the ECO, builds the 110 MHz grade and the late-hit bin, runs sign-off with the release bars on release 1.0's frozen and ECO'd quadrant and top, on the grade and on release 1.2 (the grade and release 1.2 with the bars only while `signoff/pending` holds no row of them), the project's own checks on all four, release 1.0's checksum and constraint comparisons, and the hand-offs. The tops are signed off one at a time, each taking about 27 GB and over an hour here |
+| `make signoff SIGNOFF_LANES=late-bin` | the same for release 1.2 alone: the layouts it needs, release 1.0's comparisons, release 1.2's sign-offs, checks and hand-off; the lanes are `frozen`, `eco`, `grade` and `late-bin` |
+| `make late-bin-sources late-bin-synth late-bin` | release 1.2's patched copy, its synthesis and the ECO of both levels into `build/late_bin/`, from release 1.0's ECO'd layouts |
+| `make late-bin-checks`, `make late-bin-cases` | the project's checks of release 1.2's layouts (after its sign-offs), and their bad inputs |
+| `make handoff-late-bin` | release 1.2's hand-off into `build/late_bin/handoff/`, with the spare lists |
 | `make GRADE=110 synth quadrant-final quadrant-views top-final top-views` | the 110 MHz grade's netlists, layouts and views in `build/grade_110` |
 | `make GRADE=110 handoff` | the grade's hand-off views into `build/grade_110/handoff/` |
 | `make release-layouts-check sdc-release-check handoff-sdc-check` | release 1.0's DEF checksums, written constraints and hand-off constraints against commit 247e7a6 |
