@@ -20,9 +20,9 @@ builds' logs.
 
 .. image:: late_bin_top.png
 
-``make late-bin-pictures`` drew both pictures at commit f7a38ff from the
-layouts of that commit; each prints its DEF's checksum. Rows are not drawn,
-so the top's picture is the same for the layout of commit 4fa9ba6.
+``make late-bin-pictures`` drew both pictures at commit 1d3f069 from the
+layouts of commit 4fa9ba6's flow; each prints its DEF's checksum. The
+release run's clean build of commit d22d790 gave the same two checksums.
 
 The patch sits where the two hit lanes' ``bin_*`` registers lie, left of
 the quadrant's centre; the register lies 11 um from the flop it was stitched

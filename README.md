@@ -35,8 +35,10 @@ cells differ.
 
 Release 1.2's quadrant: release 1.0's ECO'd quadrant with the late-hit bin
 patched in by hand (23 cells beside the hit lanes' registers) and 42 spare
-groups. Drawn by `make late-bin-pictures` at commit f7a38ff from the layout
-that its flow builds; the top's picture is
+groups. Drawn by `make late-bin-pictures` at commit 1d3f069 from the
+layouts that the flow of commit 4fa9ba6 builds (DEF checksums 87c689713538
+and 9c9058ec7c99, the same in the release run's clean build of commit
+d22d790); the top's picture is
 [runs/late_bin_top.png](runs/late_bin_top.png).
 
 ## Releases
