@@ -93,9 +93,10 @@ release-layouts-case:
 	  echo "release_layouts: changed layout caught"; else echo "release_layouts: changed layout missed"; exit 1; fi
 
 # The late-bin ECO of release 1.2 runs in a fourth lane with its own checks.
-# A top's sign-off takes about 27 GB while its rule check runs, which takes
-# over an hour, so the tops are signed off one at a time (TOP_SIGNOFF_RUN holds a
-# lock), while quadrants and checks go on beside them.
+# The tops are signed off one at a time (TOP_SIGNOFF_RUN holds a lock), while
+# quadrants and checks go on beside them. A first late-bin top, whose rows had
+# a gap, took 27 GB and 76 minutes in its rule check; the final one took the
+# machine to 10.5 GB. Four at once could pass 48 GB.
 # SIGNOFF_LANES chooses the lanes: frozen (release 1.0's frozen build), eco
 # (its ECO), grade (release 1.1's 110 MHz grade) and late-bin (release 1.2).
 # The layouts that a lane needs are built first in any case, and release 1.0's

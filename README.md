@@ -250,8 +250,8 @@ runs and from the project's own checks on the same layouts
   - The late-bin ECO's own stages time the slow and fast corners only; the
     typical corner is timed by sign-off and the flat timing check.
   - A whole `make signoff` of all four lanes has not run since the tops
-    were put one at a time; with four tops of over an hour each it takes
-    several hours here. Release 1.2's run covered its own lane only, and
+    were put one at a time, so its length is not known; a top's sign-off
+    took about 50 minutes here. Release 1.2's run covered its own lane only, and
     release 1.0's and 1.1's sign-offs were not run again in this session.
     Release 1.0's four layouts and its constraints were found unchanged.
 
@@ -303,7 +303,7 @@ steps in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | the test command: model tests, the quadrant's flow through placement with its stage checks, equivalence of the placed netlist with the RTL, early sign-off of both levels, the checks' bad inputs, design, bench, coverage and mutants of release 1.0's quadrant and top, and design and bench of release 1.2's quadrant and top |
 | `make late-bin-sources late-bin-cases-check` | the late-hit bin's copy of `rtl/`, `tb/` and `model/` with `eco/late_bin/rtl.patch` and `bench.patch` applied, in `build/late_bin/src/`, and its window cases regenerated there and compared with `tests/cases/` |
-| `make signoff` | rebuilds every level to GDS, applies the ECO, builds the 110 MHz grade and the late-hit bin, runs sign-off with the release bars on release 1.0's frozen and ECO'd quadrant and top, on the grade and on release 1.2 (the grade and release 1.2 with the bars only while `signoff/pending` holds no row of them), the project's own checks on all four, release 1.0's checksum and constraint comparisons, and the hand-offs. The tops are signed off one at a time, each taking about 27 GB and over an hour here |
+| `make signoff` | rebuilds every level to GDS, applies the ECO, builds the 110 MHz grade and the late-hit bin, runs sign-off with the release bars on release 1.0's frozen and ECO'd quadrant and top, on the grade and on release 1.2 (the grade and release 1.2 with the bars only while `signoff/pending` holds no row of them), the project's own checks on all four, release 1.0's checksum and constraint comparisons, and the hand-offs. The tops are signed off one at a time, so that four lanes stay within the machine's memory |
 | `make signoff SIGNOFF_LANES=late-bin` | the same for release 1.2 alone: the layouts it needs, release 1.0's comparisons, release 1.2's sign-offs, checks and hand-off; the lanes are `frozen`, `eco`, `grade` and `late-bin` |
 | `make late-bin-sources late-bin-synth late-bin` | release 1.2's patched copy, its synthesis and the ECO of both levels into `build/late_bin/`, from release 1.0's ECO'd layouts |
 | `make late-bin-checks`, `make late-bin-cases` | the project's checks of release 1.2's layouts (after its sign-offs), and their bad inputs |
