@@ -122,7 +122,7 @@ tdca_late_bin,exceptions,15
 tdca_late_bin,hold_slack_ns,0.039646
 tdca_late_bin,max_delays_ns,7.7
 tdca_late_bin,period_ns,10
-tdca_late_bin,power_mw,17.3961
+tdca_late_bin,power_mw,130.588
 tdca_late_bin,setup_slack_ns,0.636277
 tdca_late_bin,synth_cells,5498
 tdca_late_bin,timed_endpoints,21870
