@@ -48,6 +48,9 @@ late bin quadrant      a1e225c   function checks      n/a      n/a     n/a      
 late bin top           a1e225c   function checks      n/a      n/a     n/a      n/a       n/a    n/a             `late-bin bench <late_bin_bench.rst>`__
 late bin quadrant 2    f7a38ff   SIGNOFF PASS         +0.61    0       +0.083   0         0      0.491           `late bin <late_bin.rst>`__
 late bin top 2         f7a38ff   SIGNOFF FAIL         +0.64    0       +0.040   0         0      0.241           `late bin <late_bin.rst>`__
+release 1.2, first     d22d790   1 step failed        +0.61    0       +0.040   0         0      0.491, 0.241    `release <release.rst>`__
+late bin top 3         d22d790   SIGNOFF PASS         +0.64    0       +0.040   0         0      0.241           `late bin <late_bin.rst>`__
+release 1.2            7423d27   every step passed    +0.61    0       +0.040   0         0      0.491, 0.241    `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the

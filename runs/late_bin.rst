@@ -164,7 +164,7 @@ by side, each with its own ``--out``, and wrote their figures to
 ``runs/signoff.csv``.
 
 ``signoff/quadrant_late_bin.toml`` ended ``SIGNOFF PASS quadrant_late_bin:
-30 passed`` in 973 s (``runs/signoff_quadrant_late_bin.txt``): setup +0.607
+30 passed`` in 973 s: setup +0.607
 ns and hold +0.083 ns, gate-level runs 24 of 24, equivalence of the routed
 netlist with the patched RTL, frozen pins, pin order, outline and placement,
 IR drop 0.05%, DRC and LVS clean, coverage 99.0% of lines and 98.1% of
@@ -186,17 +186,32 @@ levels         ``tdca_quadrant: no run of its own has judged this GDS``
 =============  ==================================================================
 
 The top's run started at the same time as the quadrant's, whose folder was
-still empty. A run of the levels check alone after the quadrant's run had
-ended failed the same way, but by then ``make late-bin`` had streamed the
-quadrant's GDS again at commit 4fa9ba6, and the stream is not byte for byte
-the same (sha256 de3bb21bbd17 judged, 5223673bd4a2 after), so that run does
-not tell the cause. In ``make signoff`` the quadrant's sign-off ends before
-the top's begins, on the same GDS, as in releases 1.0 and 1.1.
+still empty, and sign-off's levels check and the LVS item inside the
+quadrant ask for a passing run of the quadrant's own on the same GDS. A run of
+the levels check alone after the quadrant's run had ended still failed, but
+by then ``make late-bin`` had streamed the quadrant's GDS again at commit
+4fa9ba6, and the stream is not byte for byte the same (sha256 de3bb21bbd17
+judged, 5223673bd4a2 after), so that run did not tell the cause. Without the
+quadrant's run, the top's power counted only its own cells: the record run
+wrote 17.396 mW, which is 130.588 mW less four times the quadrant's 28.298
+mW.
 
 The release run of commit d22d790 (``make signoff SIGNOFF_JOBS=5
-SIGNOFF_LANES=late-bin`` in a clean clone) signs both levels off with the
-release bars, the quadrant before the top; runs/release.rst gives its
-steps once it has ended.
+SIGNOFF_LANES=late-bin`` in a clean clone) signed the quadrant off with the
+release bars (31 checks) before the top. The top then passed levels, LVS
+and placement, and 31 checks in all, and failed only its record: ``power_mw:
+130.59, recorded as 17.396``. In the same clone, ``signoff run
+signoff/tdca_late_bin.toml -j 8 --record`` then ended ``SIGNOFF PASS
+tdca_late_bin: 31 passed`` in about 28 minutes, and commit 7423d27 takes
+its figures, which differ from the first record run's in power alone. Every other step of
+that release run passed; ``runs/release.rst`` lists them.
+
+The release run of commit 7423d27 then passed all 35 steps: the quadrant
+ended ``SIGNOFF PASS quadrant_late_bin: 31 passed`` and the top ``SIGNOFF
+PASS tdca_late_bin: 32 passed`` under the release bars, with the same
+figures as the record runs (setup +0.607 and +0.636 ns, hold +0.083 and
++0.040 ns), and every project check passed (``runs/release.rst``,
+``runs/signoff_quadrant_late_bin.txt``, ``runs/signoff_top_late_bin.txt``).
 
 Flat timing and the spares' open outputs
 ----------------------------------------

@@ -195,5 +195,6 @@ Gate-level simulation
 
 Both configurations name the patched memory model in
 ``build/late_bin/src/tb/models/``. Sign-off's gate-level check on the routed
-late-bin quadrant passed all 24 runs in the record run of commit f7a38ff
-(``runs/signoff_quadrant_late_bin.txt``).
+late-bin quadrant and top passed all 24 runs each in the record runs of
+commit f7a38ff and in the release run of commit 7423d27
+(``runs/signoff_quadrant_late_bin.txt``, ``runs/signoff_top_late_bin.txt``).

@@ -1,6 +1,123 @@
 Rebuild from a clean checkout
 =============================
 
+Release 1.2
+-----------
+
+Release 1.2 runs ``make signoff SIGNOFF_JOBS=5 SIGNOFF_LANES=late-bin``: the
+layouts that the late-hit bin needs (release 1.0's frozen and ECO'd layouts
+and the late-bin ECO), release 1.0's checksum and constraint comparisons,
+then release 1.2's lane alone, with both sign-offs under the release bars
+(``signoff/pending`` holds no row of it), its own checks and its hand-off.
+Release 1.0's and 1.1's sign-offs and the grade's layouts are not part of
+it; a whole ``make signoff`` of all four lanes did not run in this session.
+
+Release run, commit 7423d27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a fresh clone of commit 7423d27 with an empty build folder, the run took
+1 hour 35 minutes and ended with exit 0; 35 of 35 steps passed. Release 1.0's
+four layouts kept their checksums and its written constraints equal commit
+247e7a6's. The late-bin layouts have the DEF checksums 87c689713538
+(quadrant) and 9c9058ec7c99 (top), as in the working build. Both sign-offs
+ended SIGNOFF PASS with ``--release``: the quadrant with 31 checks, the top
+with 32, its record check among them (18 of 18 figures within 2% of
+``runs/signoff.csv``). The hand-off holds 32 files, and its constraint files
+equal commit 247e7a6's. ``.ci/run`` passed in another clean clone of the same
+commit in 20.9 minutes while this run went on.
+
+.. code-block:: text
+
+   synthesis                      PASS     12s  Note: [BASE-009] generated-by: gatesyn 0.19.0 source=058d8684d804 build=rules; sha256: /var/cache/tdca-re
+   quadrant-layout                PASS     96s  make[1]: Nothing to be done for 'quadrant-views'.
+   top-layout                     PASS    100s    > build/tdca/logs/final_picture.log 2>&1
+   eco-layout                     PASS    233s    || { tail -n 20 build/eco/tdca/logs/gds.log; rm -f build/eco/tdca/final.gds; echo "eco tdca: gds failed
+   late-bin-layout                PASS    233s    || { tail -n 20 build/late_bin/tdca/logs/gds.log; rm -f build/late_bin/tdca/final.gds; echo "late bin t
+   release-1.0-layouts            PASS      2s  release_layouts: PASS, release 1.0's layouts are unchanged
+   release-1.0-constraints        PASS      3s  compare_sdc: PASS 6 files equal those of commit 247e7a6
+   signoff-quadrant-late-bin      PASS   1249s  SIGNOFF PASS quadrant_late_bin: 31 passed; not applicable: rebuilt, levels, faults
+   signoff-tdca-late-bin          PASS   1840s  SIGNOFF PASS tdca_late_bin: 32 passed; not applicable: rebuilt, faults
+   banned-cells-quadrant-late-bin PASS      6s  check_banned: PASS, quadrant: no banned cell
+   banned-cells-tdca-late-bin     PASS      8s  check_banned: PASS, tdca: no banned cell
+   changes-quadrant-late-bin      PASS      4s  check_eco_changes: PASS, quadrant: changes 0.08% of 27664 standard cells, no base cell moved, 370 spares
+   changes-tdca-late-bin          PASS     15s  check_eco_changes: PASS, tdca: changes 0.00% of 12815 standard cells, no base cell moved, 514 spares apar
+   spares-quadrant-late-bin       PASS      7s  check_spares: PASS, quadrant: 370 spares in 42 groups, one prefix spare_, none banned, every site within
+   spares-tdca-late-bin           PASS     11s  check_spares: PASS, tdca: 514 spares in 98 groups, one prefix spare_, none banned, every site within 197.
+   equiv-routed-late-bin          PASS     96s  late-bin equiv: PASS, routed quadrant equal to the late-bin RTL in 93 s
+   equiv-base-late-bin            PASS     11s  late_bin_points: PASS, the base differs from the late-bin RTL at 17 points, every one in the late-bin log
+   equiv-routed-case-late-bin     PASS     96s  late-bin equiv: FAIL, routed quadrant
+   gate-bench-tdca-late-bin       PASS     77s  gate_bench: PASS every one of 12 runs
+   find-nets-case-late-bin        PASS      3s  find_nets: FAIL, lane 0: no net and no OR of two nets in the cone carries the sign
+   window-cases-late-bin          PASS      1s  compare_cases: PASS, 10 files equal to the generator's
+   scan-shift-late-bin            PASS     20s  scan shift: passed, 8 chains, lengths 2252, 2257, 2257, 2252, 2253, 2257, 2462, 2466
+   reset-x-late-bin               PASS      2s  reset x: passed on the netlist: 626 samples of cmd_ready, readout_valid, tdc_edge and intensity_out, all
+   edge-paths-quadrant-late-bin   PASS     32s  edge_paths: PASS
+   edge-paths-top-late-bin        PASS    155s  edge_paths: PASS
+   flat-timing-late-bin           PASS   1253s  flat_timing: PASS
+   flat-timing-case-late-bin      PASS     95s  stripped SPEF: 2 passed, 0 failed
+   hold-buffers-quadrant-late-bin PASS     13s  hold_buffers: PASS
+   hold-buffers-tdca-late-bin     PASS      3s  hold_buffers: PASS
+   floorplan-quadrant-late-bin    PASS      4s  check: floorplan check passed
+   channels-top-late-bin          PASS      3s  channels: 3 of 3 channels within 40.00 um
+   current-density-quadrant-late-bin PASS      9s  current_density: quadrant PASS: every segment and via within the DC limit, worst 0.110 of the limit on
+   current-density-tdca-late-bin  PASS      9s  current_density: tdca PASS: every segment and via within the DC limit, worst 0.262 of the limit on VDD Me
+   handoff-late-bin               PASS      5s  handoff: PASS, 32 files in build/late_bin/handoff
+   late-bin-handoff-sdc           PASS      1s  compare_sdc: PASS 6 files equal those of commit 247e7a6
+
+Some detail columns show the last line of a step's log, which for the layout
+steps is a command line. Those steps passed by their exit status, and the
+case steps (``equiv-routed-case``, ``find-nets-case``) by refusing their bad
+input, whose FAIL line they show.
+
+First run, commit d22d790
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a fresh clone of commit d22d790 with an empty build folder, the run took
+1 hour 25 minutes and ended with exit 2: 34 of 35 steps passed. The top's
+sign-off failed only its record, on power (130.59 mW measured, 17.396
+recorded by a run that had not counted the quadrants; runs/late_bin.rst,
+section "Sign-off"). Release 1.0's four layouts kept their checksums, and
+the late-bin layouts had the DEF checksums 87c689713538 and 9c9058ec7c99,
+as in the working build.
+
+.. code-block:: text
+
+   synthesis                      PASS     10s  Note: [BASE-009] generated-by: gatesyn 0.19.0 source=058d8684d804 build=rules; sha256: /var/cache/tdca-re
+   quadrant-layout                PASS     64s  make[1]: Nothing to be done for 'quadrant-views'.
+   top-layout                     PASS     67s    > build/tdca/logs/final_picture.log 2>&1
+   eco-layout                     PASS    169s    || { tail -n 20 build/eco/tdca/logs/gds.log; rm -f build/eco/tdca/final.gds; echo "eco tdca: gds failed
+   late-bin-layout                PASS    245s    || { tail -n 20 build/late_bin/tdca/logs/gds.log; rm -f build/late_bin/tdca/final.gds; echo "late bin t
+   release-1.0-layouts            PASS      1s  release_layouts: PASS, release 1.0's layouts are unchanged
+   release-1.0-constraints        PASS      3s  compare_sdc: PASS 6 files equal those of commit 247e7a6
+   signoff-quadrant-late-bin      PASS   1112s  SIGNOFF PASS quadrant_late_bin: 31 passed; not applicable: rebuilt, levels, faults
+   signoff-tdca-late-bin          FAIL   1790s  SIGNOFF FAIL tdca_late_bin (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+   banned-cells-quadrant-late-bin PASS      6s  check_banned: PASS, quadrant: no banned cell
+   banned-cells-tdca-late-bin     PASS      8s  check_banned: PASS, tdca: no banned cell
+   changes-quadrant-late-bin      PASS      5s  check_eco_changes: PASS, quadrant: changes 0.08% of 27664 standard cells, no base cell moved, 370 spares
+   changes-tdca-late-bin          PASS     15s  check_eco_changes: PASS, tdca: changes 0.00% of 12815 standard cells, no base cell moved, 514 spares apar
+   spares-quadrant-late-bin       PASS      8s  check_spares: PASS, quadrant: 370 spares in 42 groups, one prefix spare_, none banned, every site within
+   spares-tdca-late-bin           PASS     13s  check_spares: PASS, tdca: 514 spares in 98 groups, one prefix spare_, none banned, every site within 197.
+   equiv-routed-late-bin          PASS     84s  late-bin equiv: PASS, routed quadrant equal to the late-bin RTL in 81 s
+   equiv-base-late-bin            PASS     11s  late_bin_points: PASS, the base differs from the late-bin RTL at 17 points, every one in the late-bin log
+   equiv-routed-case-late-bin     PASS     79s  late-bin equiv: FAIL, routed quadrant
+   gate-bench-tdca-late-bin       PASS     59s  gate_bench: PASS every one of 12 runs
+   find-nets-case-late-bin        PASS      4s  find_nets: FAIL, lane 0: no net and no OR of two nets in the cone carries the sign
+   window-cases-late-bin          PASS      2s  compare_cases: PASS, 10 files equal to the generator's
+   scan-shift-late-bin            PASS     22s  scan shift: passed, 8 chains, lengths 2252, 2257, 2257, 2252, 2253, 2257, 2462, 2466
+   reset-x-late-bin               PASS      3s  reset x: passed on the netlist: 626 samples of cmd_ready, readout_valid, tdc_edge and intensity_out, all
+   edge-paths-quadrant-late-bin   PASS     41s  edge_paths: PASS
+   edge-paths-top-late-bin        PASS    141s  edge_paths: PASS
+   flat-timing-late-bin           PASS    949s  flat_timing: PASS
+   flat-timing-case-late-bin      PASS    119s  stripped SPEF: 2 passed, 0 failed
+   hold-buffers-quadrant-late-bin PASS     18s  hold_buffers: PASS
+   hold-buffers-tdca-late-bin     PASS      5s  hold_buffers: PASS
+   floorplan-quadrant-late-bin    PASS     10s  check: floorplan check passed
+   channels-top-late-bin          PASS      3s  channels: 3 of 3 channels within 40.00 um
+   current-density-quadrant-late-bin PASS     11s  current_density: quadrant PASS: every segment and via within the DC limit, worst 0.110 of the limit on
+   current-density-tdca-late-bin  PASS     13s  current_density: tdca PASS: every segment and via within the DC limit, worst 0.262 of the limit on VDD Me
+   handoff-late-bin               PASS     10s  handoff: PASS, 32 files in build/late_bin/handoff
+   late-bin-handoff-sdc           PASS      1s  compare_sdc: PASS 6 files equal those of commit 247e7a6
+
 Release 1.1, commit c302596
 ---------------------------
 

@@ -37,8 +37,8 @@ Release 1.2's quadrant: release 1.0's ECO'd quadrant with the late-hit bin
 patched in by hand (23 cells beside the hit lanes' registers) and 42 spare
 groups. Drawn by `make late-bin-pictures` at commit 1d3f069 from the
 layouts that the flow of commit 4fa9ba6 builds (DEF checksums 87c689713538
-and 9c9058ec7c99, the same in the release run's clean build of commit
-d22d790); the top's picture is
+and 9c9058ec7c99, the same in the release runs' clean builds of commits
+d22d790 and 7423d27); the top's picture is
 [runs/late_bin_top.png](runs/late_bin_top.png).
 
 ## Releases
@@ -79,7 +79,18 @@ mended.
 
 Release 1.2 adds the late-hit bin by functional ECO on release 1.0's ECO'd
 layouts, with spare cells at both levels (below). Releases 1.0 and 1.1 stay
-as they were. Release 1.2 is commit d22d790. `make signoff SIGNOFF_JOBS=5 SIGNOFF_LANES=late-bin` runs in a clean clone of it; until it ends, release 1.2 is not signed off.
+as they were: release 1.0's four layouts keep their DEF checksums and its
+written constraints equal commit 247e7a6's. Release 1.2 is commit 7423d27.
+`make signoff SIGNOFF_JOBS=5 SIGNOFF_LANES=late-bin` in a clean clone of it
+built the layouts from the RTL, applied the kit update and the late-bin ECO,
+found release 1.0's layouts and constraints unchanged, signed off release
+1.2's quadrant and top with the release bars (SIGNOFF PASS, 31 and 32
+checks), ran every project check of release 1.2 and built its hand-off (32
+files). All 35 steps passed in 1 hour 35 minutes. Release 1.0's and 1.1's
+sign-offs were not run again; a whole `make signoff` of all four lanes has not run since the tops
+were put one at a time. A first release run of commit d22d790 failed only
+the top's record, on a power figure that a run without the quadrants had
+written. The record is in [runs/release.rst](runs/release.rst).
 
 ## 110 MHz grade
 
@@ -141,16 +152,17 @@ specification, section "Late-hit bin (release 1.2)", and the runs in
 [runs/late_bin.rst](runs/late_bin.rst) and
 [runs/late_bin_bench.rst](runs/late_bin_bench.rst).
 
-**Sign-off.** In whole runs with `--record` at commit f7a38ff, the quadrant
-ended SIGNOFF PASS (30 checks) and the top passed 28 checks and failed
-placement legality, the quadrant inside its LVS, and levels
-([runs/late_bin.rst](runs/late_bin.rst), section "Sign-off"). The placement
-failure came from the channel rows that the spare stage removed, which stay
-since commit 4fa9ba6. The other two ask for a run of the quadrant's own
-that passed on the same GDS; the top's run had started beside the
-quadrant's. Release 1.2's run of `make signoff` on commit d22d790 signs both off with the release bars; it had not ended when this was written. Figures below are from those
-runs and from the project's own checks on the same layouts
-([runs/signoff_quadrant_late_bin.txt](runs/signoff_quadrant_late_bin.txt)).
+**Release 1.2 is signed off.** Both levels end SIGNOFF PASS with the
+release bars in the release run of commit 7423d27 (quadrant 31 checks, top
+32), after
+whole runs with `--record`, and every project check passes on their layouts
+([runs/late_bin.rst](runs/late_bin.rst),
+[runs/signoff_quadrant_late_bin.txt](runs/signoff_quadrant_late_bin.txt),
+[runs/signoff_top_late_bin.txt](runs/signoff_top_late_bin.txt)). On the way,
+sign-off's placement legality stopped on the top's rows, which the spare
+stage had removed under the channels and now keeps, and flat timing failed
+on the spares' open outputs, which it now counts apart. The figures below
+are those of the release run; they equal those of the record runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -177,7 +189,11 @@ runs and from the project's own checks on the same layouts
 - **Signed off.** The frozen build and the ECO end SIGNOFF PASS at both levels
   under the release bars, and every project check passes on both
   ([runs/release.rst](runs/release.rst)). `signoff/pending` is empty.
-- **Release 1.2, late-hit bin.** Not yet signed off: the quadrant passed sign-off and every project check; the top passed every project check and 28 of 31 sign-off checks before the mend of commit 4fa9ba6, and its release run has not ended. The spares' reach leaves out the top's blocked channels (below).
+- **Release 1.2, late-hit bin.** Both levels end SIGNOFF PASS with the
+  release bars in the release run of commit 7423d27, and every project check
+  passes on its layouts (above). Its plan was reviewed, and the faults found
+  are in the design review with their fixes. The spares' reach leaves out
+  the top's blocked channels (below).
 - **110 MHz grade.** Both levels end SIGNOFF PASS with the release bars in
   the release 1.1 run, and every project check passes on its layouts
   (above). Its plan was reviewed, and the
@@ -202,10 +218,10 @@ runs and from the project's own checks on the same layouts
 - The RTL is frozen at commit c4757c2, and the frozen layout scripts are
   unchanged since commit 69457d9. The ECO is a script on the frozen databases
   (`flow/eco/`) and changes no RTL or test, so it has no patch to apply.
-- `.ci/run` passed in a clean clone of commit d22d790 with an empty HOME
-  in 18.1 minutes, while release 1.2's run of `make signoff` shared the
-  machine (and in a clean clone of commit f7a38ff in 16.1 minutes, beside
-  two sign-offs). It passed for release 1.1 (commit c302596) in 19.6
+- `.ci/run` passed in a clean clone of commit 7423d27 (release 1.2) with an
+  empty HOME in 20.9 minutes, while release 1.2's run of `make signoff`
+  shared the machine (and in clean clones of commit d22d790 in 18.1 minutes
+  and of commit f7a38ff in 16.1 minutes, each beside sign-off runs). It passed for release 1.1 (commit c302596) in 19.6
   minutes.
 - The router's own final report of the frozen top reads -0.016 ns of hold at
   the slow corner, where sign-off reads +0.044 ns. The cause is its nominal
@@ -250,8 +266,8 @@ runs and from the project's own checks on the same layouts
   - The late-bin ECO's own stages time the slow and fast corners only; the
     typical corner is timed by sign-off and the flat timing check.
   - A whole `make signoff` of all four lanes has not run since the tops
-    were put one at a time, so its length is not known; a top's sign-off
-    took about 50 minutes here. Release 1.2's run covered its own lane only, and
+    were put one at a time, so its length is not known; release 1.2's top
+    sign-off took 31 minutes in its release run. Release 1.2's run covered its own lane only, and
     release 1.0's and 1.1's sign-offs were not run again in this session.
     Release 1.0's four layouts and its constraints were found unchanged.
 
