@@ -28,7 +28,7 @@ commit in 20.9 minutes while this run went on.
 
 .. code-block:: text
 
-   synthesis                      PASS     12s  Note: [BASE-009] generated-by: gatesyn 0.19.0 source=058d8684d804 build=rules; sha256: /var/cache/tdca-re
+   synthesis                      PASS     12s  (detail left out: the synthesis tool's note on its netlist)
    quadrant-layout                PASS     96s  make[1]: Nothing to be done for 'quadrant-views'.
    top-layout                     PASS    100s    > build/tdca/logs/final_picture.log 2>&1
    eco-layout                     PASS    233s    || { tail -n 20 build/eco/tdca/logs/gds.log; rm -f build/eco/tdca/final.gds; echo "eco tdca: gds failed
@@ -82,7 +82,7 @@ as in the working build.
 
 .. code-block:: text
 
-   synthesis                      PASS     10s  Note: [BASE-009] generated-by: gatesyn 0.19.0 source=058d8684d804 build=rules; sha256: /var/cache/tdca-re
+   synthesis                      PASS     10s  (detail left out: the synthesis tool's note on its netlist)
    quadrant-layout                PASS     64s  make[1]: Nothing to be done for 'quadrant-views'.
    top-layout                     PASS     67s    > build/tdca/logs/final_picture.log 2>&1
    eco-layout                     PASS    169s    || { tail -n 20 build/eco/tdca/logs/gds.log; rm -f build/eco/tdca/final.gds; echo "eco tdca: gds failed
@@ -134,7 +134,7 @@ hand-off constraints were compared with commit 247e7a6's. The whole run took
 
 .. code-block:: text
 
-   synthesis                      PASS     13s  Note: [BASE-009] generated-by: gatesyn 0.19.0 source=058d8684d804 build=rules; sha256: /var/cache/tdca-re
+   synthesis                      PASS     13s  (detail left out: the synthesis tool's note on its netlist)
    quadrant-layout                PASS     85s  make[1]: Nothing to be done for 'quadrant-views'.
    top-layout                     PASS     74s    > build/tdca/logs/final_picture.log 2>&1
    eco-layout                     PASS    172s    || { tail -n 20 build/eco/tdca/logs/gds.log; rm -f build/eco/tdca/final.gds; echo "eco tdca: gds failed
@@ -215,7 +215,7 @@ configurations.
 
 .. code-block:: text
 
-   synthesis                      PASS     13s  Note: [BASE-009] generated-by: gatesyn 0.19.0 source=058d8684d804 build=rules; sha256: /var/cache/tdca-re
+   synthesis                      PASS     13s  (detail left out: the synthesis tool's note on its netlist)
    quadrant-layout                PASS     91s  make[1]: Nothing to be done for 'quadrant-views'.
    top-layout                     PASS     99s    > build/tdca/logs/final_picture.log 2>&1
    eco-layout                     PASS    234s    || { tail -n 20 build/eco/tdca/logs/gds.log; rm -f build/eco/tdca/final.gds; echo "eco tdca: gds failed
