@@ -21,6 +21,7 @@ include scripts/proofs.mk
 -include flow/top_route.mk
 -include flow/eco.mk
 -include flow/late_bin.mk
+-include flow/metal_eco.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
 include scripts/checks.mk
