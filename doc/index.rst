@@ -13,3 +13,13 @@ keeps a 128-bin histogram of arrival times for each macropixel.
   chip top connects and times.
 * `Design review <design_review.html>`__: the faults found in the plan before
   design work, their fixes and the tests that cover them.
+
+Releases
+--------
+
+* `Release 1.0 <release_1_0.html>`__: the frozen build and the kit-update ECO.
+* `Release 1.1 <release_1_1.html>`__: the 110 MHz speed grade.
+* `Release 1.2 <release_1_2.html>`__: the late-hit bin, by functional ECO with
+  spare cells.
+* `Release 1.3 <release_1_3.html>`__: a metal-only ECO on release 1.2's spares,
+  in progress.
