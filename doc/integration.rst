@@ -417,9 +417,11 @@ Spare cells
 
 ``spares/tdca_quadrant_spares.csv`` and ``spares/tdca_spares.csv`` list every
 spare cell with its group, cell, place (lower-left corner, um) and
-orientation. A quadrant group holds a drive-2 scan flop, an inverter, a
-buffer, two NAND2 and two NOR2 gates. A top group holds an inverter, a buffer,
-a NAND2 and a NOR2 gate, and every eighth one a scan flop as well. Every row
+orientation. A quadrant group holds an inverter, a buffer, two NAND2 and two
+NOR2 gates, and 34 of the 42 groups (``spare_000`` to ``spare_033``) a drive-2
+scan flop as well. A top group holds an inverter, a buffer, a NAND2 and a NOR2
+gate, and 12 of the 98 groups (``spare_000``, ``spare_008`` and so on to
+``spare_088``) a scan flop as well. Every row
 site outside a hard placement blockage lies within 200 um of every cell of a
 group, counted as x plus y. The rows in the top's channels between the
 quadrants lie under hard blockages, take no cell, and are farther.

@@ -1105,12 +1105,14 @@ outputs are left open, and spares are marked dont-touch.
 =========  ==================================================  =========================
 Level      Group                                               Tie cells
 =========  ==================================================  =========================
-quadrant   ``sg13g2_sdfrbpq_2``, ``sg13g2_inv_2``,              two
-           ``sg13g2_buf_2``, two ``sg13g2_nand2_1``, two
-           ``sg13g2_nor2_1``
+quadrant   ``sg13g2_inv_2``, ``sg13g2_buf_2``, two              two
+           ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, and
+           in each group at a chosen place
+           ``sg13g2_sdfrbpq_2``
 top        ``sg13g2_inv_1``, ``sg13g2_buf_1``,                  one, two with the flop
            ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, and in
-           every eighth group ``sg13g2_sdfrbpq_2``
+           every eighth group at a chosen place
+           ``sg13g2_sdfrbpq_2``
 =========  ==================================================  =========================
 
 The top's rows are thin strips (a strip about 245 um high along the north
@@ -1144,7 +1146,9 @@ spares may take 2% of the level's standard-cell area.
 The quadrant gets 42 groups (34 from the places, 8 added), 370 cells and
 0.97% of its standard-cell area; the top gets 98 groups (91 and 7), 514
 cells and 1.88% of its standard-cell area without fill, decap and antenna
-cells. The farthest sites outside the blockages lie 196.7 um and 197.0 um
+cells. The groups added after legalization go where the rows are full and
+hold gates only, so 34 of the quadrant's groups and 12 of the top's have a
+flop. The farthest sites outside the blockages lie 196.7 um and 197.0 um
 from a group (``make late-bin-spares-quadrant``, ``late-bin-spares-tdca``).
 
 Change budget

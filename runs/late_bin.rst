@@ -43,9 +43,10 @@ sign nets                              one net, the complement of the sign
 quadrant patch              7          23 cells added, wires of 27 nets removed and routed
                                        again, no base cell moved; slack +0.452 ns slow setup,
                                        +0.086 ns fast hold
-quadrant spares             4          34 groups placed from the row samples, 8 more where a
-                                       sample was still beyond 195 um; 42 groups, 4,736 um2,
-                                       0.97% of 486,644 um2 of standard cells
+quadrant spares             4          34 groups with a flop placed from the row samples, 8
+                                       more of gates only where a sample was still beyond 195
+                                       um; 42 groups, 4,736 um2, 0.97% of 486,644 um2 of
+                                       standard cells
 quadrant func, shift, bist  4, 3, 5    no report calls for a repair: func +0.453 / +0.086 ns,
                                        shift +0.824 / +0.086 ns, bist +0.453 / +0.086 ns (slow
                                        setup / fast hold); no slew, capacitance or fanout miss
@@ -95,7 +96,8 @@ to the farthest cell of its nearest group, in x plus y.
 ========================  =====================  =====================
 Figure                    Quadrant               Top
 ========================  =====================  =====================
-groups                    42, each with a flop   98, 12 with a flop
+groups                    42                     98
+groups with a flop        34                     12
 spare cells               370                    514
 name prefix               ``spare_``             ``spare_``
 banned cells              none                   none
@@ -108,6 +110,20 @@ The flow's figure for the top is 1.80%, against all of the top's
 non-filler cells (236,315 um2). The check divides by the standard cells
 alone, leaving out fill, decap and antenna cells (225,771 um2), and reads
 1.88%. Both are under 2%; the quadrant reads 0.97% either way.
+
+Not every quadrant group has a flop, as an earlier version of this table
+said. The flop counts come from the final DEFs (sha256 87c689713538 and
+9c9058ec7c99): the components whose names begin with ``spare_`` were grouped
+by the index in their names (``spare_NNN``), and a group counts as having a
+flop when it holds a ``sg13g2_sdfrbpq_2``. This was done twice, by reading
+the COMPONENTS section directly and by grouping the rows that
+``scripts/spare_list.py`` writes, with the same result. In the quadrant,
+groups 000 to 033, which come from the row samples, hold one flop each, and
+the 8 groups 034 to 041 that the flow added where a sample was still out of
+reach hold gates only. At the top, every eighth of the 91 groups from the
+row samples holds a flop (000, 008 and so on to 088), and the 7 groups added
+after them hold none. This is how the spare stage builds them, since a group
+added late goes where the rows are full and takes no flop.
 
 The check leaves out the 75,229 sites under the top's 7 hard placement
 blockages, of its 831,922 sites in 1,087 rows. These are the channels
