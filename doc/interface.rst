@@ -118,6 +118,20 @@ with ``DEAD_TIME``. The counter counts down by one in each later cycle. The
 pixel can request again in the first cycle in which it is unarmed and its
 counter is zero, so with ``DEAD_TIME`` = 0 that is the cycle after collection.
 
+Dead time (release 1.3). A pixel collected in cycle t can be granted again
+from cycle t + ``DEAD_TIME`` + 1. Release 1.3 resets ``DEAD_TIME`` to 6, where
+releases 1.0 to 1.2 reset it to 4, so a pixel waits two cycles longer until
+you write the register. A written value behaves as in the earlier releases.
+
+===============================================  =========================
+``DEAD_TIME``                                    Earliest grant
+===============================================  =========================
+not written since reset, release 1.3             cycle t + 7
+not written since reset, releases 1.0 to 1.2     cycle t + 5
+4 written, every release                         cycle t + 5
+6 written, every release                         cycle t + 7
+===============================================  =========================
+
 Histogram. For a hit of pixel p with code c:
 
 * corrected = c - ``OFFSET[p]``, as a signed value
@@ -222,7 +236,7 @@ Address        Name          Bits     Reset   Function
 0x41           ENABLE_HI     [31:0]   0       enable bits of pixels 32 to 63
 0x42           ARM_TIMEOUT   [9:0]    64      cycles that the gate enable stays high at most; 0 acts as 1
 0x43           GUARD         [3:0]    5       guard cycles after a timeout; values below 5 act as 5
-0x44           DEAD_TIME     [7:0]    4       cycles a pixel waits after a hit
+0x44           DEAD_TIME     [7:0]    6       cycles a pixel waits after a hit. The reset value is 6 from release 1.3 and 4 in releases 1.0 to 1.2
 0x45           WINDOW_START  [13:0]   0       code at the start of bin 0
 0x46           BIN_SHIFT     [2:0]    0       a bin is 2^BIN_SHIFT code LSB wide
 0x47           CONTROL       [0]      0       1: clear-on-read
@@ -288,7 +302,9 @@ status 0   [34]          a readout was cut short by a ``clk_fmt`` reset
 status 0   [35]          a BIST was refused
 status 0   [36]          BIST is running
 status 0   [37]          BIST has finished, and status 1 holds its result
-status 0   [63:38]       0
+status 0   [47:38]       0
+status 0   [55:48]       ``REVISION``, release 1.3: 0x13, the release's major and minor number in one nibble each. Releases 1.0 to 1.2 read 0
+status 0   [63:56]       0
 status 1   [4q+b]        BIST failed on bank b of quadrant q
 status 1   [16]          BIST failed on readout FIFO memory 0 (``readout_data[31:0]``)
 status 1   [17]          BIST failed on readout FIFO memory 1 (``readout_data[63:32]``)
@@ -296,9 +312,10 @@ status 1   [63:18]       0
 status 2   [16q+15:16q]  dropped codes of quadrant q since reset, saturating at 65535
 =========  ============  ===========================================================
 
-The flags in bits [8q+2] and [35:32] are sticky. Each is set by its event and
-cleared when the status frame that reports it is written into the readout
-FIFO. An event in the same cycle as that write is kept for the next frame.
+Every bit of the status frame other than ``REVISION`` is the same in all
+releases. The flags in bits [8q+2] and [35:32] are sticky. Each is set by its
+event and cleared when the status frame that reports it is written into the
+readout FIFO. An event in the same cycle as that write is kept for the next frame.
 
 BIST
 ----
