@@ -1191,3 +1191,186 @@ finish         fill, a routing and antenna check, the final database and views
 
 The top takes the new quadrant's LEF and timing views at every stage, and the
 GDS merge takes its GDS.
+
+
+Metal-only ECO (release 1.3)
+----------------------------
+
+Release 1.3 makes two small function changes in metal alone, on release 1.2's
+routed quadrant and top as ``make late-bin`` builds them (DEF sha256
+87c689713538 and 9c9058ec7c99). Every base mask below Metal1 is kept: no cell
+is added, removed, resized or moved at either level, fill and tie cells
+included, and the grid layers are not touched. The work uses the spare cells
+that release 1.2 placed.
+
+==============  ======================  ======================  =============
+Where           Field                   Release 1.3             Before
+==============  ======================  ======================  =============
+register 0x44   ``DEAD_TIME`` [7:0]     reset value 6           reset value 4
+status word 0   ``REVISION`` [55:48]    0x13                    0
+==============  ======================  ======================  =============
+
+The RTL, bench and model changes are patches in ``eco/metal_eco/``, applied
+after the late-bin patches to a copy in ``build/metal_eco/src``, which the
+design files ``designs/quadrant_metal_eco.json`` and
+``designs/tdca_metal_eco.json`` point at. ``make metal-eco-synth``
+synthesizes the patched RTL as the reference of sign-off's equivalence check.
+Releases 1.0 to 1.2 keep building and signing off unchanged.
+
+Changed logic
+~~~~~~~~~~~~~
+
+``DEAD_TIME`` is stored as its difference from the reset value, so that its
+flops reset to zero. A reset value of 6 in place of 4 flips bit 1 of that
+constant: the register stores the complement of bit 1, and every reader of
+the stored bit but its own hold path and the scan chain takes the opposite
+polarity.
+
+In the routed quadrant, synthesis built the load of
+``u_config.dead_time_stored[1]`` as an AND-OR-invert gate (``_30904_``) that
+takes the register's complement from an inverter (``_30857_``, net
+``_12703_``) and the complement of ``cfg_data[1]`` (net ``net1241``). The
+stored bit drives that inverter, the scan input of the next flop, and the
+root inverter of the tree that carries the bit to the pixels; the complement
+drives the hold input and two gates of the pixel logic. The change therefore
+needs one spare:
+
+- A spare inverter comes between ``net1241`` and the payload input of the
+  AND-OR-invert, so that a write stores the complement of bit 1.
+- The pixel-side loads swap nets: the tree's root inverter moves from the
+  stored bit to the complement, and the two gates on the complement move to
+  the stored bit. The existing inverter thus gives the pixels the old
+  polarity, and no second spare is needed.
+- The hold input stays on the complement and the scan chain on the register's
+  output, so the register holds its value and the chain's flops and order
+  are unchanged.
+
+``REVISION`` is 0x13, so bits 48, 49 and 52 of status word 0 rise. In the
+routed top, ``u_readout_merge.fifo_data`` is loaded with status word 0 in the
+cycle in which ``status_written`` clears the eight sticky flags. The netlist
+carries that cycle as its complement, ``keep`` (net ``_01523_``, from a NAND
+of ``status_index[0]`` and the rest of the decode), through a buffer tree of
+four nets. Each of the three register inputs becomes
+
+.. code-block:: text
+
+   D = NAND(NOT D_old, keep)      = D_old OR status_written
+
+with a spare inverter and a spare NAND from one group, so that the inverted
+value stays within the group.
+
+The scripts find every net by its function, never by a netlist name:
+``flow/metal_eco/quadrant_edit.tcl`` takes the register by its kept name,
+checks that its load gate is an AND-OR-invert fed by an inverter of the
+register and by ``cfg_data[1]`` through an odd number of inverters, and
+stops otherwise. ``flow/metal_eco/top_edit.tcl`` takes the one buffer tree
+that reaches the next-state logic of all eight sticky flags, and checks its
+polarity at ``unknown_flag``, whose next state ANDs it with the flag.
+
+Spares and loads
+~~~~~~~~~~~~~~~~
+
+A spare is free while its output drives nothing. The scripts take the
+nearest free spare of the wanted cell, counted as x plus y between cell
+centres, and take it off its tie cell before it is wired, so that no used
+input stays tied. At the top both cells of a bit come from the nearest group
+that holds both. The spares are marked dont-touch again once wired.
+
+=========  =========================  ================================  ========
+Level      Spare                      Function                          Distance
+=========  =========================  ================================  ========
+quadrant   ``spare_008_inv_2_0``      ``DEAD_TIME`` payload inverter    127.0 um
+top        ``spare_058_inv_1_0``,     bit 48: inverter, NAND            171.5 um,
+           ``spare_058_nand2_1_0``                                      177.1 um
+top        ``spare_006_inv_1_0``,     bit 49: inverter, NAND            183.3 um,
+           ``spare_006_nand2_1_0``                                      177.8 um
+top        ``spare_077_inv_1_0``,     bit 52: inverter, NAND            168.6 um,
+           ``spare_077_nand2_1_0``                                      163.1 um
+=========  =========================  ================================  ========
+
+The distance is to the register that the spare serves (the AND-OR-invert in
+the quadrant). The kit's fanout limit is eight loads a net. The edit counts
+the loads of every net that it joins and stops at more than eight:
+
+=========  =====================================  ======  =====
+Level      Net                                    Before  After
+=========  =====================================  ======  =====
+quadrant   stored bit 1                           3       4
+quadrant   its complement ``_12703_``             3       2
+quadrant   payload ``net1241``                    3       3
+top        ``keep`` tree: ``_01523_``             4       4
+top        ``_01537_``                            2       3
+top        ``net3291``                            5       6
+top        ``_01538_``                            6       7
+top        each old ``D`` net                     1       1
+=========  =====================================  ======  =====
+
+The eight sticky flags are reached through a tree whose nets drive at most
+six loads, so each NAND takes the tree net with a free load nearest to it and
+no spare buffer is needed. Had every net of the tree been full, a spare
+buffer would have taken part of a net's loads.
+
+Routing
+~~~~~~~
+
+Only the changed nets are routed again: the nets whose connections change
+(the new nets, the nets that gain or lose a pin, and the tie nets that lose a
+spare input), five in the quadrant and fifteen at the top. Their wires are
+removed, the global router routes them incrementally, and the detailed router
+starts from the routed layout. With no rule violation in its first pass, it
+rips up nothing else, so every other net keeps its wiring, clock nets
+included. ``scripts/compare_wiring.py`` checks this against the base DEF, net
+by net, and fails on any unchanged net whose wiring differs. There is no
+antenna diode: a violation would be mended by moving the net to a higher
+layer, and the finish stage stops on one.
+
+The quadrant's pins and abstract are unchanged (its LEF is the same file), so
+the top is edited and routed on release 1.2's database and timed with the new
+quadrant's timing views. The quadrant's clock latency in those views is
+compared with release 1.2's at every corner before the top is timed.
+
+Masks and figures
+~~~~~~~~~~~~~~~~~
+
+``scripts/mask_layers.py`` compares each level's GDS with release 1.2's layer
+by layer, by geometry, and lists the layers that differ. It fails if a layer
+below Metal1 differs, or a grid layer (TopVia1 and TopMetal1 in the
+quadrant, TopVia2 and TopMetal2 at the top). The top's list includes the
+quadrant's changes, since its GDS holds the quadrant's.
+
+=====================  ============================================================
+Figure                 How it is counted
+=====================  ============================================================
+base layers            sign-off's ``[frozen]`` table from the base DEF: base layers,
+                       pins, pin order, outline and the grid layers, with goals of 0
+                       on added, removed, resized and moved cells
+masks                  the mask list above
+unchanged wiring       the wiring comparison, and the finish stage's cell check
+clock latency          the quadrant views' clock-tree tables against release 1.2's,
+                       at most 5 ps of change
+timing                 sign-off at each level, and the flat timing script
+spares                 the used-spare list of each edit, with distances; the reach
+                       of the free spares per cell at each level
+scan                   the chain trace and shift simulation of release 1.2
+=====================  ============================================================
+
+Sign-off uses ``signoff/quadrant_metal_eco.toml`` and
+``signoff/tdca_metal_eco.toml``, with the locked 100 MHz limits and the
+updated rules at every corner.
+
+ECO stages
+~~~~~~~~~~
+
+=============  ===================================================================
+Stage          What it does
+=============  ===================================================================
+edit           finds the nets, takes the spares off their ties and rewires them;
+               lists the changed nets and the used spares, and stops if any cell
+               changed
+route          removes the changed nets' wires and routes them again
+func, shift,   times each mode on the updated parasitics at the slow and fast
+bist           corners; a call for repair stops the flow
+finish         placement check, the router's rule check, sign-off's antenna check,
+               banned cells, no used spare input on a tie; the final database
+views, GDS     as release 1.2
+=============  ===================================================================
