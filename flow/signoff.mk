@@ -3,7 +3,7 @@
 SIGNOFF_RESULTS ?= $(BUILD)/signoff
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LANES ?= frozen eco grade late-bin
+SIGNOFF_LANES ?= frozen eco grade late-bin metal-eco
 # One top sign-off at a time, by a lock in the log folder
 TOP_SIGNOFF_RUN = flock $(SIGNOFF_LOGS)/top.lock signoff run
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -62,10 +62,20 @@ GRADE_CHECK_VARS = SCAN_QUADRANT_DEF=$(GRADE_BUILD)/quadrant/final.def SCAN_TOP_
 # The late-bin ECO of release 1.2 takes the release bars only while the pending list holds no row of it
 LATE_BIN_RELEASE = $(if $(shell grep -E '^(quadrant_late_bin|tdca_late_bin)' signoff/pending),,$(SIGNOFF_RELEASE))
 
+# The metal-only ECO of release 1.3 takes the release bars only while the pending list holds no row of it
+METAL_ECO_RELEASE = $(if $(shell grep -E '^(quadrant_metal_eco|tdca_metal_eco)' signoff/pending),,$(SIGNOFF_RELEASE))
+
 # Release 1.0's four layouts, by the first 12 hex digits of each DEF's SHA-256 in a clean build of commit 247e7a6
 RELEASE_LAYOUTS_ROOT ?= $(BUILD)
 RELEASE_LAYOUTS ?= quadrant/final.def:e8a6bdb386ff tdca/final.def:27663430aa6f \
   eco/quadrant/final.def:531e15e40381 eco/tdca/final.def:299f7b73c28f
+
+# Release 1.1's grade and release 1.2's late-bin layouts, the same way; release
+# 1.1's come from a clean build of commit 995d44a, whose flow for the grade is
+# that of release 1.1's commit c302596
+RELEASE_NAME ?= 1.0
+GRADE_LAYOUTS ?= grade_110/quadrant/final.def:0fbb8fcd8f8d grade_110/tdca/final.def:735e5b0cb8f6
+LATE_BIN_LAYOUTS ?= late_bin/quadrant/final.def:87c689713538 late_bin/tdca/final.def:9c9058ec7c99
 
 .PHONY: release-layouts-check release-layouts-case
 release-layouts-check:
@@ -74,11 +84,11 @@ release-layouts-check:
 	  file=$(RELEASE_LAYOUTS_ROOT)/$${pair%%:*}; want=$${pair#*:}; \
 	  if [ ! -s $$file ]; then echo "release_layouts: no $$file"; failed=1; continue; fi; \
 	  got=$$(sha256sum $$file | cut -c1-12); \
-	  if [ "$$got" = "$$want" ]; then echo "release_layouts: $$file $$got equals release 1.0"; \
-	  else echo "release_layouts: $$file $$got DIFFERS from release 1.0's $$want"; failed=1; fi; \
+	  if [ "$$got" = "$$want" ]; then echo "release_layouts: $$file $$got equals release $(RELEASE_NAME)"; \
+	  else echo "release_layouts: $$file $$got DIFFERS from release $(RELEASE_NAME)'s $$want"; failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "release_layouts: FAIL"; exit 1; fi; \
-	echo "release_layouts: PASS, release 1.0's layouts are unchanged"
+	echo "release_layouts: PASS, release $(RELEASE_NAME)'s layouts are unchanged"
 
 # Show the comparison failing on a layout with one line changed
 release-layouts-case:
@@ -98,7 +108,8 @@ release-layouts-case:
 # a gap, took 27 GB and 76 minutes in its rule check; the final one took the
 # machine to 10.5 GB. Four at once could pass 48 GB.
 # SIGNOFF_LANES chooses the lanes: frozen (release 1.0's frozen build), eco
-# (its ECO), grade (release 1.1's 110 MHz grade) and late-bin (release 1.2).
+# (its ECO), grade (release 1.1's 110 MHz grade), late-bin (release 1.2) and
+# metal-eco (release 1.3).
 # The layouts that a lane needs are built first in any case, and release 1.0's
 # checksum and constraint comparisons always run.
 # The bench of release 1.0's ECO'd top reads the ECO lane's sign-off netlist,
@@ -123,15 +134,22 @@ signoff:
 	}; \
 	lane() { case " $(SIGNOFF_LANES) " in *" $$1 "*) return 0;; *) return 1;; esac; }; \
 	for name in $(SIGNOFF_LANES); do \
-	  case $$name in frozen|eco|grade|late-bin) ;; *) echo "signoff: no lane $$name"; exit 1;; esac; \
+	  case $$name in frozen|eco|grade|late-bin|metal-eco) ;; *) echo "signoff: no lane $$name"; exit 1;; esac; \
 	done; \
 	lanes=""; \
 	step synthesis $(SIGNOFF_MAKE) synth; \
 	step quadrant-layout $(SIGNOFF_MAKE) quadrant-final quadrant-views; \
 	step top-layout $(SIGNOFF_MAKE) top-final; \
 	step eco-layout $(SIGNOFF_MAKE) eco; \
-	if lane grade; then step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; fi; \
-	if lane late-bin; then step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin; fi; \
+	if lane grade; then \
+	  step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; \
+	  step release-1.1-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(GRADE_LAYOUTS)" RELEASE_NAME=1.1; \
+	fi; \
+	if lane late-bin || lane metal-eco; then step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin; fi; \
+	if lane metal-eco; then \
+	  step release-1.2-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(LATE_BIN_LAYOUTS)" RELEASE_NAME=1.2; \
+	  step metal-eco-layout $(SIGNOFF_MAKE) metal-eco-sources metal-eco-synth metal-eco; \
+	fi; \
 	step release-1.0-layouts $(SIGNOFF_MAKE) release-layouts-check; \
 	step release-1.0-constraints $(SIGNOFF_MAKE) sdc-release-check; \
 	if lane frozen; then ( \
@@ -216,6 +234,42 @@ signoff:
 	step current-density-quadrant-late-bin $(SIGNOFF_MAKE) late-bin-current-density-quadrant; \
 	step current-density-tdca-late-bin $(SIGNOFF_MAKE) late-bin-current-density-tdca; \
 	) & lanes="$$lanes $$!"; fi; \
+	if lane metal-eco; then ( \
+	step signoff-quadrant-metal-eco signoff run signoff/quadrant_metal_eco.toml $(METAL_ECO_RELEASE) -j $(SIGNOFF_JOBS) \
+	  --out $(METAL_ECO_SIGNOFF_RESULTS)/quadrant; \
+	step signoff-tdca-metal-eco $(TOP_SIGNOFF_RUN) signoff/tdca_metal_eco.toml $(METAL_ECO_RELEASE) -j $(SIGNOFF_JOBS) \
+	  --out $(METAL_ECO_SIGNOFF_RESULTS)/tdca; \
+	step wiring-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-wiring-quadrant; \
+	step wiring-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-wiring-tdca; \
+	step wiring-case-metal-eco $(SIGNOFF_MAKE) metal-eco-wiring-case; \
+	step masks-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-masks-quadrant; \
+	step masks-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-masks-tdca; \
+	step masks-case-metal-eco $(SIGNOFF_MAKE) metal-eco-masks-case; \
+	step clock-latency-metal-eco $(SIGNOFF_MAKE) metal-eco-clock-latency; \
+	step clock-latency-case-metal-eco $(SIGNOFF_MAKE) metal-eco-latency-case; \
+	step spares-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-spares-quadrant; \
+	step spares-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-spares-tdca; \
+	step banned-cells-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-banned-cells-quadrant; \
+	step banned-cells-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-banned-cells-tdca; \
+	step equiv-base-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-equiv-base-quadrant; \
+	step equiv-base-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-equiv-base-tdca; \
+	step equiv-case-metal-eco $(SIGNOFF_MAKE) metal-eco-equiv-case; \
+	step bench-old-rtl-metal-eco $(SIGNOFF_MAKE) metal-eco-bench-old-rtl; \
+	step mutants-changed-metal-eco $(SIGNOFF_MAKE) metal-eco-mutants-changed; \
+	step gate-bench-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-gate-bench-tdca; \
+	step scan-chains-metal-eco $(SIGNOFF_MAKE) metal-eco-scan-chains; \
+	step scan-case-metal-eco $(SIGNOFF_MAKE) metal-eco-scan-case; \
+	step reset-x-metal-eco $(SIGNOFF_MAKE) metal-eco-reset-x-netlist; \
+	step edge-paths-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-edge-paths-quadrant; \
+	step edge-paths-top-metal-eco $(SIGNOFF_MAKE) metal-eco-edge-paths-top; \
+	step flat-timing-metal-eco $(SIGNOFF_MAKE) metal-eco-flat-timing; \
+	step hold-buffers-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-hold-buffers-quadrant; \
+	step hold-buffers-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-hold-buffers-tdca; \
+	step floorplan-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-floorplan-final-quadrant; \
+	step channels-top-metal-eco $(SIGNOFF_MAKE) metal-eco-channels-final-top; \
+	step current-density-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-current-density-quadrant; \
+	step current-density-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-current-density-tdca; \
+	) & lanes="$$lanes $$!"; fi; \
 	wait $$lanes; \
 	if lane eco; then \
 	  step gate-bench-tdca-eco $(SIGNOFF_MAKE) eco-gate-bench-tdca; \
@@ -226,6 +280,11 @@ signoff:
 	if lane late-bin; then \
 	  step handoff-late-bin $(SIGNOFF_MAKE) handoff-late-bin; \
 	  step late-bin-handoff-sdc $(SIGNOFF_MAKE) late-bin-handoff-sdc-check; \
+	fi; \
+	if lane metal-eco; then \
+	  step handoff-metal-eco $(SIGNOFF_MAKE) handoff-metal-eco; \
+	  step metal-eco-handoff-sdc $(SIGNOFF_MAKE) metal-eco-handoff-sdc-check; \
+	  step metal-eco-handoff-pin-order $(SIGNOFF_MAKE) metal-eco-handoff-pin-order-check; \
 	fi; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \

@@ -176,6 +176,49 @@ def sweep_row(sites, points):
     return best
 
 
+def measure_reach(rows, blockages, members, site, dbu, limit):
+    """Return (sites, blocked sites, (farthest, (x, y)), sites beyond limit, rows beyond limit) for groups of cell centres."""
+    sites = 0
+    blocked_sites = 0
+    worst = (-1.0, (0.0, 0.0))
+    far_sites = 0
+    far_rows = []
+    for x, y, count, step in rows:
+        if count == 0:
+            continue
+        if count > 1 and step == 0:
+            raise SpareError(f"a row at y {y / dbu:.2f} um has no STEP")
+        row_y = y / dbu + site[1] / 2
+        centres = [(x + (index + 0.5) * (step or site[0] * dbu)) / dbu for index in range(count)]
+        reach = []
+        for cells in members:
+            left = max(abs(y_cell - row_y) - x_cell for x_cell, y_cell in cells)
+            right = max(abs(y_cell - row_y) + x_cell for x_cell, y_cell in cells)
+            reach.append(((right - left) / 2, (right + left) / 2))
+        reach.sort()
+        best = sweep_row(centres, reach)
+        row_centre = y + round(site[1] * dbu / 2)
+        covers = [(box[0], box[2]) for box in blockages if box[1] <= row_centre < box[3]]
+        if covers:
+            kept = [index for index, centre in enumerate(centres)
+                    if not any(left <= centre * dbu < right for left, right in covers)]
+            blocked_sites += count - len(kept)
+            if not kept:
+                continue
+            centres = [centres[index] for index in kept]
+            best = [best[index] for index in kept]
+        worst_index = max(range(len(best)), key=best.__getitem__)
+        distance, site_x = best[worst_index], centres[worst_index]
+        sites += len(best)
+        over = sum(1 for value in best if value > limit + 1e-6)
+        if over:
+            far_sites += over
+            far_rows.append((distance, site_x, row_y, over))
+        if distance > worst[0]:
+            worst = (distance, (site_x, row_y))
+    return sites, blocked_sites, worst, far_sites, far_rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the level's DEF")
@@ -188,6 +231,8 @@ def main():
     parser.add_argument("--area-limit", type=float, default=2.0,
                         help="largest spare area in percent of the level's standard-cell area")
     parser.add_argument("--show", type=int, default=5, help="names printed for each fault")
+    parser.add_argument("--free-reach", action="store_true",
+                        help="also report, for each master, how far any site lies from a free spare of it")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2"))
@@ -313,46 +358,13 @@ def main():
     # group's own v and h, so a sweep along the row finds the nearest group. Sites
     # under a hard placement blockage, such as the top's channels, take no cell and
     # are left out.
-    sites = 0
-    blocked_sites = 0
-    worst = (-1.0, (0.0, 0.0))
-    far_sites = 0
-    far_rows = []
     if groups:
-        for x, y, count, step in rows:
-            if count == 0:
-                continue
-            if count > 1 and step == 0:
-                print(f"check_spares: FAIL, a row at y {y / dbu:.2f} um has no STEP")
-                return 1
-            row_y = y / dbu + site[1] / 2
-            centres = [(x + (index + 0.5) * (step or site[0] * dbu)) / dbu for index in range(count)]
-            reach = []
-            for cells in members:
-                left = max(abs(y_cell - row_y) - x_cell for x_cell, y_cell in cells)
-                right = max(abs(y_cell - row_y) + x_cell for x_cell, y_cell in cells)
-                reach.append(((right - left) / 2, (right + left) / 2))
-            reach.sort()
-            best = sweep_row(centres, reach)
-            row_centre = y + round(site[1] * dbu / 2)
-            covers = [(box[0], box[2]) for box in blockages if box[1] <= row_centre < box[3]]
-            if covers:
-                kept = [index for index, centre in enumerate(centres)
-                        if not any(left <= centre * dbu < right for left, right in covers)]
-                blocked_sites += count - len(kept)
-                if not kept:
-                    continue
-                centres = [centres[index] for index in kept]
-                best = [best[index] for index in kept]
-            worst_index = max(range(len(best)), key=best.__getitem__)
-            distance, site_x = best[worst_index], centres[worst_index]
-            sites += len(best)
-            over = sum(1 for value in best if value > args.reach + 1e-6)
-            if over:
-                far_sites += over
-                far_rows.append((distance, site_x, row_y, over))
-            if distance > worst[0]:
-                worst = (distance, (site_x, row_y))
+        try:
+            sites, blocked_sites, worst, far_sites, far_rows = measure_reach(rows, blockages, members, site, dbu,
+                                                                             args.reach)
+        except SpareError as error:
+            print(f"check_spares: FAIL, {error}")
+            return 1
         progress(f"{blocked_sites} sites under {len(blockages)} hard placement blockages left out")
         progress(f"{sites} sites in {len(rows)} rows, farthest {worst[0]:.1f} um (Manhattan) from every cell of "
                  f"its nearest group, at ({worst[1][0]:.1f}, {worst[1][1]:.1f}) um, reach {args.reach:g} um")
@@ -364,6 +376,28 @@ def main():
                             f"farthest {worst[0]:.1f} um")
     else:
         failures.append(f"no spare group named {args.prefix}GROUP_CELL")
+
+    # Report the reach of the spares still free, master by master
+    # A spare is used once an output drives a net; tie cells are the groups' own.
+    # Each free cell counts alone, since a later fix takes cells from several groups.
+    if args.free_reach and groups:
+        used = sorted(name for name, entry in spares.items() if not entry[0].startswith("sg13g2_tie")
+                      and any((name, pin) in connected for pin in masters[entry[0]][3]))
+        progress(f"{len(used)} spares used: {', '.join(used) if used else 'none'}")
+        free = defaultdict(list)
+        for name, (master, point, _) in spares.items():
+            if name in used or master.startswith("sg13g2_tie"):
+                continue
+            width, height = masters[master][:2]
+            free[master].append([(point[0] / dbu + width / 2, point[1] / dbu + height / 2)])
+        for master in sorted(free):
+            try:
+                _, _, farthest, beyond, _ = measure_reach(rows, blockages, free[master], site, dbu, args.reach)
+            except SpareError as error:
+                print(f"check_spares: FAIL, {error}")
+                return 1
+            progress(f"free {master}: {len(free[master])} cells, farthest site {farthest[0]:.1f} um away at "
+                     f"({farthest[1][0]:.1f}, {farthest[1][1]:.1f}) um, {beyond} sites beyond {args.reach:g} um")
 
     # Weigh the spare area against the rest of the standard cells
     spare_area = sum(entry[2] for entry in spares.values())

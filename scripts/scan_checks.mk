@@ -21,16 +21,20 @@ SCAN_ON_CHAIN ?=
 
 scan-shift: scan-shift-quadrant scan-shift-tdca
 
+# Write each level's chains, or compare them with an earlier layout's, when a folder is given
+scan_chain_options = $(if $(SCAN_CHAINS_OUT),--chains-out $(SCAN_CHAINS_OUT)/$(1)_chains.txt) \
+  $(if $(SCAN_SAME_CHAINS),--same-chains $(SCAN_SAME_CHAINS)/$(1)_chains.txt)
+
 scan-shift-quadrant:
 	python3 scripts/scan_shift.py --def $(SCAN_QUADRANT_DEF) --top tdca_quadrant \
 	  --segment-order own --work $(SCAN_WORK)/quadrant $(SCAN_SPARE_OPTION) \
-	  $(addprefix --on-chain ,$(SCAN_ON_CHAIN))
+	  $(addprefix --on-chain ,$(SCAN_ON_CHAIN)) $(call scan_chain_options,quadrant)
 
 scan-shift-tdca: scan-shift-quadrant
 	python3 scripts/scan_shift.py --def $(SCAN_TOP_DEF) --lef $(SCAN_QUADRANT_LEF) \
 	  --netlist $(SCAN_WORK)/quadrant/tdca_quadrant_scan.v --top tdca --late clk_fmt=5 \
 	  --segment-order u_quadrant0,u_quadrant1,u_quadrant2,u_quadrant3,own --work $(SCAN_WORK)/tdca $(SCAN_SPARE_OPTION) \
-	  $(addprefix --on-chain ,$(SCAN_ON_CHAIN))
+	  $(addprefix --on-chain ,$(SCAN_ON_CHAIN)) $(call scan_chain_options,tdca)
 
 # Control outputs known after reset, on the RTL and on the synthesis netlists
 reset-x: reset-x-rtl reset-x-netlist

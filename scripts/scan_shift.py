@@ -454,6 +454,8 @@ def main():
                         help="register that must be on a chain, at this level or in every block")
     parser.add_argument("--spare-prefix",
                         help="leave out the scan flops on no chain whose instance name begins with this")
+    parser.add_argument("--chains-out", help="file to write each chain's flops to, in shift order")
+    parser.add_argument("--same-chains", help="such a file of an earlier layout, whose chains must be the same")
     args = parser.parse_args()
     late = {}
     for item in args.late:
@@ -493,6 +495,23 @@ def main():
                 say(TAG, f"{name} is flop {position} of {len(found[chain].flops)} on chain {chain}")
             if not places:
                 faults.append(f"{wanted} is on no chain")
+        # Write the chains, and compare them with an earlier layout's, flop by flop
+        listing = "".join(f"{chain} {position} {name}\n" for chain, path in sorted(found.items())
+                          for position, name in enumerate(path.flops))
+        if args.chains_out:
+            Path(args.chains_out).write_text(listing)
+            say(TAG, f"chains written to {args.chains_out}")
+        if args.same_chains:
+            earlier = Path(args.same_chains).read_text().splitlines()
+            now = listing.splitlines()
+            if earlier == now:
+                say(TAG, f"the same {len(found)} chains, flops and order as {args.same_chains}")
+            else:
+                first = next((index for index, (a, b) in enumerate(zip(earlier, now)) if a != b),
+                             min(len(earlier), len(now)))
+                faults.append(f"chains differ from {args.same_chains} at line {first + 1}: "
+                              f"'{earlier[first] if first < len(earlier) else 'end'}' before, "
+                              f"'{now[first] if first < len(now) else 'end'}' now")
         bound = max([len(path.flops) for path in found.values()] + [0])
         if len(found) < args.chains:
             bound = len(flops)

@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="tab-separated list of the spares that a fix used, with their purpose")
     arguments = parser.parse_args()
 
     text = open(arguments.def_file).read()
@@ -34,9 +35,35 @@ def main():
     if not rows:
         print(f"spare_list: FAIL, no placed cell named {arguments.prefix}* in {arguments.def_file}")
         sys.exit(1)
+    header = ["instance", "group", "cell", "x_um", "y_um", "orientation"]
+
+    # Mark the spares whose output drives a net, and check them against the fix's list
+    if arguments.used:
+        nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+        if nets is None:
+            print(f"spare_list: FAIL, no NETS in {arguments.def_file}")
+            sys.exit(1)
+        driving = set()
+        for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", nets.group(1)):
+            if owner.startswith(arguments.prefix) and pin in ("X", "Y", "Q") and "_tie" not in owner:
+                driving.add(owner)
+        purposes = {}
+        with open(arguments.used) as handle:
+            for line in handle.read().splitlines()[1:]:
+                fields = line.split("\t")
+                if len(fields) != 5:
+                    print(f"spare_list: FAIL, cannot read '{line}' in {arguments.used}")
+                    sys.exit(1)
+                purposes[fields[0]] = f"{fields[2]}, {fields[4]} um from {fields[3]}"
+        if set(purposes) != driving:
+            print(f"spare_list: FAIL, spares driving a net {sorted(driving)} differ from the list {sorted(purposes)}")
+            sys.exit(1)
+        header.append("used_for")
+        rows = [row + [purposes.get(row[0], "")] for row in rows]
+        print(f"spare_list: {len(purposes)} spares marked as used")
     with open(arguments.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "group", "cell", "x_um", "y_um", "orientation"])
+        writer.writerow(header)
         writer.writerows(sorted(rows))
     groups = len({row[1] for row in rows})
     print(f"spare_list: {len(rows)} spare cells in {groups} groups, wrote {arguments.out}")

@@ -270,9 +270,9 @@ proc write_changed {path} {
 
 proc write_spare_report {path} {
   set handle [open $path w]
-  puts $handle "spare master purpose joins distance_um"
+  puts $handle [join {spare master purpose joins distance_um} \t]
   foreach row $::spare_report {
-    puts $handle [join $row " "]
+    puts $handle [join $row \t]
   }
   close $handle
 }
