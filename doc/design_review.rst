@@ -427,3 +427,93 @@ against the plan's table, the lanes' sign nets against the sign of the
 stage-2 difference over all 2^27 inputs of the cone, the chain lengths, the
 spares' cells and area, and the flow's own slack. IR drop, current density,
 the edge paths, DRC, LVS and gate-level simulation were left to the runs.
+
+Review of the metal-only ECO (release 1.3)
+------------------------------------------
+
+The ECO's plan (`specification <specification.html>`__, section "Metal-only
+ECO (release 1.3)") was reviewed by a reviewer who had no part in it and read
+the requirements, the release's targets, the plan, release 1.2's records, the
+RTL patches, the ECO's scripts and the first layouts that they built. M1 to
+M3 were found while the release was defined, M4 to M6 by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A check that a pixel "re-arms 6 cycles after its hit" is what a reset
+       value of 5 gives, since the grant comes in cycle t + DEAD_TIME + 1. An
+       exact check of 6 fails on correct RTL, and an "at least" check passes
+       a reset value of 7.
+     - high
+     - The dead-time run checks the three exact grant cycles: t + 7 with no
+       write since reset, t + 5 after writing 4, t + 7 after writing 6.
+     - the dead-time run, and its failure on release 1.2's RTL
+   * - M2
+     - The sticky-flag clear net reaches eight registers, the kit's fanout
+       limit, so three more NAND inputs on one full net would fail
+       sign-off's fanout check, and its driver can't be resized.
+     - medium
+     - The edit counts the loads of every net of the clear net's buffer tree
+       and joins each NAND to the nearest net with a free load; it stops at
+       more than eight. In release 1.2's top the tree's nets drive 2 to 6
+       loads, so no spare buffer is needed.
+     - the edit's load count, sign-off's electrical check of the top
+   * - M3
+     - The router re-routed neighbours and clock trunks in release 1.0's ECO,
+       and sign-off's ``base_layers`` compares cells, not wires. The top's
+       hold margin is +0.040 ns at the fast corner, and a 40 ps clock shift
+       in the quadrant would reach about 1,800 paths that only spares could
+       mend.
+     - high
+     - Only the changed nets lose their wires; every other net is routed
+       around. The wiring comparison checks every unchanged net against the
+       base, and the quadrant views' clock latency is compared with release
+       1.2's before the top is timed.
+     - the wiring comparison and its failing case, the clock-latency
+       comparison, sign-off timing of both levels
+   * - M4
+     - The plan names bench and model patches, but only the RTL patch
+       existed: on the patched RTL every run fails on status word 0 (first
+       ``status 0 is 0013000002020202, expected 0000000002020202``), and the
+       bench's own copy of DEAD_TIME reset to 4, so no run could see the new
+       reset value.
+     - high
+     - The bench patch: DEAD_TIME's reset copy 6, REVISION in the expected
+       status word 0, the model likewise, and the three exact grant cycles.
+     - the bench at both levels, its run on release 1.2's RTL, the mutants of
+       the changed lines
+   * - M5
+     - No check compared the other nets' wiring with the base: the plan
+       named a comparison that did not exist yet, and sign-off's frozen
+       table keeps cells and the grid layers only, so a moved Metal2 to
+       Metal5 wire of a clock leaf would pass.
+     - medium
+     - The wiring comparison, net by net against the base DEF, at both
+       levels, with a case that moves one clock wire.
+     - the wiring comparison and its failing case
+   * - M6
+     - The mask list and the clock-latency comparison had no script, and
+       the plan's figure table had no row for the edge-path limits.
+     - medium
+     - Both checks, each with a failing case, and the edge-path row.
+     - the mask list and its case, the clock-latency comparison and its
+       case, the edge-path runs
+
+The reviewer checked and found sound: both logic changes by hand (reset,
+write, hold and the scan chain; the sticky-flag clear cycle is the load of
+status word 0 and no other), the DEF against the plan (cells, fill and tie
+cells, pins, grid, rows and tracks unchanged, 5 and 15 changed nets, every
+load count and spare distance), the quadrant's LEF, an own equivalence run of
+both routed layouts against the patched RTL, and the new paths' slack (setup
+5.8 ns and more, hold 0.26 ns and more at the fast corner). The reviewer
+noted that the quadrant's payload net is routed whole (857 to 919 um), which
+changes the extracted capacitance of unchanged neighbours; every timing run
+extracts again. Sign-off, DRC, LVS, IR drop, the mask comparison, flat timing
+and the scan simulation were left to the runs.

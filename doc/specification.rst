@@ -1319,7 +1319,10 @@ spare input), five in the quadrant and fifteen at the top. Their wires are
 removed, the global router routes them incrementally, and the detailed router
 starts from the routed layout. With no rule violation in its first pass, it
 rips up nothing else, so every other net keeps its wiring, clock nets
-included. ``scripts/compare_wiring.py`` checks this against the base DEF, net
+included. A changed net is routed whole, not only its new branch: the payload
+net of the quadrant (``net1241``) goes from 857 to 919 um, and its new path
+changes the coupling, and so the extracted capacitance, of unchanged
+neighbours, which every timing run after extraction sees. ``scripts/compare_wiring.py`` checks this against the base DEF, net
 by net, and fails on any unchanged net whose wiring differs. There is no
 antenna diode: a violation would be mended by moving the net to a higher
 layer, and the finish stage stops on one.
@@ -1345,10 +1348,14 @@ base layers            sign-off's ``[frozen]`` table from the base DEF: base lay
                        pins, pin order, outline and the grid layers, with goals of 0
                        on added, removed, resized and moved cells
 masks                  the mask list above
-unchanged wiring       the wiring comparison, and the finish stage's cell check
+unchanged wiring       the wiring comparison, and the cell checks of the edit and
+                       route stages
 clock latency          the quadrant views' clock-tree tables against release 1.2's,
                        at most 5 ps of change
 timing                 sign-off at each level, and the flat timing script
+edge path, spread      the edge-path script of release 1.0's ECO at each level and
+                       flat, against 3.4 ns and 520 ps (quadrant) and 4.0 ns and
+                       600 ps (flat)
 spares                 the used-spare list of each edit, with distances; the reach
                        of the free spares per cell at each level
 scan                   the chain trace and shift simulation of release 1.2
