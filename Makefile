@@ -214,16 +214,24 @@ ci-function-late-bin: sdc late-bin-sources $(ECO_RULES)
 	signoff run signoff/tdca_late_bin.toml --only lock,design,bench -j $(CI_CORES) \
 	  --out $(BUILD)/ci/tdca_late_bin
 
+# The metal-only ECO's design and bench checks at both levels
+ci-function-metal-eco: sdc metal-eco-sources $(ECO_RULES)
+	signoff run signoff/quadrant_metal_eco.toml --only lock,design,bench -j $(CI_CORES) \
+	  --out $(BUILD)/ci/quadrant_metal_eco
+	signoff run signoff/tdca_metal_eco.toml --only lock,design,bench -j $(CI_CORES) \
+	  --out $(BUILD)/ci/tdca_metal_eco
+
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
 ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case gate-bench-case \
   spares-case spare-flops-case late-bin-changes-case late-bin-equiv-case late-bin-cases-check late-bin-cases-case
 
-ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-late-bin
+ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-late-bin ci-function-metal-eco
 	@echo "ci: every step passed"
 
 .PHONY: stage-check-quadrant equiv-placed early-placed early-tdca-placed stage-check-case floorplan-check-case \
   late-bin-cases-check late-bin-cases-case ci ci-model ci-function-quadrant ci-function-tdca ci-function-late-bin \
+  ci-function-metal-eco \
   ci-flow ci-cases
 
 clean:
