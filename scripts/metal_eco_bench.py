@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Release 1.3's bench on old RTL and on mutants"""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from sim_netlist import Failure, run_simulator, say  # noqa: E402
+
+TAG = "metal_eco_bench"
+REPO = Path(__file__).resolve().parent.parent
+KIT_CELLS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell" / "verilog"
+DESIGN = "designs/tdca_metal_eco.json"
+OLD_DESIGN = "designs/tdca_late_bin.json"
+PATCHED_RTL = "build/metal_eco/src/rtl"
+PATCHED_BENCH = "build/metal_eco/src/tb"
+
+# The run of each check and the start of its failure message
+CHECKS = {
+    "dead_time": ("+test=timeout", r"dead time from reset: quadrant \d: pixel 0 granted"),
+    "status": ("+test=readout", r"REVISION in bits 55:48 is"),
+}
+
+# On release 1.2's RTL both checks must fail on the reset value and on REVISION
+# alone, while the written dead times pass
+OLD_RTL_MESSAGES = {
+    "dead_time": [r"dead time from reset: quadrant 0: pixel 0 granted 5 cycles after its collection, expected 7 "],
+    "status": [r"REVISION in bits 55:48 is 00, expected 13", r"status 0 is 00000000\w+, expected 0013"],
+}
+OLD_RTL_FORBIDDEN = {"dead_time": r"dead time [46]: quadrant", "status": None}
+
+# Changed 8-bit constants: file, pattern of the line, value, and whether it is in hex
+CONSTANTS = {
+    "dead_time": ("quadrant/tdca_config.sv", r"(DEAD_TIME_RESET\s*=\s*8'd)(\d+);", 6, False),
+    "revision": ("top/tdca_status.sv", r"(REVISION\s*=\s*8'h)([0-9a-fA-F]+);", 0x13, True),
+}
+CHECK_OF = {"dead_time": "dead_time", "revision": "status"}
+
+
+def design_of(name):
+    path = REPO / name
+    if not path.is_file():
+        raise Failure(f"no design file {name}")
+    return json.loads(path.read_text())
+
+
+def write_file_list(path, rtl, bench):
+    sources = [KIT_CELLS / "sg13g2_stdcell.v", KIT_CELLS / "sg13g2_udp.v", *rtl, *bench]
+    missing = [str(source) for source in sources if not Path(source).is_file()]
+    if missing:
+        raise Failure("missing " + ", ".join(missing))
+    path.write_text("".join(f"{source}\n" for source in sources))
+
+
+def bench_files(bench_dir):
+    """The bench files of the release 1.3 design, taken from bench_dir."""
+    files = design_of(DESIGN)["bench"]["files"]
+    if any(not name.startswith(PATCHED_BENCH + "/") for name in files):
+        raise Failure(f"{DESIGN} lists bench files outside {PATCHED_BENCH}")
+    return [REPO / name.replace(PATCHED_BENCH, str(bench_dir), 1) for name in files]
+
+
+def period_of(design):
+    return f"+period_ns={design['clocks'][0]['period_ns']:g}"
+
+
+def simulate(args, work, name, file_list, plusargs):
+    """Run once; return whether the run passed, and its log lines."""
+    log_path = work / f"{name}.log"
+    code = run_simulator(args.simulator, "tdca_tb", file_list, plusargs.split() + [period_of(design_of(DESIGN))],
+                         log_path, TAG, args.timeout)
+    log = log_path.read_text(errors="replace").splitlines()
+    last = log[-1].strip() if log else ""
+    passed = code == 0 and last == "BENCH PASS" and not any("BENCH FAIL" in line for line in log)
+    return passed, log
+
+
+def matches(log, pattern):
+    return [match.group(0) for line in log if (match := re.search(pattern + ".*", line))]
+
+
+def old_rtl(args, work):
+    old = design_of(OLD_DESIGN)
+    file_list = work / "files.f"
+    write_file_list(file_list, [REPO / name for name in old["files"]], bench_files(args.bench))
+    say(TAG, f"bench of {args.bench} on the RTL of {OLD_DESIGN}")
+
+    failed = []
+    for check, (plusargs, _) in CHECKS.items():
+        passed, log = simulate(args, work, check, file_list, plusargs)
+        seen = {pattern: matches(log, pattern) for pattern in OLD_RTL_MESSAGES[check]}
+        for pattern, lines in seen.items():
+            for line in lines[:1]:
+                say(TAG, f"{check} run {plusargs} saw: {line}")
+        for line in matches(log, r"DEAD_TIME \d+: pixel 0 granted again") if check == "dead_time" else []:
+            say(TAG, f"{check} run {plusargs} summary: {line}")
+        forbidden = matches(log, OLD_RTL_FORBIDDEN[check]) if OLD_RTL_FORBIDDEN[check] else []
+        if passed:
+            failed.append(f"{check} run {plusargs} passed")
+        elif not all(seen.values()):
+            failed.append(f"{check} run {plusargs} failed without "
+                          + ", ".join(pattern for pattern, lines in seen.items() if not lines))
+        elif forbidden:
+            failed.append(f"{check} run {plusargs} also failed on a written value: {forbidden[0]}")
+        else:
+            say(TAG, f"{check} run {plusargs}: failed as it must")
+    return failed
+
+
+def mutant_rtl(work, name, kind, bit):
+    """Copy the patched RTL, with one bit of one changed constant inverted."""
+    rtl = work / name / "rtl"
+    shutil.rmtree(work / name, ignore_errors=True)
+    shutil.copytree(REPO / PATCHED_RTL, rtl)
+    if kind is None:
+        return rtl, ""
+    file, pattern, value, hexadecimal = CONSTANTS[kind]
+    path = rtl / file
+    text = path.read_text()
+    found = [int(match.group(2), 16 if hexadecimal else 10) for match in re.finditer(pattern, text)]
+    if found != [value]:
+        raise Failure(f"{PATCHED_RTL}/{file}: expected one {kind} constant of {value}, found {found}")
+    mutated = value ^ (1 << bit)
+    written = f"{mutated:02x}" if hexadecimal else str(mutated)
+    path.write_text(re.sub(pattern, lambda match: f"{match.group(1)}{written};", text))
+    return rtl, written
+
+
+def mutants(args, work):
+    design = design_of(DESIGN)
+    bench = bench_files(args.bench)
+    if any(not name.startswith(PATCHED_RTL + "/") for name in design["files"]):
+        raise Failure(f"{DESIGN} lists RTL outside {PATCHED_RTL}")
+    say(TAG, f"bench of {args.bench}, one-bit mutants of the changed constants in copies of {PATCHED_RTL}")
+
+    cases = [("none", None, 0)] + [(f"{kind}_bit{bit}", kind, bit) for kind in CONSTANTS for bit in range(8)]
+    rows = []
+    failed = []
+    for name, kind, bit in cases:
+        rtl, value = mutant_rtl(work, name, kind, bit)
+        file_list = work / name / "files.f"
+        write_file_list(file_list, [rtl / Path(file).relative_to(PATCHED_RTL) for file in design["files"]], bench)
+        checks = list(CHECKS) if kind is None else [CHECK_OF[kind]]
+        for check in checks:
+            plusargs, pattern = CHECKS[check]
+            passed, log = simulate(args, work / name, check, file_list, plusargs)
+            seen = matches(log, pattern)
+            if kind is None:
+                result = "pass" if passed else "FAILED"
+                if not passed:
+                    failed.append(f"{plusargs} fails with no mutant")
+            elif not passed and seen:
+                result = "caught"
+            else:
+                result = "MISSED" if passed else "failed elsewhere"
+                failed.append(f"{name} ({value}) not caught by the {check} check")
+            rows.append((name, CONSTANTS[kind][0] if kind else "", value, plusargs, result,
+                         seen[0] if seen else ""))
+
+    say(TAG, "mutants of the changed constants")
+    header = ("mutant", "file", "value", "run", "result", "first message of the check")
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(5)]
+    for row in [header] + rows:
+        print("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)) + "  " + row[5], flush=True)
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("what", choices=["old-rtl", "mutants"], help="release 1.2's RTL, or the mutant table")
+    parser.add_argument("--work", type=Path, required=True, help="scratch folder")
+    parser.add_argument("--bench", default=PATCHED_BENCH, help="folder of the bench, default the patched copy's")
+    parser.add_argument("--simulator", default=os.environ.get("BENCH_SIM"),
+                        help="simulator command with {top} and {files}, default $BENCH_SIM")
+    parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
+    args = parser.parse_args()
+
+    # The bench reads its cases from the project's root
+    work = args.work.resolve()
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    os.chdir(REPO)
+    try:
+        failed = old_rtl(args, work) if args.what == "old-rtl" else mutants(args, work)
+    except Failure as error:
+        say(TAG, f"FAIL {error}")
+        return 1
+    for failure in failed:
+        say(TAG, f"FAIL {failure}")
+    if failed:
+        return 1
+    say(TAG, "PASS, both checks fail on release 1.2's RTL" if args.what == "old-rtl"
+        else f"PASS, every one of {8 * len(CONSTANTS)} mutants caught, and no run fails without one")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
