@@ -2,6 +2,7 @@
 """Release 1.3's bench on old RTL and on mutants"""
 
 import argparse
+import importlib.util
 import json
 import os
 import re
@@ -19,6 +20,8 @@ DESIGN = "designs/tdca_metal_eco.json"
 OLD_DESIGN = "designs/tdca_late_bin.json"
 PATCHED_RTL = "build/metal_eco/src/rtl"
 PATCHED_BENCH = "build/metal_eco/src/tb"
+PATCHED_MODEL = "build/metal_eco/src/model/tdca_model.py"
+OLD_MODEL = "build/late_bin/src/model/tdca_model.py"
 
 # The run of each check and the start of its failure message
 CHECKS = {
@@ -26,20 +29,42 @@ CHECKS = {
     "status": ("+test=readout", r"REVISION in bits 55:48 is"),
 }
 
-# On release 1.2's RTL both checks must fail on the reset value and on REVISION
-# alone, while the written dead times pass
-OLD_RTL_MESSAGES = {
-    "dead_time": [r"dead time from reset: quadrant 0: pixel 0 granted 5 cycles after its collection, expected 7 "],
-    "status": [r"REVISION in bits 55:48 is 00, expected 13", r"status 0 is 00000000\w+, expected 0013"],
-}
+# Written dead times, whose runs must pass on release 1.2's RTL
 OLD_RTL_FORBIDDEN = {"dead_time": r"dead time [46]: quadrant", "status": None}
 
-# Changed 8-bit constants: file, pattern of the line, value, and whether it is in hex
+# Changed 8-bit constants: file, pattern of the line, and whether it is in hex
 CONSTANTS = {
-    "dead_time": ("quadrant/tdca_config.sv", r"(DEAD_TIME_RESET\s*=\s*8'd)(\d+);", 6, False),
-    "revision": ("top/tdca_status.sv", r"(REVISION\s*=\s*8'h)([0-9a-fA-F]+);", 0x13, True),
+    "dead_time": ("quadrant/tdca_config.sv", r"(DEAD_TIME_RESET\s*=\s*8'd)(\d+);", False),
+    "revision": ("top/tdca_status.sv", r"(REVISION\s*=\s*8'h)([0-9a-fA-F]+);", True),
 }
 CHECK_OF = {"dead_time": "dead_time", "revision": "status"}
+
+
+def load_model(name, path):
+    if not (REPO / path).is_file():
+        raise Failure(f"no model {path}")
+    spec = importlib.util.spec_from_file_location(name, REPO / path)
+    model = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(model)
+    return model
+
+
+def model_values(model):
+    """Reset dead time and status word 0's REVISION field of a reference model."""
+    return {"dead_time": model.QuadrantConfig().dead_time, "revision": model.Status().frame()[1] >> 48 & 0xFF}
+
+
+def old_rtl_messages():
+    """What each check must say on release 1.2's RTL, by the two releases' models."""
+    new = load_model("patched_model", PATCHED_MODEL)
+    wanted = model_values(new)
+    found = model_values(load_model("old_model", OLD_MODEL))
+    return {
+        "dead_time": [rf"dead time from reset: quadrant 0: pixel 0 granted {new.next_grant_cycle(0, found['dead_time'])} "
+                      rf"cycles after its collection, expected {new.next_grant_cycle(0, wanted['dead_time'])} "],
+        "status": [rf"REVISION in bits 55:48 is {found['revision']:02x}, expected {wanted['revision']:02x}",
+                   rf"status 0 is 00{found['revision']:02x}\w+, expected 00{wanted['revision']:02x}"],
+    }
 
 
 def design_of(name):
@@ -90,10 +115,11 @@ def old_rtl(args, work):
     write_file_list(file_list, [REPO / name for name in old["files"]], bench_files(args.bench))
     say(TAG, f"bench of {args.bench} on the RTL of {OLD_DESIGN}")
 
+    messages = old_rtl_messages()
     failed = []
     for check, (plusargs, _) in CHECKS.items():
         passed, log = simulate(args, work, check, file_list, plusargs)
-        seen = {pattern: matches(log, pattern) for pattern in OLD_RTL_MESSAGES[check]}
+        seen = {pattern: matches(log, pattern) for pattern in messages[check]}
         for pattern, lines in seen.items():
             for line in lines[:1]:
                 say(TAG, f"{check} run {plusargs} saw: {line}")
@@ -112,19 +138,19 @@ def old_rtl(args, work):
     return failed
 
 
-def mutant_rtl(work, name, kind, bit):
+def mutant_rtl(work, name, kind, bit, value):
     """Copy the patched RTL, with one bit of one changed constant inverted."""
     rtl = work / name / "rtl"
     shutil.rmtree(work / name, ignore_errors=True)
     shutil.copytree(REPO / PATCHED_RTL, rtl)
     if kind is None:
         return rtl, ""
-    file, pattern, value, hexadecimal = CONSTANTS[kind]
+    file, pattern, hexadecimal = CONSTANTS[kind]
     path = rtl / file
     text = path.read_text()
     found = [int(match.group(2), 16 if hexadecimal else 10) for match in re.finditer(pattern, text)]
     if found != [value]:
-        raise Failure(f"{PATCHED_RTL}/{file}: expected one {kind} constant of {value}, found {found}")
+        raise Failure(f"{PATCHED_RTL}/{file}: expected one {kind} constant of {value}, as the model has, found {found}")
     mutated = value ^ (1 << bit)
     written = f"{mutated:02x}" if hexadecimal else str(mutated)
     path.write_text(re.sub(pattern, lambda match: f"{match.group(1)}{written};", text))
@@ -137,12 +163,13 @@ def mutants(args, work):
     if any(not name.startswith(PATCHED_RTL + "/") for name in design["files"]):
         raise Failure(f"{DESIGN} lists RTL outside {PATCHED_RTL}")
     say(TAG, f"bench of {args.bench}, one-bit mutants of the changed constants in copies of {PATCHED_RTL}")
+    values = model_values(load_model("patched_model", PATCHED_MODEL))
 
     cases = [("none", None, 0)] + [(f"{kind}_bit{bit}", kind, bit) for kind in CONSTANTS for bit in range(8)]
     rows = []
     failed = []
     for name, kind, bit in cases:
-        rtl, value = mutant_rtl(work, name, kind, bit)
+        rtl, value = mutant_rtl(work, name, kind, bit, values.get(kind))
         file_list = work / name / "files.f"
         write_file_list(file_list, [rtl / Path(file).relative_to(PATCHED_RTL) for file in design["files"]], bench)
         checks = list(CHECKS) if kind is None else [CHECK_OF[kind]]
