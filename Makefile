@@ -31,6 +31,7 @@ include scripts/eco_checks.mk
 include scripts/views.mk
 include scripts/late_bin_checks.mk
 include scripts/metal_eco_lane.mk
+include scripts/metal_eco_bench.mk
 
 # Sources, as the design files list them
 read_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))

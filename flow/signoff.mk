@@ -256,6 +256,8 @@ signoff:
 	step equiv-case-metal-eco $(SIGNOFF_MAKE) metal-eco-equiv-case; \
 	step bench-old-rtl-metal-eco $(SIGNOFF_MAKE) metal-eco-bench-old-rtl; \
 	step mutants-changed-metal-eco $(SIGNOFF_MAKE) metal-eco-mutants-changed; \
+	step mutants-case-metal-eco $(SIGNOFF_MAKE) metal-eco-mutants-case; \
+	step window-cases-metal-eco $(SIGNOFF_MAKE) metal-eco-cases-check; \
 	step gate-bench-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-gate-bench-tdca; \
 	step scan-chains-metal-eco $(SIGNOFF_MAKE) metal-eco-scan-chains; \
 	step scan-case-metal-eco $(SIGNOFF_MAKE) metal-eco-scan-case; \
