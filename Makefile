@@ -30,6 +30,7 @@ include scripts/scan_checks.mk
 include scripts/eco_checks.mk
 include scripts/views.mk
 include scripts/late_bin_checks.mk
+include scripts/metal_eco_checks.mk
 
 # Sources, as the design files list them
 read_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
