@@ -2,6 +2,7 @@
 """Mask layers changed by a metal-only ECO."""
 
 import argparse
+import multiprocessing
 import re
 import sys
 import time
@@ -11,6 +12,11 @@ import klayout.db as db
 
 METAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4",
                 "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"}
+
+
+# Filled before the processes fork, so that the layouts are read once and shared
+LAYOUTS = {}
+STORES = {}
 
 
 class MaskError(Exception):
@@ -62,6 +68,30 @@ def shapes(cell, index, store, flags):
     return db.Region(iterator, store)
 
 
+def compare_layer(key):
+    """Return the layer, the seconds taken and None if it is the same, else its XOR area in DBU2,
+    polygons, differing labels and extent."""
+    started = time.time()
+    if not STORES:
+        STORES["polygons"] = db.DeepShapeStore()
+        STORES["labels"] = db.DeepShapeStore()
+        STORES["labels"].text_enlargement = 1
+        STORES["labels"].text_property_name = "text"
+    (_, base_top, base_layers), (_, new_top, new_layers) = LAYOUTS["base"], LAYOUTS["new"]
+    polygon_flags = db.Shapes.SAll & ~db.Shapes.STexts
+    xor = (shapes(base_top, base_layers.get(key), STORES["polygons"], polygon_flags)
+           ^ shapes(new_top, new_layers.get(key), STORES["polygons"], polygon_flags))
+    old_labels = shapes(base_top, base_layers.get(key), STORES["labels"], db.Shapes.STexts)
+    new_labels = shapes(new_top, new_layers.get(key), STORES["labels"], db.Shapes.STexts)
+    same_text = db.PropertyConstraint.SamePropertiesConstraint
+    moved_labels = old_labels.not_(new_labels, same_text) + new_labels.not_(old_labels, same_text)
+    if xor.is_empty() and moved_labels.is_empty():
+        return key, time.time() - started, None
+    box = xor.bbox() + moved_labels.bbox()
+    found = (xor.area(), xor.count(), moved_labels.count(), (box.left, box.bottom, box.right, box.top))
+    return key, time.time() - started, found
+
+
 def kind(key, name, frozen):
     """Return 'frozen', 'base' or 'metal' for a layer."""
     layer = name.split(".")[0] if name else None
@@ -79,7 +109,7 @@ def main():
                         help="layers that must not change: a name (TopMetal1), name.purpose or number/datatype")
     parser.add_argument("--out", required=True, help="list of the layers that differ")
     parser.add_argument("--layer-props", required=True, help="the kit's KLayout layer properties (.lyp)")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="layers compared at once, one process each")
     args = parser.parse_args()
 
     start = time.time()
@@ -100,46 +130,41 @@ def main():
     progress(f"read both in {time.time() - start:.1f} s")
 
     # Compare hierarchically, with the new layout's cells mapped onto the base's by geometry
-    progress(f"comparison: hierarchical (deep mode, {args.threads} threads), cells paired by placement, "
-             "labels compared as 2 DBU boxes carrying their text")
-    polygon_store = db.DeepShapeStore()
-    polygon_store.threads = args.threads
-    label_store = db.DeepShapeStore()
-    label_store.threads = args.threads
-    label_store.text_enlargement = 1
-    label_store.text_property_name = "text"
-    same_text = db.PropertyConstraint.SamePropertiesConstraint
-    polygon_flags = db.Shapes.SAll & ~db.Shapes.STexts
-
+    # The deep mode gains little from threads on a top cell that holds most of the
+    # instances, so the layers are shared among forked processes instead.
+    progress(f"comparison: hierarchical (deep mode), layers shared among {args.threads} processes, "
+             "cells paired by placement, labels compared as 2 DBU boxes carrying their text")
     base_layers, new_layers = layer_map(base), layer_map(new)
+    LAYOUTS.update(base=(base, base_top, base_layers), new=(new, new_top, new_layers))
+    keys = sorted(set(base_layers) | set(new_layers),
+                  key=lambda key: -sum(cell.shapes(base_layers[key]).size() for cell in base.each_cell())
+                  if key in base_layers else 0)
     frozen = set(args.frozen)
     rows = []
     failures = {"base": [], "frozen": []}
-    for key in sorted(set(base_layers) | set(new_layers)):
-        layer_start = time.time()
-        name = names.get(key, "")
-        old = shapes(base_top, base_layers.get(key), polygon_store, polygon_flags)
-        changed = shapes(new_top, new_layers.get(key), polygon_store, polygon_flags)
-        xor = old ^ changed
-        old_labels = shapes(base_top, base_layers.get(key), label_store, db.Shapes.STexts)
-        new_labels = shapes(new_top, new_layers.get(key), label_store, db.Shapes.STexts)
-        moved_labels = old_labels.not_(new_labels, same_text) + new_labels.not_(old_labels, same_text)
-        group = kind(key, name, frozen)
-        seconds = time.time() - layer_start
-        label = f"{name or 'unnamed'} {key[0]}/{key[1]}"
-        if xor.is_empty() and moved_labels.is_empty():
-            progress(f"{label}: same ({seconds:.1f} s)")
-            continue
-        area = xor.area() * base.dbu * base.dbu
-        polygons, labels = xor.count(), moved_labels.count()
-        box = xor.bbox() + moved_labels.bbox()
-        where = (f"({box.left * base.dbu:.3f}, {box.bottom * base.dbu:.3f}) to "
-                 f"({box.right * base.dbu:.3f}, {box.top * base.dbu:.3f})")
-        rows.append((label, group, area, polygons, labels, where))
-        if group in failures:
-            failures[group].append(label)
-        progress(f"{label}: DIFFERS, {group} layer, XOR {area:.4f} um2 in {polygons} polygons, "
-                 f"{labels} labels, within {where} ({seconds:.1f} s)")
+    try:
+        with multiprocessing.get_context("fork").Pool(args.threads) as pool:
+            for key, seconds, found in pool.imap_unordered(compare_layer, keys):
+                name = names.get(key, "")
+                label = f"{name or 'unnamed'} {key[0]}/{key[1]}"
+                if found is None:
+                    progress(f"{label}: same ({seconds:.1f} s)")
+                    continue
+                group = kind(key, name, frozen)
+                area, polygons, labels, box = found
+                where = (f"({box[0] * base.dbu:.3f}, {box[1] * base.dbu:.3f}) to "
+                         f"({box[2] * base.dbu:.3f}, {box[3] * base.dbu:.3f})")
+                rows.append((key, label, group, area * base.dbu * base.dbu, polygons, labels, where))
+                if group in failures:
+                    failures[group].append(label)
+                progress(f"{label}: DIFFERS, {group} layer, XOR {rows[-1][3]:.4f} um2 in {polygons} polygons, "
+                         f"{labels} labels, within {where} ({seconds:.1f} s)")
+    except (RuntimeError, OSError) as error:
+        progress(f"FAIL, comparison stopped: {error}")
+        return 1
+    rows = [row[1:] for row in sorted(rows)]
+    for group in failures.values():
+        group.sort(key=lambda label: tuple(int(part) for part in label.split()[-1].split("/")))
 
     elapsed = time.time() - start
     verdict = []
@@ -149,8 +174,8 @@ def main():
         verdict.append(f"frozen layers differ: {', '.join(failures['frozen'])}")
     result = "PASS" if not verdict else "FAIL, " + "; ".join(verdict)
     lines = [f"base {args.base}", f"new {args.new}", f"top cell {args.top}",
-             f"comparison hierarchical (deep mode, {args.threads} threads), {len(set(base_layers) | set(new_layers))} "
-             f"layers in {elapsed:.0f} s",
+             f"comparison hierarchical (deep mode), {len(keys)} layers shared among {args.threads} processes "
+             f"in {elapsed:.0f} s",
              f"frozen {' '.join(args.frozen) if args.frozen else '(none)'}", "",
              f"{'layer':<24} {'kind':<7} {'XOR um2':>14} {'polygons':>9} {'labels':>7}  extent um"]
     lines.extend(f"{row[0]:<24} {row[1]:<7} {row[2]:>14.4f} {row[3]:>9} {row[4]:>7}  {row[5]}" for row in rows)
