@@ -15,6 +15,7 @@ include flow/grade.mk
 include tools/sim_checks.mk
 include tools/proofs.mk
 include tools/late_bin_equiv.mk
+include tools/metal_eco_equiv.mk
 include scripts/proofs.mk
 -include flow/flow.mk
 -include flow/route.mk
