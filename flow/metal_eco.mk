@@ -85,15 +85,29 @@ $(METAL_ECO_QUADRANT)/final.gds: $(METAL_ECO_QUADRANT)/final.def $(call stamps,$
 	  || { tail -n 20 $(METAL_ECO_QUADRANT)/logs/gds.log; echo "metal eco quadrant: gds failed"; exit 1; }
 	mv $@.new $@
 
+# Stop unless every unchanged net keeps release 1.2's wiring
+$(METAL_ECO)/%/wiring.passed: $(METAL_ECO)/%/final.def $(LATE_BIN)/%/final.def $(call stamps,scripts/compare_wiring.py)
+	$(MAKE) --no-print-directory metal-eco-wiring-$* > $(@D)/logs/wiring.log 2>&1 || { tail -n 20 $(@D)/logs/wiring.log; exit 1; }
+	tail -n 2 $(@D)/logs/wiring.log
+	touch $@
+
 # Quadrant views for the top, each timing view in a session of its own
-$(METAL_ECO_QUADRANT)/tdca_quadrant.lef: $(METAL_ECO_QUADRANT)/final.odb $(call stamps,$(ECO_FLOW)/views.tcl)
+$(METAL_ECO_QUADRANT)/tdca_quadrant.lef: $(METAL_ECO_QUADRANT)/final.odb $(METAL_ECO_QUADRANT)/wiring.passed $(call stamps,$(ECO_FLOW)/views.tcl)
 	$(call metal_eco_stage,quadrant,$(METAL_ECO_QUADRANT),views_lef,VIEW=lef VIEW_DB=$< VIEW_OUT=$@,$(ECO_FLOW)/views.tcl)
 
-$(METAL_ECO_QUADRANT)/tdca_quadrant_%.lib: $(METAL_ECO_QUADRANT)/final.odb $(call stamps,$(ECO_FLOW)/views.tcl $(QUADRANT_SDC))
+$(METAL_ECO_QUADRANT)/tdca_quadrant_%.lib: $(METAL_ECO_QUADRANT)/final.odb $(METAL_ECO_QUADRANT)/wiring.passed \
+  $(call stamps,$(ECO_FLOW)/views.tcl $(QUADRANT_SDC))
 	$(call metal_eco_stage,quadrant,$(METAL_ECO_QUADRANT),views_$*,VIEW=lib CORNER=$* VIEW_DB=$< VIEW_OUT=$@ VIEW_SDC=$(QUADRANT_SDC) VIEW_NAME=tdca_quadrant,$(ECO_FLOW)/views.tcl)
 
 METAL_ECO_QUADRANT_VIEWS := $(METAL_ECO_QUADRANT)/tdca_quadrant.lef \
   $(foreach corner,$(QUADRANT_CORNERS),$(METAL_ECO_QUADRANT)/tdca_quadrant_$(corner).lib)
+
+# Compare the views' clock latency with release 1.2's before the top is timed
+$(METAL_ECO_QUADRANT)/clock_latency.passed: $(METAL_ECO_QUADRANT_VIEWS) $(call stamps,scripts/compare_clock_latency.py)
+	$(MAKE) --no-print-directory metal-eco-clock-latency > $(@D)/logs/clock_latency.log 2>&1 \
+	  || { tail -n 20 $(@D)/logs/clock_latency.log; exit 1; }
+	tail -n 1 $(@D)/logs/clock_latency.log
+	touch $@
 
 $(METAL_ECO_QUADRANT)/final.png: $(METAL_ECO_QUADRANT)/final.def $(call stamps,scripts/picture.tcl)
 	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -110,7 +124,7 @@ $(METAL_ECO_TOP)/me_1_edit.odb: $(LATE_BIN_TOP)/final.odb $(call stamps,$(METAL_
 $(METAL_ECO_TOP)/me_2_route.odb: $(METAL_ECO_TOP)/me_1_edit.odb $(METAL_ECO_QUADRANT_VIEWS) $(call stamps,$(METAL_ECO_SETUP) $(TOP_ROUTE_SETUP) $(METAL_ECO_FLOW)/route.tcl)
 	$(call metal_eco_stage,tdca,$(METAL_ECO_TOP),route,STAGE_IN=me_1_edit STAGE=me_2_route,$(METAL_ECO_FLOW)/route.tcl)
 
-$(METAL_ECO_TOP)/me_3_%.timed: $(METAL_ECO_TOP)/me_2_route.odb $(METAL_ECO_QUADRANT_VIEWS) \
+$(METAL_ECO_TOP)/me_3_%.timed: $(METAL_ECO_TOP)/me_2_route.odb $(METAL_ECO_QUADRANT_VIEWS) $(METAL_ECO_QUADRANT)/clock_latency.passed \
   $(call stamps,$(METAL_ECO_FLOW)/timing.tcl $(SDC_DIR)/tdca/%.sdc) $(ECO_PARASITICS_FILES)
 	$(call metal_eco_stage,tdca,$(METAL_ECO_TOP),timing_$*,STAGE_IN=me_2_route STAGE=me_3_$* ECO_SDC=$(SDC_DIR)/tdca/$*.sdc,$(METAL_ECO_FLOW)/timing.tcl)
 	touch $@
@@ -132,15 +146,16 @@ $(METAL_ECO_TOP)/final.gds: $(METAL_ECO_TOP)/final.def $(METAL_ECO_QUADRANT)/fin
 	  || { tail -n 20 $(METAL_ECO_TOP)/logs/gds.log; rm -f $@; echo "metal eco tdca: gds failed"; exit 1; }
 
 # Top views for the chip, each timing view in a session of its own
-$(METAL_ECO_TOP)/tdca.lef: $(METAL_ECO_TOP)/final.odb $(call stamps,$(ECO_FLOW)/views.tcl)
+$(METAL_ECO_TOP)/tdca.lef: $(METAL_ECO_TOP)/final.odb $(METAL_ECO_TOP)/wiring.passed $(call stamps,$(ECO_FLOW)/views.tcl)
 	$(call metal_eco_stage,tdca,$(METAL_ECO_TOP),views_lef,VIEW=lef VIEW_DB=$< VIEW_OUT=$@,$(ECO_FLOW)/views.tcl)
 
-$(METAL_ECO_TOP)/tdca_%.lib: $(METAL_ECO_TOP)/final.odb $(METAL_ECO_QUADRANT_VIEWS) $(call stamps,$(ECO_FLOW)/views.tcl $(TOP_SDC))
+$(METAL_ECO_TOP)/tdca_%.lib: $(METAL_ECO_TOP)/final.odb $(METAL_ECO_TOP)/wiring.passed $(METAL_ECO_QUADRANT_VIEWS) \
+  $(call stamps,$(ECO_FLOW)/views.tcl $(TOP_SDC))
 	$(call metal_eco_stage,tdca,$(METAL_ECO_TOP),views_$*,VIEW=lib CORNER=$* VIEW_DB=$< VIEW_OUT=$@ VIEW_SDC=$(TOP_SDC) VIEW_NAME=tdca,$(ECO_FLOW)/views.tcl)
 
 METAL_ECO_TOP_VIEWS := $(METAL_ECO_TOP)/tdca.lef $(foreach corner,$(QUADRANT_CORNERS),$(METAL_ECO_TOP)/tdca_$(corner).lib)
 
-metal-eco-tdca: $(METAL_ECO_TOP)/final.odb $(METAL_ECO_TOP)/final.gds $(METAL_ECO_TOP_VIEWS)
+metal-eco-tdca: $(METAL_ECO_TOP)/final.odb $(METAL_ECO_TOP)/wiring.passed $(METAL_ECO_TOP)/final.gds $(METAL_ECO_TOP_VIEWS)
 metal-eco: metal-eco-quadrant metal-eco-tdca
 
 .SECONDARY: $(foreach level,$(METAL_ECO_QUADRANT) $(METAL_ECO_TOP),$(foreach mode,$(METAL_ECO_MODES),$(level)/me_3_$(mode).timed))
