@@ -217,9 +217,10 @@ ci-function-late-bin: sdc late-bin-sources $(ECO_RULES)
 	signoff run signoff/tdca_late_bin.toml --only lock,design,bench -j $(CI_CORES) \
 	  --out $(BUILD)/ci/tdca_late_bin
 
-# The metal-only ECO's design and bench checks at both levels
+# The metal-only ECO's design checks at both levels, and its bench once: both
+# levels run the same top-level bench, so the quadrant's would repeat it
 ci-function-metal-eco: sdc metal-eco-sources $(ECO_RULES)
-	signoff run signoff/quadrant_metal_eco.toml --only lock,design,bench -j $(CI_CORES) \
+	signoff run signoff/quadrant_metal_eco.toml --only lock,design -j $(CI_CORES) \
 	  --out $(BUILD)/ci/quadrant_metal_eco
 	signoff run signoff/tdca_metal_eco.toml --only lock,design,bench -j $(CI_CORES) \
 	  --out $(BUILD)/ci/tdca_metal_eco
