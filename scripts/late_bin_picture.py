@@ -303,7 +303,14 @@ def draw(args):
     # Render the die with its legend
     box = db.DBox((die[0] - margin) / 1000, (bottom - pixels(20)) / 1000,
                   (die[2] + margin) / 1000, (title_y + pixels(30)) / 1000)
-    height = round(args.width * box.height() / box.width())
+    height = render(layout, layers, box, args.width, args.out)
+    progress(f"wrote {args.out}, {args.width} x {height} pixels, {os.path.getsize(args.out) // 1024} kB")
+    return 0
+
+
+def render(layout, layers, box, width, out):
+    """Save the layout's box as a PNG of the given width, layers as (number, fill, frame, width, dither)."""
+    height = round(width * box.height() / box.width())
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -314,18 +321,17 @@ def draw(args):
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    for number, fill, frame, width, dither in layers:
+    for number, fill, frame, line_width, dither in layers:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0"
         properties.fill_color = fill
         properties.frame_color = frame
-        properties.width = width
+        properties.width = line_width
         properties.dither_pattern = dither
         view.insert_layer(view.end_layers(), properties)
-    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    view.save_image_with_options(args.out, args.width, height, 0, 1, 0, box, False)
-    progress(f"wrote {args.out}, {args.width} x {height} pixels, {os.path.getsize(args.out) // 1024} kB")
-    return 0
+    os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
+    view.save_image_with_options(out, width, height, 0, 1, 0, box, False)
+    return height
 
 
 def patch_clusters(points, reach):
