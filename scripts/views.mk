@@ -50,3 +50,44 @@ late-bin-pictures:
 	  $(addprefix --lef ,$(LATE_BIN_PICTURE_LEFS)) --lef $(LATE_BIN_PICTURE_QUADRANT)/tdca_quadrant.lef \
 	  --block-def $(LATE_BIN_PICTURE_QUADRANT)/final.def --out $(LATE_BIN_PICTURE_TOP)/late_bin.png \
 	  --title "tdca routed, release 1.2 late-bin ECO" --run "$(LATE_BIN_PICTURE_RUN)"
+
+# Draw the metal-only ECO's changed wiring and used spares at both levels
+# Each picture zooms on the changed wiring. The quadrant's DEF and lists are
+# given to the top as a block, to draw its change in every quadrant instance.
+METAL_ECO_PICTURE_QUADRANT ?= $(BUILD)/metal_eco/quadrant
+METAL_ECO_PICTURE_TOP ?= $(BUILD)/metal_eco/tdca
+METAL_ECO_PICTURE_QUADRANT_DEF ?= $(METAL_ECO_PICTURE_QUADRANT)/final.def
+METAL_ECO_PICTURE_QUADRANT_LEF ?= $(METAL_ECO_PICTURE_QUADRANT)/tdca_quadrant.lef
+METAL_ECO_PICTURE_QUADRANT_NETS ?= $(METAL_ECO_PICTURE_QUADRANT)/changed_nets.txt
+METAL_ECO_PICTURE_QUADRANT_SPARES ?= $(METAL_ECO_PICTURE_QUADRANT)/used_spares.txt
+METAL_ECO_PICTURE_TOP_DEF ?= $(METAL_ECO_PICTURE_TOP)/final.def
+METAL_ECO_PICTURE_TOP_NETS ?= $(METAL_ECO_PICTURE_TOP)/changed_nets.txt
+METAL_ECO_PICTURE_TOP_SPARES ?= $(METAL_ECO_PICTURE_TOP)/used_spares.txt
+METAL_ECO_PICTURE_OUT ?= $(BUILD)/metal_eco
+METAL_ECO_PICTURE_RUN = make metal-eco-pictures at commit $$(git describe --always --dirty)
+
+.PHONY: metal-eco-pictures
+metal-eco-pictures:
+	$(PYTHON) scripts/metal_eco_picture.py --def $(METAL_ECO_PICTURE_QUADRANT_DEF) \
+	  $(addprefix --lef ,$(LATE_BIN_PICTURE_LEFS)) --changed-nets $(METAL_ECO_PICTURE_QUADRANT_NETS) \
+	  --used-spares $(METAL_ECO_PICTURE_QUADRANT_SPARES) --out $(METAL_ECO_PICTURE_OUT)/quadrant/metal_eco.png \
+	  --title "tdca_quadrant routed, release 1.3 metal-only ECO" --run "$(METAL_ECO_PICTURE_RUN)"
+	$(PYTHON) scripts/metal_eco_picture.py --def $(METAL_ECO_PICTURE_TOP_DEF) \
+	  $(addprefix --lef ,$(LATE_BIN_PICTURE_LEFS)) --lef $(METAL_ECO_PICTURE_QUADRANT_LEF) \
+	  --changed-nets $(METAL_ECO_PICTURE_TOP_NETS) --used-spares $(METAL_ECO_PICTURE_TOP_SPARES) \
+	  --block-def $(METAL_ECO_PICTURE_QUADRANT_DEF) --block-changed-nets $(METAL_ECO_PICTURE_QUADRANT_NETS) \
+	  --block-used-spares $(METAL_ECO_PICTURE_QUADRANT_SPARES) --out $(METAL_ECO_PICTURE_OUT)/tdca/metal_eco.png \
+	  --title "tdca routed, release 1.3 metal-only ECO" --run "$(METAL_ECO_PICTURE_RUN)"
+
+# Show the picture refusing a used spare that no changed net reaches
+.PHONY: metal-eco-picture-case
+metal-eco-picture-case:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/metal_eco_picture.py --def $(METAL_ECO_PICTURE_QUADRANT_DEF) \
+	  $(addprefix --lef ,$(LATE_BIN_PICTURE_LEFS)) --changed-nets $(METAL_ECO_PICTURE_QUADRANT_NETS) \
+	  --used-spares tests/cases/unjoined_spare.tsv --out $(BUILD)/checks/metal_eco_picture_case.png \
+	  --run "make metal-eco-picture-case" > $(BUILD)/checks/metal_eco_picture_case.log; status=$$?; \
+	cat $(BUILD)/checks/metal_eco_picture_case.log; \
+	if [ $$status -eq 1 ] && grep -q '^metal_eco_picture: FAIL used spare spare_010_inv_2_0 has no pin on a changed net' \
+	  $(BUILD)/checks/metal_eco_picture_case.log; then echo "metal_eco_picture: unjoined spare caught"; \
+	else echo "metal_eco_picture: unjoined spare missed (exit $$status)"; exit 1; fi
