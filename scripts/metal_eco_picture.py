@@ -578,9 +578,16 @@ def draw(args):
     for path in [args.def_path] + ([args.block_def] if args.block_def else []):
         with open(path, "rb") as handle:
             sources.append(f"{path} (sha256 {hashlib.sha256(handle.read()).hexdigest()[:12]})")
-    lists = [args.changed_nets, args.used_spares]
+    levels = [(args.def_path, args.changed_nets, args.used_spares)]
     if args.block_def:
-        lists += [args.block_changed_nets, args.block_used_spares]
+        levels.append((args.block_def, args.block_changed_nets, args.block_used_spares))
+    names = {(os.path.basename(nets), os.path.basename(used)) for _, nets, used in levels}
+    beside_def = all(os.path.dirname(nets) == os.path.dirname(used) == os.path.dirname(path)
+                     for path, nets, used in levels)
+    if beside_def and len(names) == 1:
+        lists = [" and ".join(names.pop()) + " beside each DEF"]
+    else:
+        lists = [path for _, nets, used in levels for path in (nets, used)]
     caption_y = y - pixels(30)
     text.insert(left_text(f"{args.run}, from {' and '.join(sources)}",
                           db.Vector(extent.left, caption_y + swatch // 2), pixels(CAPTION_TEXT)))
