@@ -4,8 +4,9 @@ SIGNOFF_RESULTS ?= $(BUILD)/signoff
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LANES ?= frozen eco grade late-bin metal-eco
-# One top sign-off at a time, by a lock in the log folder
-TOP_SIGNOFF_RUN = flock $(SIGNOFF_LOGS)/top.lock signoff run
+# Two top sign-offs at a time, each slot held by a lock in the log folder
+TOP_SIGNOFF_SLOTS ?= 2
+TOP_SIGNOFF_RUN = scripts/top_slot.sh $(SIGNOFF_LOGS) $(TOP_SIGNOFF_SLOTS) signoff run
 TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 PYTHON ?= python3
 
@@ -102,11 +103,12 @@ release-layouts-case:
 	if [ $$status -ne 0 ] && grep -q 'b.def .* DIFFERS' $$root/run.log && grep -q 'a.def .* equals' $$root/run.log; then \
 	  echo "release_layouts: changed layout caught"; else echo "release_layouts: changed layout missed"; exit 1; fi
 
-# The late-bin ECO of release 1.2 runs in a fourth lane with its own checks.
-# The tops are signed off one at a time (TOP_SIGNOFF_RUN holds a lock), while
-# quadrants and checks go on beside them. A first late-bin top, whose rows had
-# a gap, took 27 GB and 76 minutes in its rule check; the final one took the
-# machine to 10.5 GB. Four at once could pass 48 GB.
+# The late-bin ECO of release 1.2 and the metal-only ECO of release 1.3 run in
+# lanes of their own with their own checks. At most two tops are signed off at
+# once (TOP_SIGNOFF_RUN waits for a free slot), while quadrants and checks go
+# on beside them. A first late-bin top, whose rows had a gap, took 27 GB and
+# 76 minutes in its rule check; the final one took the machine to 10.5 GB.
+# Five at once could pass 48 GB.
 # SIGNOFF_LANES chooses the lanes: frozen (release 1.0's frozen build), eco
 # (its ECO), grade (release 1.1's 110 MHz grade), late-bin (release 1.2) and
 # metal-eco (release 1.3).
