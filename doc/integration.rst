@@ -438,3 +438,60 @@ and each output is open. For a metal-only fix:
 4. Route only the changed nets, keep the base layers, and check timing,
    antennas and the scan chains again. Adding a spare flop to a chain
    changes that chain's length.
+
+Release 1.3: metal-only ECO
+---------------------------
+
+Release 1.3 changes two fields (interface specification, register table and
+status frame): ``DEAD_TIME`` resets to 6 in place of 4, and status word 0
+carries ``REVISION`` 0x13 in bits 55:48, which read 0 in releases 1.0 to 1.2.
+Firmware that writes ``DEAD_TIME`` after each reset sees no other change. No
+port changes.
+
+The change is made in metal alone on release 1.2's layouts: every cell, fill
+and tie cell keeps its master and place, and the chip keeps every base mask.
+Only the spares below are wired in, and only the nets whose connections
+change are routed again (five in the quadrant, fifteen at the top). The
+layers that differ from release 1.2's GDS are the same at both levels, and
+no other layer changes (``masks/`` in the hand-off lists them with the area
+of each difference):
+
+========  ===================================================
+Level     Changed layers
+========  ===================================================
+quadrant  Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+top       Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+========  ===================================================
+
+The top's list includes its four quadrants' changes. Metal1, TopVia1,
+TopMetal1, TopVia2, TopMetal2 and every layer below Metal1 are unchanged.
+
+``make handoff-metal-eco`` builds the release into
+``build/metal_eco/handoff/`` with release 1.2's folders and file names, plus
+``masks/``. Take again the GDS, the netlists and the SPEF of both levels, and
+the Liberty files, whose figures move by a fraction of a picosecond. The LEF
+files are the same files as release 1.2's. The SDC files equal release
+1.0's hand-off files as commit 247e7a6 wrote them, and the pin-order files
+equal release 1.2's (``make metal-eco-handoff-sdc-check`` and
+``metal-eco-handoff-pin-order-check``). The top's clock insertion delays are
+release 1.2's at every corner. The scan chains hold the same flops in the
+same order.
+
+``spares/`` lists every spare as before, with a column ``used_for`` that
+names the function, distance and register of each spare that this release
+uses:
+
+=========  ===============================  ===================================
+Level      Used spares                      Function
+=========  ===============================  ===================================
+quadrant   ``spare_008_inv_2_0``            ``DEAD_TIME`` payload inverter
+top        ``spare_058_inv_1_0``,           inverter and NAND, FIFO word bit 48
+           ``spare_058_nand2_1_0``
+top        ``spare_006_inv_1_0``,           inverter and NAND, FIFO word bit 49
+           ``spare_006_nand2_1_0``
+top        ``spare_077_inv_1_0``,           inverter and NAND, FIFO word bit 52
+           ``spare_077_nand2_1_0``
+=========  ===============================  ===================================
+
+Each used spare's inputs were taken off their tie cell. The tie cells stay,
+with fewer loads.

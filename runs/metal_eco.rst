@@ -1,0 +1,152 @@
+Metal-only ECO (release 1.3)
+============================
+
+Release 1.3 changes release 1.2's routed quadrant and top in metal alone, so
+that ``DEAD_TIME`` resets to 6 and status word 0 carries ``REVISION`` 0x13
+(specification, section "Metal-only ECO (release 1.3)"). This record covers
+the first build of the ECO, its sign-off runs with ``--record`` and the
+project's checks of the new layouts. The release run is recorded in "Rebuild
+from a clean checkout", section "Release 1.3".
+
+Build
+-----
+
+``make metal-eco`` at commit 4897263 took both levels from release 1.2's
+layouts (DEF sha256 87c689713538 and 9c9058ec7c99, as ``make late-bin``
+rebuilt them) to final databases, GDS and views in 75 s. Later commits
+changed the scripts' reports, not the layouts: every build since gives DEF
+sha256 ca318db9e6f9 (quadrant) and ed51265a8487 (top).
+
+The quadrant's edit found ``u_config.dead_time_stored[1]``, its load gate
+``_30904_`` (``sg13g2_a22oi_1``), the complement ``_12703_`` on input A2 and
+the payload ``net1241`` on B1, three inverters from ``cfg_data[1]``. It took
+the nearest free spare inverter and swapped three pixel-side loads:
+
+.. code-block:: text
+
+   metal eco: DEAD_TIME bit 1 payload takes spare_008_inv_2_0 (sg13g2_inv_2), 127.0 um from _30904_
+   metal eco: rebuffer1585/A moves to the complement
+   metal eco: _32620_/B moves to the stored bit
+   metal eco: _31119_/A1 moves to the stored bit
+   metal eco: all 68244 cells as in the base
+   metal eco: 5 changed nets, listed in build/metal_eco/quadrant/changed_nets.txt
+
+The top's edit found the clear net of the sticky flags as the one buffer tree
+that reaches all eight, counted the loads of its four nets (4, 2, 5 and 6)
+and joined each NAND to the nearest net with a free load:
+
+.. code-block:: text
+
+   metal eco: sticky flags cleared by _01523_, driven by _04927_ (sg13g2_nand2_1)
+   metal eco: fifo_data[48] takes _01537_, now with 3 loads
+   metal eco: fifo_data[49] takes net3291, now with 6 loads
+   metal eco: fifo_data[52] takes _01538_, now with 7 loads
+   metal eco: all 354063 cells as in the base
+   metal eco: 15 changed nets, listed in build/metal_eco/tdca/changed_nets.txt
+
+A first version of the top's edit took each bit's inverter and NAND
+separately, which put bit 48's inverter in group ``spare_058`` and its NAND in
+``spare_006``, so the inverted value would have crossed between groups. Both
+cells of a bit now come from the nearest group that holds both.
+
+The detailed router routed the changed nets with no violation in its first
+pass, in 1.3 s (quadrant) and 2.4 s (top), and ripped up no other net. The
+wiring comparison of the final DEFs with release 1.2's:
+
+.. code-block:: text
+
+   compare_wiring: 28395 nets in both, 28391 with unchanged pins compared (1235 clock nets), 5 changed nets, 5 rerouted, 0 unchanged nets rewired, 2 special nets compared in 34.0 s
+   compare_wiring: 12852 nets in both, 12843 with unchanged pins compared (453 clock nets), 15 changed nets, 15 rerouted, 0 unchanged nets rewired, 2 special nets compared in 15.8 s
+
+The quadrant's LEF and the top's LEF are the same files as release 1.2's.
+The quadrant views' clock latency (the clock-tree tables of ``clk_core``) is
+unchanged at every corner (+0.00 ps), and the top's clock insertion delays are
+release 1.2's.
+
+Timing
+------
+
+The flow times every mode on the updated parasitics at the slow and fast
+corners, and stops on any call for repair. None came, and every figure equals
+release 1.2's flow figure to the picosecond but one, which gained 1 ps:
+
+============  ======================  ======================
+Level, mode   Release 1.2 (flow)      Release 1.3 (flow)
+============  ======================  ======================
+quadrant      setup +0.452 (func),    setup +0.453 (func,
+              +0.824 (shift), hold    bist), +0.824 (shift),
+              +0.086                  hold +0.086
+top           setup +0.711 (func,     setup +0.712 (func,
+              bist), +1.019 (shift),  bist), +1.019 (shift),
+              hold +0.048             hold +0.048
+============  ======================  ======================
+
+Slack in ns, setup at slow and hold at fast. Sign-off's figures follow.
+
+Masks
+-----
+
+``scripts/mask_layers.py`` compared each level's GDS with release 1.2's layer
+by layer, by a hierarchical XOR in KLayout's deep mode (64 s for the
+quadrant, 173 s for the top on four processes):
+
+====================  ============  ============
+Layer                 Quadrant um2  Top um2
+====================  ============  ============
+Metal2 (10/0)         33.1          155.9
+Via1 (19/0)           0.32          1.63
+Via2 (29/0)           1.37          7.29
+Metal3 (30/0)         81.4          474.3
+Via3 (49/0)           1.05          4.98
+Metal4 (50/0)         90.5          496.2
+Via4 (66/0)           0.90          3.83
+Metal5 (67/0)         209.8         883.4
+====================  ============  ============
+
+No other layer differs: neither Metal1 nor any layer below it, nor the grid
+layers (TopVia1 and TopMetal1 in the quadrant, TopVia2 and TopMetal2 at the
+top). The top's areas include each quadrant's changes four times.
+
+Function and equivalence
+------------------------
+
+Release 1.3's bench passes on the patched RTL at both levels (sign-off bench,
+12 runs). On release 1.2's RTL the dead-time run fails on its first exact
+check (``pixel 0 granted 5 cycles after its collection, expected 7 with
+DEAD_TIME 6``) and the readout run on REVISION (``REVISION in bits 55:48 is
+00, expected 13``). Each of the 16 one-bit mutants of ``DEAD_TIME_RESET`` and
+``REVISION`` is caught by its own check, and a bench that asks only for "at
+least DEAD_TIME + 1" misses six of them (``make metal-eco-mutants-case``).
+
+Release 1.2's routed quadrant against release 1.3's RTL, registers paired by
+name, differs at 65 points, ``u_config.dead_time_stored[1]`` and the 64
+pixels' ``dead_count`` bit 1, and at none outside the change, with 13,593
+points left undecided. Release 1.2's top differs at ``fifo_data[48]``,
+``[49]`` and ``[52]`` alone, with 2 points undecided (the scan lockup latches
+``scan_lockup_6`` and ``scan_lockup_7``). A copy of the quadrant with two
+``ctl_dropped`` inputs crossed fails the judge.
+
+Spares
+------
+
+The used spares and their distances are in the specification. Of the spares
+left free, every row site outside the hard blockages lies within this
+distance of a free cell of each kind (``make metal-eco-spares-quadrant``,
+``metal-eco-spares-tdca``):
+
+================  ==================  ==================
+Cell              Quadrant            Top
+================  ==================  ==================
+inverter          219.1 um (41 free)  276.5 um (95 free)
+buffer            185.0 um (42)       193.1 um (98)
+NAND2             180.7 um (84)       276.5 um (95)
+NOR2              179.3 um (84)       193.1 um (98)
+scan flop         321.8 um (34)       1,838 um (12)
+================  ==================  ==================
+
+The inverter used in the quadrant leaves 2,867 of its 477,820 sites farther
+than 200 um from a free inverter, and the top's used cells leave about
+19,000 sites farther than 200 um from a free inverter or NAND. A NAND2 or NOR2
+with its inputs joined serves as an inverter there. The group reach of
+release 1.2 (196.7 and 197.0 um to every cell of a group) counts the used
+cells too, since they stay in place.
