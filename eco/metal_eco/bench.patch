@@ -55,7 +55,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
    // clocks and resets
    real  core_period = 10.0;
    real  fmt_period = 12.5;
-@@ -132,6 +134,8 @@
+@@ -132,8 +134,11 @@
    bit          cut_allowed = 0;
    bit          header_due = 0;
    int          parser_errors = 0;
@@ -63,8 +63,21 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
 +  int          revision_errors = 0;
  
    // reset observers
++  bit          reset_applied = 0;
    int          core_since_release = 0;
-@@ -287,7 +291,7 @@
+   bit          ready_seen = 0;
+   int          ready_latency = -1;
+@@ -221,7 +226,8 @@
+       core_since_release++;
+ 
+   always @(negedge clk_core) begin
+-    if (!rst_core_n) begin
++    if (!reset_applied) begin
++    end else if (!rst_core_n) begin
+       if (cmd_ready !== 1'b0)
+         fail("cmd_ready is high while rst_core_n is asserted");
+       core_since_release = 0;
+@@ -287,7 +293,7 @@
      cfg_enable[q] = '0;
      cfg_timeout[q] = 64;
      cfg_guard[q] = 5;
@@ -73,7 +86,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
      cfg_window[q] = 0;
      cfg_shift[q] = 0;
      cfg_clear_on_read[q] = 0;
-@@ -302,8 +306,9 @@
+@@ -302,8 +308,9 @@
      u_bank.min_gap[q] = cfg_dead[q] + 3;
  
      // A code strobed in cycle V is collected in V+2 at the earliest, so the
@@ -85,7 +98,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
    endtask
  
    task automatic apply_register(input int q, input int address, input logic [31:0] data);
-@@ -566,6 +571,9 @@
+@@ -566,6 +573,9 @@
    // Follow the frames of the stream. A reset only permits a frame to be cut
    // short; the parser itself starts over only where readout_first is high.
    task automatic parse_word(input logic [63:0] word, input logic first);
@@ -95,7 +108,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
      if (first === 1'b1) begin
        if (frame_left != 0) begin
          if (!cut_allowed)
-@@ -576,6 +584,7 @@
+@@ -576,6 +586,7 @@
          frame_left = 32;
        end else if (word[63:60] == 4'h2 && word[59:0] == '0) begin
          frame_left = 3;
@@ -103,7 +116,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
        end else begin
          parser_fail($sformatf("high with %h, which is no frame header", word));
          frame_left = 0;
-@@ -588,11 +597,23 @@
+@@ -588,11 +599,23 @@
      end else if (frame_left == 0) begin
        parser_fail($sformatf("low with %h where a frame header is due", word));
      end else begin
@@ -127,7 +140,23 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
    // readout_valid and readout_first change only on clk_fmt edges, also in a clk_core reset
    realtime fmt_edge_time = 0.0;
  
-@@ -742,6 +763,7 @@
+@@ -600,12 +623,13 @@
+     fmt_edge_time = $realtime;
+ 
+   always @(readout_valid or readout_first)
+-    if (rst_fmt_n && $realtime != fmt_edge_time)
++    if (reset_applied && rst_fmt_n && $realtime != fmt_edge_time)
+       fail($sformatf("readout_valid or readout_first changed between clk_fmt edges (valid %b, first %b)",
+                      readout_valid, readout_first));
+ 
+   always @(negedge clk_fmt) begin
+-    if (!rst_fmt_n) begin
++    if (!reset_applied) begin
++    end else if (!rst_fmt_n) begin
+       if (readout_valid !== 1'b0)
+         fail("readout_valid is high while rst_fmt_n is asserted");
+       held_valid = 0;
+@@ -742,6 +766,7 @@
      value[35] = flag_bist_refused;
      value[36] = bist_state == 1;
      value[37] = bist_state == 2;
@@ -135,7 +164,57 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
      return value;
    endfunction
  
-@@ -1788,7 +1810,7 @@
+@@ -874,7 +899,8 @@
+   // Intensity bus: three clk_fmt stages, zero in fmt reset
+ 
+   always @(negedge clk_fmt) begin
+-    if (!rst_fmt_n) begin
++    if (!reset_applied) begin
++    end else if (!rst_fmt_n) begin
+       if (intensity_out !== '0)
+         fail("intensity_out is not zero while rst_fmt_n is asserted");
+       fmt_since_release = 0;
+@@ -920,10 +946,26 @@
+ 
+   task automatic startup(input bit clear);
+     // Assert both resets after time 0, so that every register sees the
+-    // falling edge even when it starts from a random value
++    // falling edge even when it starts from a random value. A reset
++    // synchronizer that starts at 0 gives no edge, so release both resets
++    // for two edges of each clock, which fills the synchronizers with 1, and
++    // assert them again. The synchronizers' outputs stay low in between, so
++    // no register runs from its start value. The monitors skip the outputs
++    // until reset_applied is set.
++    #(1.0);
++    rst_core_n = 1'b0;
++    rst_fmt_n = 1'b0;
+     #(1.0);
++    rst_core_n = 1'b1;
++    rst_fmt_n = 1'b1;
++    fork
++      repeat (2) @(posedge clk_core);
++      repeat (2) @(posedge clk_fmt);
++    join
++    #(0.5);
+     rst_core_n = 1'b0;
+     rst_fmt_n = 1'b0;
++    reset_applied = 1;
+     /*verilator unroll_disable*/
+     for (int q = 0; q < 4; q++) begin
+       reset_config(q);
+@@ -933,7 +975,10 @@
+       expect_dropped[q] = 0;
+       codes_seen[q] = 0;
+     end
+-    wait_cycles(6);
++
++    // Release in the same cycle as after a single assertion
++    while (u_bank.cycle < 6)
++      @(negedge clk_core);
+     release_core_reset();
+     #(2.3);
+     rst_fmt_n = 1'b1;
+@@ -1788,7 +1833,7 @@
      status_now(0);
    endtask
  
@@ -144,7 +223,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
  
    task automatic start_all_and_mark(output int start_cycle);
      command(OP_START, 1, 0);
-@@ -1796,13 +1818,17 @@
+@@ -1796,13 +1841,17 @@
      start_cycle = last_move_cycle;
    endtask
  
@@ -168,7 +247,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
      int least;
      write_field(1, 0, REG_ENABLE_LO, 1, 32);
      wait_sent();
-@@ -1811,6 +1837,9 @@
+@@ -1811,6 +1860,9 @@
      /*verilator unroll_disable*/
      for (int q = 0; q < 4; q++) begin
        prior[q] = u_bank.captures[64 * q];
@@ -178,7 +257,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
        u_bank.code_low[64 * q] = 0;
        u_bank.code_span[64 * q] = 128;
      end
-@@ -1818,25 +1847,72 @@
+@@ -1818,25 +1870,72 @@
      source_every_cycle(64, 64);
      source_every_cycle(128, 128);
      source_every_cycle(192, 192);
@@ -261,7 +340,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
    task automatic run_timeout();
      int timeout [4] = '{8, 8, 8, 0};
      int guard [4] = '{5, 0, 9, 5};
-@@ -1845,9 +1921,7 @@
+@@ -1845,9 +1944,7 @@
      int start_cycle;
      int pixel;
      junk_payload = 0;
@@ -272,7 +351,7 @@ diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
      /*verilator unroll_disable*/
      for (int q = 0; q < 4; q++) begin
        write_field(0, q, REG_ENABLE_LO, 32'h200, 32);
-@@ -3477,6 +3551,8 @@
+@@ -3477,6 +3574,8 @@
        fail($sformatf("readout_first: the stream ended %0d words before the end of a frame", frame_left));
      if (parser_errors > 10)
        fail($sformatf("readout_first: %0d faults in all", parser_errors));
