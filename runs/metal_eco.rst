@@ -126,6 +126,65 @@ points left undecided. Release 1.2's top differs at ``fifo_data[48]``,
 ``scan_lockup_6`` and ``scan_lockup_7``). A copy of the quadrant with two
 ``ctl_dropped`` inputs crossed fails the judge.
 
+Start-up reset
+--------------
+
+Sign-off's gate-level simulation runs the 12 bench runs on the top's
+synthesized netlist from random start states. From seeds 1 and 3, six runs
+failed on pixel 0's counts, while release 1.2's netlist passed with the same
+seeds. The scarce run, for example::
+
+   scarce: quadrant 1 pixel 0 bins 0 to 3 read 0000000000000000, expected 0000000000000001
+
+The top's reset synchronizers drive ``core_rst_n`` and ``fmt_rst_n`` from
+their second register. The bench asserted ``rst_core_n`` and ``rst_fmt_n``
+1 ns after time 0, before any clock edge, so a synchronizer that started at
+0 never dropped its output. Registers with a running clock were reset by
+level at their next edge, but the per-pixel offset registers sit on group
+clocks that tick only on a write. They kept their start values, and pixel 0's
+codes landed in other bins. In silicon the reset acts by level, so only the
+start of the simulation was wrong.
+
+The bench's startup now asserts both resets at 1 ns, releases them at 2 ns
+for two edges of each clock and asserts them again 0.5 ns after the second
+``clk_fmt`` edge (22.35 ns). Both synchronizers then hold 1, so their outputs
+fall and every register is reset. The first assertion clears the
+synchronizers, which keeps their outputs low in between, so no register runs
+from its start value. The monitors of ``cmd_ready``, the readout stream and
+the intensity bus judge the outputs only from the second assertion. The core
+reset is still released in cycle 6, so every run keeps its timing, random
+draws and checks. The gate-level logs of the runs that passed before differ
+only in the reset's high time (20.35 ns more).
+
+You can repeat the check with sign-off's build command for the synthesized
+netlist, pointed at the bench in ``build/metal_eco/src/tb``, and each run
+with ``+verilator+rand+reset+2 +verilator+seed+N`` or
+``+verilator+rand+reset+1`` (all ones). Each entry gives the result before
+and after the change:
+
+============  ===========  ===========  ===========  ===========
+Run           Seed 1       Seed 2       Seed 3       All ones
+============  ===========  ===========  ===========  ===========
+workload      pass, pass   pass, pass   pass, pass   pass, pass
+random        pass, pass   pass, pass   pass, pass   pass, pass
+scarce        fail, pass   pass, pass   fail, pass   pass, pass
+window        pass, pass   pass, pass   pass, pass   pass, pass
+timeout       fail, pass   pass, pass   fail, pass   pass, pass
+high_lines    fail, pass   pass, pass   fail, pass   pass, pass
+readout       fail, pass   pass, pass   fail, pass   pass, pass
+bist          pass, pass   pass, pass   pass, pass   pass, pass
+core_reset    pass, pass   pass, pass   pass, pass   pass, pass
+fmt_reset     fail, pass   pass, pass   fail, pass   pass, pass
+intensity     pass, pass   pass, pass   pass, pass   pass, pass
+cuts          fail, pass   pass, pass   fail, pass   pass, pass
+============  ===========  ===========  ===========  ===========
+
+After the change the sign-off bench passes its 16 items, with 37.9 s in the
+12 runs, and ``make metal-eco-bench-old-rtl``, ``metal-eco-mutants-changed``
+and ``metal-eco-mutants-case`` pass as before. The routed netlist, which
+passed all 48 runs before, passes them with the new bench as well. Sign-off's
+own gate-level step was not run here.
+
 Spares
 ------
 
