@@ -63,6 +63,22 @@ quadrant_late_bin,setup_slack_ns,0.607297
 quadrant_late_bin,synth_cells,22462
 quadrant_late_bin,timed_endpoints,34242
 quadrant_late_bin,wire_length_um,1.89062e+06
+quadrant_metal_eco,bench_cycles,12766
+quadrant_metal_eco,bench_hit_lanes,2
+quadrant_metal_eco,bench_hits_per_kcycle,2000
+quadrant_metal_eco,cell_area_um2,491379
+quadrant_metal_eco,core_area_um2,1.97116e+06
+quadrant_metal_eco,die_area_um2,2.03297e+06
+quadrant_metal_eco,excepted_endpoints,240
+quadrant_metal_eco,exceptions,15
+quadrant_metal_eco,hold_slack_ns,0.082622
+quadrant_metal_eco,max_delays_ns,6.1
+quadrant_metal_eco,period_ns,10
+quadrant_metal_eco,power_mw,28.1855
+quadrant_metal_eco,setup_slack_ns,0.607188
+quadrant_metal_eco,synth_cells,22456
+quadrant_metal_eco,timed_endpoints,34242
+quadrant_metal_eco,wire_length_um,1.89082e+06
 tdca,bench_cycles,12766
 tdca,bench_hit_lanes,2
 tdca,bench_hits_per_kcycle,2000
@@ -127,3 +143,19 @@ tdca_late_bin,setup_slack_ns,0.636277
 tdca_late_bin,synth_cells,5498
 tdca_late_bin,timed_endpoints,21870
 tdca_late_bin,wire_length_um,2.26108e+06
+tdca_metal_eco,bench_cycles,12766
+tdca_metal_eco,bench_hit_lanes,2
+tdca_metal_eco,bench_hits_per_kcycle,2000
+tdca_metal_eco,cell_area_um2,240564
+tdca_metal_eco,core_area_um2,1.00569e+07
+tdca_metal_eco,die_area_um2,1.00932e+07
+tdca_metal_eco,excepted_endpoints,336
+tdca_metal_eco,exceptions,15
+tdca_metal_eco,hold_slack_ns,0.039672
+tdca_metal_eco,max_delays_ns,7.7
+tdca_metal_eco,period_ns,10
+tdca_metal_eco,power_mw,130.079
+tdca_metal_eco,setup_slack_ns,0.637667
+tdca_metal_eco,synth_cells,5473
+tdca_metal_eco,timed_endpoints,21870
+tdca_metal_eco,wire_length_um,2.26251e+06

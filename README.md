@@ -89,13 +89,13 @@ lives in `tools/`, and the rest reaches them through the make variables of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: model tests, the quadrant's flow through placement with its checks and equivalence, early sign-off of both levels, the checks' bad inputs, design, bench, coverage and mutants of release 1.0, design and bench of release 1.2 |
+| `make ci` | the test command that CI runs: model tests, the quadrant's flow through placement with its checks and equivalence, early sign-off of both levels, the checks' bad inputs, design, bench, coverage and mutants of release 1.0, design and bench of releases 1.2 and 1.3 |
 | `make synth`, `make bench` | synthesis of both levels, every run of the testbench |
 | `make quadrant-final top-final` | each level's frozen layout to GDS |
 | `make eco`, `make handoff` | the kit update's ECO with GDS and views, and its hand-off into `build/handoff/` |
-| `make signoff` | rebuilds every level to GDS, applies the ECO, builds the grade and the late-hit bin, runs sign-off with the release bars on release 1.0's frozen and ECO'd levels, the grade and release 1.2 (the grade and release 1.2 with the bars only while `signoff/pending` holds no row of them), the project's checks on all four, release 1.0's checksum and constraint comparisons, and the hand-offs. The tops are signed off one at a time to stay within the machine's memory |
-| `make signoff SIGNOFF_LANES=late-bin` | one lane alone: `frozen`, `eco`, `grade` or `late-bin` |
-| `make GRADE=110 ...`, `make late-bin ...` | the grade and release 1.2, in their release documents |
+| `make signoff` | rebuilds every level to GDS, applies the ECO, builds the grade, the late-hit bin and the metal-only ECO, runs sign-off with the release bars on all ten configurations (a later release's with the bars only while `signoff/pending` holds no row of it), the project's checks on every lane, the checksum and constraint comparisons of releases 1.0 to 1.2, and the hand-offs. At most two tops are signed off at once, to stay within the machine's memory |
+| `make signoff SIGNOFF_LANES=metal-eco` | some lanes alone: `frozen`, `eco`, `grade`, `late-bin`, `metal-eco` |
+| `make GRADE=110 ...`, `make late-bin ...`, `make metal-eco ...` | the grade and releases 1.2 and 1.3, in their release documents |
 
 `.ci/run` installs what CI needs and calls `make ci`. Build products go to
 `build/`; make it a link to a cache folder if you want them kept. The other
