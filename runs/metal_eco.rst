@@ -209,3 +209,57 @@ than 200 um from a free inverter, and the top's used cells leave about
 with its inputs joined serves as an inverter there. The group reach of
 release 1.2 (196.7 and 197.0 um to every cell of a group) counts the used
 cells too, since they stay in place.
+
+Sign-off runs with ``--record``
+-------------------------------
+
+Four whole runs wrote and checked the rows of ``runs/signoff.csv``, on the
+layouts above:
+
+===========================  ========  ==========================================================
+Run                          Commit    Result
+===========================  ========  ==========================================================
+quadrant, ``--record``       c4ce1a0   SIGNOFF PASS, 30 checks; the top could not use it (below)
+top, ``--record``            7734391   stopped: LVS ERROR inside ``tdca_quadrant``, gate-level FAIL
+quadrant, again              7734391   SIGNOFF PASS, 31 checks, record 18 of 18
+top, ``--record`` again      bad1fb2   SIGNOFF FAIL, 30 passed, gate-level simulation failed
+===========================  ========  ==========================================================
+
+The quadrant's first run passed, but ``make metal-eco`` rebuilt the quadrant's
+GDS while it ran, because the final DEF was newer than the GDS of the first
+build. The new stream has the same geometry and another header, so the top's
+``levels`` item found no quadrant run on this GDS:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 16 s
+           fail tdca_quadrant: no run of its own has judged this GDS; see 'signoff help levels'
+
+The quadrant was signed off again with nothing rebuilt beside it. The top's
+first run had started beside that second quadrant run, so its LVS found no
+passing run of the quadrant (``error inside/tdca_quadrant: nothing shows that
+this macro is clean``), and it was stopped before its record, whose power
+would have left out the quadrants. Its gate-level item failed as in the
+section "Start-up reset".
+
+The second top run followed the quadrant's passing run and passed every
+check but gate-level simulation, which failed from seeds 1 and 3 on the
+synthesized netlist before the bench's start-up reset was mended. Its figures,
+130.08 mW with the four quadrants, setup +0.638 ns and hold +0.040 ns, stand
+in the record. The release run signs both levels off with the mended bench.
+
+=================  ==========  ==========  ==========  ==========
+Figure             Quadrant,   Quadrant,   Top,        Top,
+                   1.2         1.3         1.2         1.3
+=================  ==========  ==========  ==========  ==========
+setup slack, ns    +0.607      +0.607      +0.636      +0.638
+hold slack, ns     +0.083      +0.083      +0.040      +0.040
+power, mW          28.30       28.19       130.59      130.08
+cell area, um2     491,379     491,379     240,564     240,564
+wire length, um    1,890,620   1,890,820   2,261,080   2,262,510
+=================  ==========  ==========  ==========  ==========
+
+Release 1.2's figures are its rows in ``runs/signoff.csv``. The cell area is
+the same at both levels, and the wire grows by the changed nets' new routes:
+200 um in the quadrant, and 1,430 um at the top, whose figure counts its own
+wiring alone.
