@@ -220,9 +220,9 @@ layouts above:
 Run                          Commit    Result
 ===========================  ========  ==========================================================
 quadrant, ``--record``       c4ce1a0   SIGNOFF PASS, 30 checks; the top could not use it (below)
-top, ``--record``            7734391   stopped: LVS ERROR inside ``tdca_quadrant``, gate-level FAIL
-quadrant, again              7734391   SIGNOFF PASS, 31 checks, record 18 of 18
-top, ``--record`` again      bad1fb2   SIGNOFF FAIL, 30 passed, gate-level simulation failed
+top, ``--record``            b1d331f   stopped: LVS ERROR inside ``tdca_quadrant``, gate-level FAIL
+quadrant, again              b1d331f   SIGNOFF PASS, 31 checks, record 18 of 18
+top, ``--record`` again      0d10d7c   SIGNOFF FAIL, 30 passed, gate-level simulation failed
 ===========================  ========  ==========================================================
 
 The quadrant's first run passed, but ``make metal-eco`` rebuilt the quadrant's
