@@ -204,3 +204,14 @@ metal-eco-handoff-pin-order-check:
 	  else echo "pin order: $$file DIFFERS from release 1.2's or is missing"; failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "pin order: FAIL"; exit 1; fi; echo "pin order: PASS, every file equals release 1.2's"
+
+# Show the spare list refusing a used-spare list that names a spare whose output drives nothing
+.PHONY: spare-list-case
+spare-list-case:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/spare_list.py --def $(BUILD)/metal_eco/quadrant/final.def --used tests/cases/unjoined_spare.tsv \
+	  --out $(BUILD)/checks/spare_list_case.csv > $(BUILD)/checks/spare_list_case.log 2>&1; status=$$?; \
+	cat $(BUILD)/checks/spare_list_case.log; \
+	if [ $$status -eq 1 ] && grep -q "^spare_list: FAIL, spares driving a net .* differ from the list .*spare_010_inv_2_0" \
+	  $(BUILD)/checks/spare_list_case.log; then echo "spare_list: a spare that drives nothing was refused"; \
+	else echo "spare_list: the wrong used list was not refused (exit $$status)"; exit 1; fi
