@@ -184,7 +184,7 @@ late-bin-handoff-sdc-check:
 	  $(addprefix --expect ,$(patsubst quadrant/%,tdca_quadrant_%,$(patsubst tdca/%,tdca_%,$(SDC_RELEASE_SUMS))))
 
 # Release 1.3's constraints equal release 1.2's, which are release 1.0's hand-off files
-.PHONY: handoff-metal-eco metal-eco-handoff-sdc-check metal-eco-handoff-pin-order-check
+.PHONY: handoff-metal-eco metal-eco-handoff-sdc-check metal-eco-handoff-pin-order-check metal-eco-pin-order-case
 handoff-metal-eco:
 	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=metal_eco
 
@@ -193,17 +193,32 @@ metal-eco-handoff-sdc-check:
 	  $(addprefix --expect ,$(patsubst quadrant/%,tdca_quadrant_%,$(patsubst tdca/%,tdca_%,$(SDC_RELEASE_SUMS))))
 
 # Release 1.3's pin orders equal those of release 1.2's top, written the same way
+# The first line of each file names the DEF it was written from, so it is left out.
+METAL_ECO_PIN_ORDER ?= $(BUILD)/metal_eco/handoff/pin_order
 metal-eco-handoff-pin-order-check:
 	rm -rf $(BUILD)/metal_eco/pin_order_base && mkdir -p $(BUILD)/metal_eco/pin_order_base
 	$(PYTHON) scripts/pin_order.py --def $(BUILD)/late_bin/tdca/final.def --out $(BUILD)/metal_eco/pin_order_base \
 	  --name tdca --neighbours
 	@failed=0; \
 	for file in $$(cd $(BUILD)/metal_eco/pin_order_base && ls *.csv); do \
-	  if cmp -s $(BUILD)/metal_eco/pin_order_base/$$file $(BUILD)/metal_eco/handoff/pin_order/$$file; then \
-	    echo "pin order: $$file equals release 1.2's"; \
+	  if [ -f $(METAL_ECO_PIN_ORDER)/$$file ] && cmp -s <(grep -v '^#' $(BUILD)/metal_eco/pin_order_base/$$file) \
+	    <(grep -v '^#' $(METAL_ECO_PIN_ORDER)/$$file); then \
+	    echo "pin order: $$file equals release 1.2's, $$(grep -vc '^#' $(METAL_ECO_PIN_ORDER)/$$file) lines"; \
 	  else echo "pin order: $$file DIFFERS from release 1.2's or is missing"; failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "pin order: FAIL"; exit 1; fi; echo "pin order: PASS, every file equals release 1.2's"
+
+# Show the comparison failing on a copy of the hand-off's pin order with two pins of the east edge swapped
+.PHONY: metal-eco-pin-order-case
+metal-eco-pin-order-case:
+	rm -rf $(BUILD)/checks/pin_order_case && mkdir -p $(BUILD)/checks/pin_order_case
+	cp $(BUILD)/metal_eco/handoff/pin_order/*.csv $(BUILD)/checks/pin_order_case/
+	$(PYTHON) tests/cases/swapped_pins.py --csv $(BUILD)/checks/pin_order_case/tdca_east.csv
+	@status=0; $(MAKE) --no-print-directory metal-eco-handoff-pin-order-check METAL_ECO_PIN_ORDER=$(BUILD)/checks/pin_order_case \
+	  > $(BUILD)/checks/pin_order_case/run.log 2>&1 || status=$$?; grep '^pin order:' $(BUILD)/checks/pin_order_case/run.log; \
+	if [ $$status -ne 0 ] && grep -q '^pin order: tdca_east.csv DIFFERS' $(BUILD)/checks/pin_order_case/run.log \
+	  && ! grep -q '^pin order: tdca_north.csv DIFFERS' $(BUILD)/checks/pin_order_case/run.log; then \
+	  echo "pin order: swapped pins caught"; else echo "pin order: swapped pins missed (exit $$status)"; exit 1; fi
 
 # Show the spare list refusing a used-spare list that names a spare whose output drives nothing
 .PHONY: spare-list-case
