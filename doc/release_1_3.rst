@@ -41,3 +41,222 @@ Release 1.3's top: the fifteen changed nets and six used spares of the top,
 and each quadrant's change. Both pictures were drawn by ``make
 metal-eco-pictures`` at commit fab5f4a from the layouts with DEF checksums
 ca318db9e6f9 (quadrant) and ed51265a8487 (top).
+
+Release run
+-----------
+
+Release 1.3 is commit bad1fb2. ``make signoff SIGNOFF_JOBS=4`` in a clean
+clone of it ran every lane (frozen, eco, grade, late-bin and metal-eco): it
+built every layout from the RTL, found the layouts of releases 1.0, 1.1 and
+1.2 and release 1.0's constraints unchanged, signed off all ten
+configurations with the release bars, ran every project check and built
+every hand-off. It took 3 hours 3 minutes, with 31.7 GB of memory at its
+peak, and 125 of its 126 steps passed. The one that failed compares release
+1.3's pin orders with release 1.2's: it compared the first line of each file,
+which names the DEF it was written from. Commit 655be93 leaves that line
+out, and the check then passes on the same files; ``make signoff`` has not
+run again at that commit.
+
+========================  ============  ======
+Configuration             Verdict       Checks
+========================  ============  ======
+``quadrant``              SIGNOFF PASS  29
+``tdca``                  SIGNOFF PASS  30
+``quadrant_eco``          SIGNOFF PASS  30
+``tdca_eco``              SIGNOFF PASS  31
+``quadrant_110``          SIGNOFF PASS  30
+``tdca_110``              SIGNOFF PASS  31
+``quadrant_late_bin``     SIGNOFF PASS  30
+``tdca_late_bin``         SIGNOFF PASS  31
+``quadrant_metal_eco``    SIGNOFF PASS  30
+``tdca_metal_eco``        SIGNOFF PASS  31
+========================  ============  ======
+
+In a clean clone, sign-off finds no lock to compare and marks that item not
+applicable; the record runs in the working checkout compared it. The run is
+recorded in "Rebuild from a clean checkout", section "Release 1.3", with its
+length, its peak memory and where its time went, and the sign-off excerpts
+are ``runs/signoff_quadrant_metal_eco.txt`` and
+``runs/signoff_top_metal_eco.txt``.
+
+``.ci/run`` passed in a clean clone of commit bad1fb2 with an empty HOME in
+23.0 minutes, while the release run shared the machine.
+
+Targets and results
+-------------------
+
+The figures are those of the release run unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 32 20
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Base layers
+     - no cell added, removed, resized or moved at either level, fill and
+       tie cells included; pins, pin order, outline and the grid layers kept
+     - 0 added, removed, resized and moved at both levels; 5 nets rerouted
+       in the quadrant and 15 at the top
+     - sign-off frozen and goals
+   * - Masks
+     - changed layers listed; none below Metal1, no grid layer
+     - Metal2 to Metal5 and Via1 to Via4 at both levels; Metal1, every
+       layer below it and TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged
+     - own mask list
+   * - Unchanged wiring
+     - every net but the changed ones keeps release 1.2's wiring, clock
+       nets included
+     - 0 of 28,391 quadrant nets (1,235 clock nets) and 0 of 12,843 top
+       nets (453 clock nets) rewired
+     - own wiring comparison
+   * - Clock latency of the quadrant views
+     - compared with release 1.2's at each corner, a change over 5 ps traced
+     - +0.00 ps at slow, typical and fast
+     - own latency comparison
+   * - clk_core, quadrant, every mode
+     - 100 MHz, setup at slow, hold at every corner
+     - setup +0.607 ns, hold +0.083 ns
+     - sign-off quadrant_metal_eco
+   * - clk_core and clk_fmt, top, every mode
+     - 100 MHz and 80 MHz
+     - setup +0.638 ns, hold +0.040 ns
+     - sign-off tdca_metal_eco
+   * - Flat timing across the hierarchy
+     - every mode and corner
+     - setup +0.607 ns at slow, hold +0.040 ns at fast, every mode
+     - own flat timing
+   * - Edge path, quadrant
+     - 3.4 ns and 520 ps
+     - 2.269 ns and 379 ps at slow
+     - own edge paths
+   * - Edge path, flat
+     - 4.0 ns and 600 ps
+     - 2.679 ns and 397 ps at slow
+     - own edge paths
+   * - Scan
+     - the same 8 chains, flops and order, shifting at 25 MHz
+     - the chains of release 1.2 flop by flop at both levels; every chain
+       shifts and compares; shift mode met at 25 MHz
+     - own chain comparison and scan shift, sign-off slack
+   * - Equivalence
+     - routed quadrant and top equal to the patched RTL; release 1.2's shown
+       to differ at the changed points and, where proved, nowhere else
+     - equal at both levels; release 1.2's quadrant differs at 65 points
+       (``dead_time_stored[1]`` and 64 ``dead_count`` bits) and its top at
+       ``fifo_data[48]``, ``[49]`` and ``[52]``, none elsewhere, with 13,593
+       and 2 points undecided
+     - sign-off equiv, own base comparison
+   * - Spares
+     - used spares listed with their distance, no used input on a tie, the
+       free spares' reach reported
+     - one inverter (127.0 um) in the quadrant, three inverter and NAND pairs
+       (163.1 to 183.3 um) at the top; no used input tied; free inverters
+       within 219.1 um (quadrant) and 276.5 um (top) of every site
+     - the edits' lists, the finish stage, own spare check
+   * - Bench
+     - dead time at the exact grant cycles, REVISION read, both failing on
+       release 1.2's design, mutants of the changed lines caught
+     - 12 runs pass at both levels; both checks fail on release 1.2's RTL;
+       16 of 16 mutants of the changed constants caught
+     - sign-off bench, own bench checks
+   * - Coverage and mutants
+     - the release bars
+     - quadrant 99.0% lines, 98.1% branches, mutants 93.3% and 90.0%;
+       top 98.7% lines, 98.1% branches, mutants 96.7% and 100%
+     - sign-off coverage and mutants
+   * - Static IR drop
+     - 2.0% quadrant, 1.0% top
+     - 0.05%, 0.16%
+     - sign-off ir
+   * - Current density
+     - within the DC limits
+     - worst 0.100 (quadrant), 0.262 (top) of the limit
+     - own current density
+   * - Hold buffers
+     - under 10% of cell area
+     - 0.39% (quadrant), 2.11% (top)
+     - own hold buffers
+   * - Channels
+     - 40 um at most
+     - 39.84 um
+     - own channel check
+   * - Sustained hits per quadrant
+     - 1,990 per 1,000 cycles
+     - 2,000
+     - sign-off bench
+   * - Reset
+     - four-state reset check passes
+     - passed, 626 samples, none unknown
+     - own reset check
+   * - Gate-level runs
+     - every bench run on the final netlists
+     - sign-off 24 of 24 at each level, own four-state top runs 12 of 12
+     - sign-off gatesim, own gate bench
+   * - Banned cells
+     - none
+     - none at either level
+     - own banned-cell check
+
+Building release 1.3
+--------------------
+
+===========================================================  ==============================================================
+Command                                                      What it does
+===========================================================  ==============================================================
+``make signoff SIGNOFF_LANES=metal-eco``                     release 1.3 alone: the layouts it needs, the comparisons of
+                                                             releases 1.0 and 1.2, release 1.3's sign-offs, checks and
+                                                             hand-off
+``make metal-eco-sources metal-eco-synth metal-eco``         the patched copy, its synthesis and the ECO of both levels
+                                                             into ``build/metal_eco/``, from release 1.2's layouts
+``make metal-eco-checks``, ``make metal-eco-cases``          the wiring, mask and clock-latency comparisons, and their bad
+                                                             inputs
+``make metal-eco-bench-checks``                              the bench on release 1.2's RTL, the changed constants'
+                                                             mutants, the at-least case and the regenerated cases
+``make handoff-metal-eco``                                   the hand-off into ``build/metal_eco/handoff/``, with the
+                                                             used spares marked and the mask lists
+``make metal-eco-pictures``                                  the two pictures above
+===========================================================  ==============================================================
+
+Open points
+-----------
+
+* The comparison of release 1.2's layouts with release 1.3's RTL finds the
+  65 points of the DEAD_TIME change in the quadrant and the 3 of REVISION at
+  the top and none elsewhere, but leaves 13,593 points of the quadrant and 2
+  of the top (the scan lockup latches) undecided, so it does not prove that
+  they differ only there. Sign-off proves the new layouts equal to the
+  patched RTL.
+* The spares left free are farther apart: every site lies within 219.1 um of
+  a free inverter in the quadrant (2,867 sites beyond 200 um) and within
+  276.5 um of a free inverter or NAND2 at the top (about 19,000 sites). A
+  NAND2 or NOR2 with its inputs joined serves as an inverter there. The
+  top's channel sites stay out of reach, as in release 1.2.
+* In the clean clone of the release run, sign-off found no lock to compare
+  and marked the item not applicable at all ten configurations. The record
+  runs in the working checkout compared it and passed.
+* The top's record run failed gate-level simulation from two random start
+  states, before the bench's start-up reset was mended; its other figures
+  stand in the record, and the release run passed every check.
+* The flow's own stages time the slow and fast corners only; sign-off and
+  flat timing cover the typical corner. The edit, route and finish stages
+  stop on a changed cell or a tied spare input, and these stops have not
+  been seen to fail on a bad input.
+* A changed net is routed whole: the quadrant's payload net went from 857 to
+  919 um, which changes the coupling of unchanged neighbours.
+* The mutants of ``DEAD_TIME_RESET`` change both of its uses at once; a
+  change to one use alone is left to the bench's written-value checks. The
+  patched model is tested only through the bench, and the model tests cover
+  the frozen one.
+* The bench's author read the interface text "the gate enable rises in the
+  cycle after the grant" against a capture two cycles after the grant in the
+  RTL. This was not looked into.
+* The release run's pin-order comparison failed on the files' first line
+  alone; the mended check passes on the same files, but ``make signoff`` has
+  not run again at the mended commit.
+* Carried over: quadrant mutants 3 and 94 survive, and mutant 30 is caught
+  only by the quadrant's own bench; the layouts have no fill and no density
+  check; the kit states no version. The start-up reset of the benches of
+  releases 1.0 to 1.2 stays as it was.
