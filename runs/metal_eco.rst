@@ -263,3 +263,14 @@ Release 1.2's figures are its rows in ``runs/signoff.csv``. The cell area is
 the same at both levels, and the wire grows by the changed nets' new routes:
 200 um in the quadrant, and 1,430 um at the top, whose figure counts its own
 wiring alone.
+
+After the release run
+---------------------
+
+The release run of commit bad1fb2 failed one step, the comparison of release
+1.3's pin orders with release 1.2's, on the first line of each file, which
+names the DEF that it was written from. The check now leaves that line out
+(commit 655be93), passes on that run's files, and fails on a copy with two
+pins of the east edge swapped (``make metal-eco-pin-order-case``). The hand-off's
+spare list refuses a used-spare list that names a spare whose output drives
+nothing (``make spare-list-case``). Neither case is in the lane of that run.
