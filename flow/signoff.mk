@@ -289,6 +289,8 @@ signoff:
 	  step handoff-metal-eco $(SIGNOFF_MAKE) handoff-metal-eco; \
 	  step metal-eco-handoff-sdc $(SIGNOFF_MAKE) metal-eco-handoff-sdc-check; \
 	  step metal-eco-handoff-pin-order $(SIGNOFF_MAKE) metal-eco-handoff-pin-order-check; \
+	  step metal-eco-pin-order-case $(SIGNOFF_MAKE) metal-eco-pin-order-case; \
+	  step spare-list-case $(SIGNOFF_MAKE) spare-list-case; \
 	fi; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \
