@@ -80,7 +80,8 @@ are ``runs/signoff_quadrant_metal_eco.txt`` and
 ``runs/signoff_top_metal_eco.txt``.
 
 ``.ci/run`` passed in a clean clone of commit bad1fb2 with an empty HOME in
-23.0 minutes, while the release run shared the machine.
+23.0 minutes, while the release run shared the machine. It passed in a clean
+clone of commit c4e576b in 17.8 minutes.
 
 Targets and results
 -------------------
