@@ -249,6 +249,7 @@ signoff:
 	step masks-case-metal-eco $(SIGNOFF_MAKE) metal-eco-masks-case; \
 	step clock-latency-metal-eco $(SIGNOFF_MAKE) metal-eco-clock-latency; \
 	step clock-latency-case-metal-eco $(SIGNOFF_MAKE) metal-eco-latency-case; \
+	step stops-case-metal-eco $(SIGNOFF_MAKE) metal-eco-stops-case; \
 	step spares-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-spares-quadrant; \
 	step spares-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-spares-tdca; \
 	step banned-cells-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-banned-cells-quadrant; \

@@ -27,6 +27,7 @@ METAL_ECO_NEW_VIEWS ?= $(METAL_ECO_RESULTS)/quadrant
 METAL_ECO_LATENCY ?= $(METAL_ECO_RESULTS)/quadrant/clock_latency.txt
 METAL_ECO_LATENCY_PS ?= 5
 METAL_ECO_CASES ?= $(BUILD)/checks/metal_eco_cases
+METAL_ECO_STOPS_DB ?= $(METAL_ECO_RESULTS)/quadrant/final.odb
 METAL_ECO_CASE_CORNER ?= slow
 PYTHON ?= python3
 # The mask comparison needs KLayout's Python module
@@ -36,12 +37,12 @@ metal_eco_level = $(if $(filter tdca,$(1)),TDCA,QUADRANT)
 
 .PHONY: metal-eco-checks metal-eco-cases metal-eco-wiring-quadrant metal-eco-wiring-tdca \
   metal-eco-masks-quadrant metal-eco-masks-tdca metal-eco-clock-latency \
-  metal-eco-wiring-case metal-eco-masks-case metal-eco-latency-case
+  metal-eco-wiring-case metal-eco-masks-case metal-eco-latency-case metal-eco-stops-case
 
 metal-eco-checks: metal-eco-wiring-quadrant metal-eco-wiring-tdca metal-eco-masks-quadrant metal-eco-masks-tdca \
   metal-eco-clock-latency
 
-metal-eco-cases: metal-eco-wiring-case metal-eco-masks-case metal-eco-latency-case
+metal-eco-cases: metal-eco-wiring-case metal-eco-masks-case metal-eco-latency-case metal-eco-stops-case
 
 # Wiring of every net whose pins are unchanged, and the power grid
 metal-eco-wiring-quadrant metal-eco-wiring-tdca: metal-eco-wiring-%:
@@ -110,3 +111,14 @@ metal-eco-latency-case:
 	run removed 'clk_core max_clock_tree_path cell_rise missing in' --remove; \
 	if [ $$failed -ne 0 ]; then echo "clock_latency: a case was missed"; exit 1; fi; \
 	echo "clock_latency: a table raised by 6 ps and a table left out caught"
+
+# Show the ECO stages' stops failing: a moved and a resized cell, a used spare
+# input on a tie cell and one left open, each made in memory on the routed quadrant
+metal-eco-stops-case:
+	@rm -rf $(METAL_ECO_CASES)/stops && mkdir -p $(METAL_ECO_CASES)/stops
+	@log=$(METAL_ECO_CASES)/stops/case.log; \
+	CASE_DB=$(METAL_ECO_STOPS_DB) $(ROUTER) tests/cases/metal_eco_stops.tcl > $$log 2>&1; status=$$?; \
+	grep '^metal_eco_stops:' $$log; \
+	if [ $$status -eq 0 ] && tail -n 1 $$log | grep -q '^metal_eco_stops: PASS'; then \
+	  echo "metal eco stops: every bad input stopped its check"; \
+	else tail -n 20 $$log; echo "metal eco stops: a bad input was not stopped (exit $$status)"; exit 1; fi

@@ -259,6 +259,29 @@ proc check_cells_unchanged {before} {
   puts "metal eco: all [dict size $now] cells as in the base"
 }
 
+# Stop if a used spare has an input that is open or still on a tie cell
+proc check_spare_inputs {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst findITerm [output_pin $inst]] getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        error "metal eco: used spare input [iterm_name $iterm] is open"
+      }
+      set driver [driver_of $net]
+      if {$driver ne "" && [string match sg13g2_tie* [master_of $driver]]} {
+        error "metal eco: used spare input [iterm_name $iterm] is still tied"
+      }
+    }
+  }
+  puts "metal eco: no used spare input on a tie"
+}
+
 proc write_changed {path} {
   set handle [open $path w]
   foreach name [lsort [dict keys $::changed_nets]] {

@@ -41,24 +41,6 @@ if {$left > 0} {
 }
 
 # Check that no used spare input is left on a tie cell
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]] || [[$inst findITerm [output_pin $inst]] getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      error "metal eco: used spare input [iterm_name $iterm] is open"
-    }
-    set driver [driver_of $net]
-    if {$driver ne "" && [string match sg13g2_tie* [master_of $driver]]} {
-      error "metal eco: used spare input [iterm_name $iterm] is still tied"
-    }
-  }
-}
-puts "metal eco: no used spare input on a tie"
+check_spare_inputs
 
 save_stage final
