@@ -26,6 +26,7 @@ OLD_MODEL = "build/late_bin/src/model/tdca_model.py"
 # The run of each check and the start of its failure message
 CHECKS = {
     "dead_time": ("+test=timeout", r"dead time from reset: quadrant \d: pixel 0 granted"),
+    "dead_time_written": ("+test=timeout", r"dead time [46]: quadrant \d: pixel 0 granted"),
     "status": ("+test=readout", r"REVISION in bits 55:48 is"),
 }
 
@@ -37,7 +38,18 @@ CONSTANTS = {
     "dead_time": ("quadrant/tdca_config.sv", r"(DEAD_TIME_RESET\s*=\s*8'd)(\d+);", False),
     "revision": ("top/tdca_status.sv", r"(REVISION\s*=\s*8'h)([0-9a-fA-F]+);", True),
 }
-CHECK_OF = {"dead_time": "dead_time", "revision": "status"}
+# One use of DEAD_TIME_RESET alone, as an ECO that misses one of its two
+# inverters would leave it: the store of a written value, or the output
+USES = {
+    "dead_time_write": ("quadrant/tdca_config.sv", r"(dead_time_stored <= cfg_data\[7:0\] \^ )DEAD_TIME_RESET;", "dead_time"),
+    "dead_time_read": ("quadrant/tdca_config.sv", r"(assign dead_time = dead_time_stored \^ )DEAD_TIME_RESET;", "dead_time"),
+}
+CHECK_OF = {"dead_time": "dead_time", "revision": "status", "dead_time_write": "dead_time_written",
+            "dead_time_read": "dead_time"}
+
+
+def file_of(kind):
+    return (CONSTANTS[kind] if kind in CONSTANTS else USES[kind])[0]
 
 
 def load_model(name, path):
@@ -117,7 +129,8 @@ def old_rtl(args, work):
 
     messages = old_rtl_messages()
     failed = []
-    for check, (plusargs, _) in CHECKS.items():
+    for check in OLD_RTL_FORBIDDEN:
+        plusargs = CHECKS[check][0]
         passed, log = simulate(args, work, check, file_list, plusargs)
         seen = {pattern: matches(log, pattern) for pattern in messages[check]}
         for pattern, lines in seen.items():
@@ -145,6 +158,15 @@ def mutant_rtl(work, name, kind, bit, value):
     shutil.copytree(REPO / PATCHED_RTL, rtl)
     if kind is None:
         return rtl, ""
+    if kind in USES:
+        file, pattern, _ = USES[kind]
+        path = rtl / file
+        text = path.read_text()
+        if len(re.findall(pattern, text)) != 1:
+            raise Failure(f"{PATCHED_RTL}/{file}: expected one line of the {kind} use of DEAD_TIME_RESET")
+        written = f"8'd{value ^ (1 << bit)}"
+        path.write_text(re.sub(pattern, lambda match: f"{match.group(1)}{written};", text))
+        return rtl, written
     file, pattern, hexadecimal = CONSTANTS[kind]
     path = rtl / file
     text = path.read_text()
@@ -165,14 +187,14 @@ def mutants(args, work):
     say(TAG, f"bench of {args.bench}, one-bit mutants of the changed constants in copies of {PATCHED_RTL}")
     values = model_values(load_model("patched_model", PATCHED_MODEL))
 
-    cases = [("none", None, 0)] + [(f"{kind}_bit{bit}", kind, bit) for kind in CONSTANTS for bit in range(8)]
+    cases = [("none", None, 0)] + [(f"{kind}_bit{bit}", kind, bit) for kind in [*CONSTANTS, *USES] for bit in range(8)]
     rows = []
     failed = []
     for name, kind, bit in cases:
-        rtl, value = mutant_rtl(work, name, kind, bit, values.get(kind))
+        rtl, value = mutant_rtl(work, name, kind, bit, values.get(USES[kind][2] if kind in USES else kind))
         file_list = work / name / "files.f"
         write_file_list(file_list, [rtl / Path(file).relative_to(PATCHED_RTL) for file in design["files"]], bench)
-        checks = list(CHECKS) if kind is None else [CHECK_OF[kind]]
+        checks = list(OLD_RTL_FORBIDDEN) if kind is None else [CHECK_OF[kind]]
         for check in checks:
             plusargs, pattern = CHECKS[check]
             passed, log = simulate(args, work / name, check, file_list, plusargs)
@@ -186,7 +208,7 @@ def mutants(args, work):
             else:
                 result = "MISSED" if passed else "failed elsewhere"
                 failed.append(f"{name} ({value}) not caught by the {check} check")
-            rows.append((name, CONSTANTS[kind][0] if kind else "", value, plusargs, result,
+            rows.append((name, file_of(kind) if kind else "", value, plusargs, result,
                          seen[0] if seen else ""))
 
     say(TAG, "mutants of the changed constants")
@@ -222,7 +244,7 @@ def main():
     if failed:
         return 1
     say(TAG, "PASS, both checks fail on release 1.2's RTL" if args.what == "old-rtl"
-        else f"PASS, every one of {8 * len(CONSTANTS)} mutants caught, and no run fails without one")
+        else f"PASS, every one of {8 * (len(CONSTANTS) + len(USES))} mutants caught, and no run fails without one")
     return 0
 
 
