@@ -260,6 +260,8 @@ signoff:
 	step bench-old-rtl-metal-eco $(SIGNOFF_MAKE) metal-eco-bench-old-rtl; \
 	step mutants-changed-metal-eco $(SIGNOFF_MAKE) metal-eco-mutants-changed; \
 	step mutants-case-metal-eco $(SIGNOFF_MAKE) metal-eco-mutants-case; \
+	step early-enable-metal-eco $(SIGNOFF_MAKE) metal-eco-early-enable; \
+	step early-enable-case-metal-eco $(SIGNOFF_MAKE) metal-eco-early-enable-case; \
 	step window-cases-metal-eco $(SIGNOFF_MAKE) metal-eco-cases-check; \
 	step gate-bench-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-gate-bench-tdca; \
 	step scan-chains-metal-eco $(SIGNOFF_MAKE) metal-eco-scan-chains; \

@@ -219,9 +219,64 @@ def mutants(args, work):
     return failed
 
 
+# A gate enable that opens with the select, one cycle early: the requirements
+# have it rise one cycle after the arm table entry is written
+EARLY_ENABLE = ("quadrant/tdca_converter.sv", "            select <= arm_pixel;\n", "            gate_enable <= 1'b1;\n")
+EARLY_ENABLE_CATCH = r"captured on converter \d+ \d+ cycles after its last code"
+OLD_BENCH = "build/late_bin/src/tb"
+OLD_RTL = "build/late_bin/src/rtl"
+
+
+def early_enable_rtl(work, name, source):
+    """Copy an RTL tree, with the converter's gate enable rising in the cycle after the grant."""
+    rtl = work / name / "rtl"
+    shutil.rmtree(work / name, ignore_errors=True)
+    shutil.copytree(REPO / source, rtl)
+    file, anchor, added = EARLY_ENABLE
+    text = (rtl / file).read_text()
+    if text.count(anchor) != 1:
+        raise Failure(f"{source}/{file}: expected one line '{anchor.strip()}'")
+    (rtl / file).write_text(text.replace(anchor, anchor + added))
+    return rtl
+
+
+def early_enable(args, work):
+    """Release 1.3's bench must catch an early gate enable; release 1.2's bench is reported."""
+    failed = []
+    for label, design_name, source, bench_dir, required in (
+            ("release 1.3", DESIGN, PATCHED_RTL, args.bench, True),
+            ("release 1.2", OLD_DESIGN, OLD_RTL, OLD_BENCH, False)):
+        design = design_of(design_name)
+        rtl = early_enable_rtl(work, label.replace(" ", "_"), source)
+        bench = [REPO / name for name in design["bench"]["files"]]
+        if required:
+            bench = bench_files(bench_dir)
+        file_list = work / label.replace(" ", "_") / "files.f"
+        write_file_list(file_list, [rtl / Path(file).relative_to(source) for file in design["files"]], bench)
+        caught = []
+        for index, plusargs in enumerate(design["bench"]["plusargs"]):
+            passed, log = simulate(args, work / label.replace(" ", "_"), f"run{index}", file_list, plusargs)
+            seen = matches(log, EARLY_ENABLE_CATCH)
+            if not passed:
+                caught.append(plusargs)
+                say(TAG, f"{label} bench, {plusargs}: fails: {seen[0] if seen else 'another message'}")
+            else:
+                say(TAG, f"{label} bench, {plusargs}: passes")
+            if required and not passed and not seen:
+                failed.append(f"{label} bench, {plusargs} failed without the re-arm message")
+        runs = len(design["bench"]["plusargs"])
+        if required and not caught:
+            failed.append(f"early gate enable not caught by the {label} bench")
+        verdict = f"caught in {len(caught)} of {runs} runs" if caught else f"MISSED in all {runs} runs"
+        say(TAG, f"early gate enable: {verdict} of the {label} bench"
+            + ("" if required else " (reported, not judged: that bench is frozen)"))
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("what", choices=["old-rtl", "mutants"], help="release 1.2's RTL, or the mutant table")
+    parser.add_argument("what", choices=["old-rtl", "mutants", "early-enable"],
+                        help="release 1.2's RTL, the mutant table, or an early gate enable")
     parser.add_argument("--work", type=Path, required=True, help="scratch folder")
     parser.add_argument("--bench", default=PATCHED_BENCH, help="folder of the bench, default the patched copy's")
     parser.add_argument("--simulator", default=os.environ.get("BENCH_SIM"),
@@ -235,7 +290,7 @@ def main():
     work.mkdir(parents=True)
     os.chdir(REPO)
     try:
-        failed = old_rtl(args, work) if args.what == "old-rtl" else mutants(args, work)
+        failed = {"old-rtl": old_rtl, "mutants": mutants, "early-enable": early_enable}[args.what](args, work)
     except Failure as error:
         say(TAG, f"FAIL {error}")
         return 1
@@ -243,8 +298,9 @@ def main():
         say(TAG, f"FAIL {failure}")
     if failed:
         return 1
-    say(TAG, "PASS, both checks fail on release 1.2's RTL" if args.what == "old-rtl"
-        else f"PASS, every one of {8 * (len(CONSTANTS) + len(USES))} mutants caught, and no run fails without one")
+    say(TAG, {"old-rtl": "PASS, both checks fail on release 1.2's RTL",
+              "mutants": f"PASS, every one of {8 * (len(CONSTANTS) + len(USES))} mutants caught, and no run fails without one",
+              "early-enable": "PASS, release 1.3's bench catches an early gate enable"}[args.what])
     return 0
 
 
