@@ -72,16 +72,19 @@ moves to the pixel after the last one armed. It does not move in a cycle
 without a grant, so no requesting pixel is passed over while converters are
 scarce.
 
-The converter's gate enable rises in the cycle after the grant. While it is
-high, the converter's ``tdc_edge`` follows ``pixel_edge`` of the armed pixel,
-with one restriction: the gate opens only while the pixel line is low. A pixel
-line that is already high when the enable rises reaches ``tdc_edge`` only after
-it has fallen, so the converter sees the pixel's next rising edge and never a
-false edge at the moment of opening. While the enable is low, ``tdc_edge`` is
-low, also when the pixel line is still high at the moment the enable falls.
-To achieve this, the steered line is held low for the first cycle in which the
-enable is low, so the gate closes before the converter can be given to another
-pixel.
+The converter's gate enable rises one cycle after its arm table entry is
+written: the entry takes the pixel number at the clock edge that ends the
+grant's cycle, and the enable at the next edge, so that the enable is first
+high in the second cycle after the grant and a select change has settled before
+the gate can open. While it is high, the converter's ``tdc_edge`` follows
+``pixel_edge`` of the armed pixel, with one restriction: the gate opens only
+while the pixel line is low. A pixel line that is already high when the enable
+rises reaches ``tdc_edge`` only after it has fallen, so the converter sees the
+pixel's next rising edge and never a false edge at the moment of opening. While
+the enable is low, ``tdc_edge`` is low, also when the pixel line is still high
+at the moment the enable falls. To achieve this, the steered line is held low
+for the first cycle in which the enable is low, so the gate closes before the
+converter can be given to another pixel.
 
 The code path of a converter has two register stages: the input register at
 the quadrant boundary, then the converter's two-entry queue. Let V be
