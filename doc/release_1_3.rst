@@ -161,7 +161,8 @@ The figures are those of the release run unless a row names another run.
      - dead time at the exact grant cycles, REVISION read, both failing on
        release 1.2's design, mutants of the changed lines caught
      - 12 runs pass at both levels; both checks fail on release 1.2's RTL;
-       16 of 16 mutants of the changed constants caught
+       32 of 32 mutants of the changed constants and of each use of
+       ``DEAD_TIME_RESET`` alone caught; an early gate enable caught
      - sign-off bench, own bench checks
    * - Coverage and mutants
      - the release bars
@@ -242,18 +243,14 @@ Open points
   states, before the bench's start-up reset was mended; its other figures
   stand in the record, and the release run passed every check.
 * The flow's own stages time the slow and fast corners only; sign-off and
-  flat timing cover the typical corner. The edit, route and finish stages
-  stop on a changed cell or a tied spare input, and these stops have not
-  been seen to fail on a bad input.
+  flat timing cover the typical corner.
 * A changed net is routed whole: the quadrant's payload net went from 857 to
   919 um, which changes the coupling of unchanged neighbours.
-* The mutants of ``DEAD_TIME_RESET`` change both of its uses at once; a
-  change to one use alone is left to the bench's written-value checks. The
-  patched model is tested only through the bench, and the model tests cover
-  the frozen one.
-* The bench's author read the interface text "the gate enable rises in the
-  cycle after the grant" against a capture two cycles after the grant in the
-  RTL. This was not looked into.
+* The patched model is tested only through the bench, and the model tests
+  cover the frozen one.
+* Release 1.2's bench, which stays frozen, passes all 12 runs on an RTL whose
+  gate enable opens a cycle early, with the select; release 1.3's bench fails
+  6 of 12 on it (``make metal-eco-early-enable``).
 * The release run's pin-order comparison failed on the files' first line
   alone; the mended check passes on the same files, but ``make signoff`` has
   not run again at the mended commit.

@@ -117,6 +117,29 @@ DEAD_TIME 6``) and the readout run on REVISION (``REVISION in bits 55:48 is
 00, expected 13``). Each of the 16 one-bit mutants of ``DEAD_TIME_RESET`` and
 ``REVISION`` is caught by its own check, and a bench that asks only for "at
 least DEAD_TIME + 1" misses six of them (``make metal-eco-mutants-case``).
+The 16 one-bit mutants of one use of ``DEAD_TIME_RESET`` alone, as an ECO
+that missed one of its two inverters would leave it, are caught too: those
+of the store of a written value by the runs after writing 4 and 6, those of
+the output by the run from reset (``make metal-eco-mutants-changed``, 32 of
+32 in all, run at commit b84d44c).
+
+The interface text had the gate enable rise "in the cycle after the grant";
+the requirements (Edge switch) have it rise one cycle after the arm table
+entry is written, which the RTL does: the entry is written at the edge that
+ends the grant's cycle and the enable at the next, so the enable is first
+high in the second cycle after the grant. The interface text now says so. A
+converter whose enable opens with the select, a cycle early, passes all 12
+runs of release 1.2's frozen bench, whose converter model allows a re-arm
+``DEAD_TIME + 4`` cycles after a pixel's last code; release 1.3's bench, with
+``DEAD_TIME + 5``, fails 6 of its 12 runs on it (``make
+metal-eco-early-enable``), and a copy of it with the old gap is refused
+(``make metal-eco-early-enable-case``).
+
+The edit, route and finish stages stop on a changed cell and on a used spare
+input left open or on a tie. ``make metal-eco-stops-case`` makes each fault
+in memory on the routed quadrant (a cell moved by one site, a cell resized,
+the used inverter's input put on a tie net, then left open) and calls the
+stages' own checks: all four stop, and the unchanged database passes both.
 
 Release 1.2's routed quadrant against release 1.3's RTL, registers paired by
 name, differs at 65 points, ``u_config.dead_time_stored[1]`` and the 64
