@@ -45,17 +45,20 @@ ca318db9e6f9 (quadrant) and ed51265a8487 (top).
 Release run
 -----------
 
-Release 1.3 is commit bad1fb2. ``make signoff SIGNOFF_JOBS=4`` in a clean
+Release 1.3 is commit 6239ad5. ``make signoff SIGNOFF_JOBS=4`` in a clean
 clone of it ran every lane (frozen, eco, grade, late-bin and metal-eco): it
 built every layout from the RTL, found the layouts of releases 1.0, 1.1 and
 1.2 and release 1.0's constraints unchanged, signed off all ten
 configurations with the release bars, ran every project check and built
-every hand-off. It took 3 hours 3 minutes, with 31.7 GB of memory at its
-peak, and 125 of its 126 steps passed. The one that failed compares release
-1.3's pin orders with release 1.2's: it compared the first line of each file,
-which names the DEF it was written from. Commit 655be93 leaves that line
-out, and the check then passes on the same files; ``make signoff`` has not
-run again at that commit.
+every hand-off. It took 2 hours 52 minutes, with 31.3 GB of memory at its
+peak, and all 131 of its steps passed.
+
+The first release run, of commit bad1fb2, built the same layouts (the same
+DEF checksums) and passed 125 of its 126 steps. The one that failed compared
+release 1.3's pin orders with release 1.2's on the first line of each file,
+which names the DEF that it was written from. Commit 655be93 leaves that
+line out; later commits add the stop checks' case, the single-use mutants
+and the early gate-enable check, all steps of the run of commit 6239ad5.
 
 ========================  ============  ======
 Configuration             Verdict       Checks
@@ -79,9 +82,10 @@ length, its peak memory and where its time went, and the sign-off excerpts
 are ``runs/signoff_quadrant_metal_eco.txt`` and
 ``runs/signoff_top_metal_eco.txt``.
 
-``.ci/run`` passed in a clean clone of commit bad1fb2 with an empty HOME in
-23.0 minutes, while the release run shared the machine. It passed in a clean
-clone of commit c4e576b in 17.8 minutes.
+``.ci/run`` passed in a clean clone of commit 6239ad5 with an empty HOME in
+21.8 minutes, while the release run shared the machine; earlier, in clean
+clones of commits bad1fb2 (23.0 minutes, beside the first release run) and
+c4e576b (17.8 minutes, alone).
 
 Targets and results
 -------------------
@@ -251,9 +255,6 @@ Open points
 * Release 1.2's bench, which stays frozen, passes all 12 runs on an RTL whose
   gate enable opens a cycle early, with the select; release 1.3's bench fails
   6 of 12 on it (``make metal-eco-early-enable``).
-* The release run's pin-order comparison failed on the files' first line
-  alone; the mended check passes on the same files, but ``make signoff`` has
-  not run again at the mended commit.
 * Carried over: quadrant mutants 3 and 94 survive, and mutant 30 is caught
   only by the quadrant's own bench; the layouts have no fill and no density
   check; the kit states no version. The start-up reset of the benches of

@@ -55,7 +55,8 @@ metal ECO quadrant     c4ce1a0   SIGNOFF PASS         +0.61    0       +0.083   
 metal ECO top          b1d331f   stopped, LVS         +0.64    0       +0.040   0         n/a    0.241           `metal ECO <metal_eco.rst>`__
 metal ECO quadrant 2   b1d331f   SIGNOFF PASS         +0.61    0       +0.083   0         0      0.491           `metal ECO <metal_eco.rst>`__
 metal ECO top 2        0d10d7c   SIGNOFF FAIL         +0.64    0       +0.040   0         0      0.241           `metal ECO <metal_eco.rst>`__
-release 1.3            bad1fb2   1 step failed        +0.61    0       +0.040   0         0      0.491, 0.241    `release <release.rst>`__
+release 1.3, first     bad1fb2   1 step failed        +0.61    0       +0.040   0         0      0.491, 0.241    `release <release.rst>`__
+release 1.3            6239ad5   every step passed    +0.61    0       +0.040   0         0      0.491, 0.241    `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the

@@ -296,4 +296,6 @@ names the DEF that it was written from. The check now leaves that line out
 (commit 655be93), passes on that run's files, and fails on a copy with two
 pins of the east edge swapped (``make metal-eco-pin-order-case``). The hand-off's
 spare list refuses a used-spare list that names a spare whose output drives
-nothing (``make spare-list-case``). Neither case is in the lane of that run.
+nothing (``make spare-list-case``). Neither case was in the lane of that run;
+both are steps of the release run of commit 6239ad5, where every step passed
+(recorded in "Rebuild from a clean checkout", section "Release 1.3").

@@ -17,7 +17,7 @@ metal-only ECO changed in red and the used spares ringed
 ## Targets and results
 
 Each figure comes from the release run of the release named in its row
-(1.3: commit bad1fb2, 1.2: 7423d27, 1.1: c302596, 1.0: b45d40c),
+(1.3: commit 6239ad5, 1.2: 7423d27, 1.1: c302596, 1.0: b45d40c),
 recorded in [runs/release.rst][r]. "Own" is one of the project's checks in
 that run. Pairs of figures are quadrant, top. The release documents hold
 every release's full table.
@@ -60,7 +60,7 @@ every release's full table.
 | [1.0](doc/release_1_0.rst) | b45d40c | frozen build and kit-update ECO | quadrant, tdca, quadrant_eco, tdca_eco: SIGNOFF PASS (30, 31, 31, 32 checks) | [release][r], [ECO](runs/eco.rst) |
 | [1.1](doc/release_1_1.rst) | c302596 | 110 MHz speed grade | quadrant_110, tdca_110: SIGNOFF PASS (31, 32), release 1.0's four again PASS | [release][r], [grade](runs/grade_110.rst) |
 | [1.2](doc/release_1_2.rst) | 7423d27 | late-hit bin by functional ECO with spares | quadrant_late_bin, tdca_late_bin: SIGNOFF PASS (31, 32) | [release][r], [late bin](runs/late_bin.rst) |
-| [1.3](doc/release_1_3.rst) | bad1fb2 | metal-only ECO on release 1.2's spares: DEAD_TIME resets to 6, REVISION field | quadrant_metal_eco, tdca_metal_eco: SIGNOFF PASS (30, 31), the other eight again PASS; 125 of 126 steps | [release][r], [metal ECO](runs/metal_eco.rst) |
+| [1.3](doc/release_1_3.rst) | 6239ad5 | metal-only ECO on release 1.2's spares: DEAD_TIME resets to 6, REVISION field | quadrant_metal_eco, tdca_metal_eco: SIGNOFF PASS (30, 31), the other eight again PASS; all 131 steps | [release][r], [metal ECO](runs/metal_eco.rst) |
 
 `signoff/pending` is empty.
 
@@ -74,8 +74,7 @@ every release's full table.
 - The comparisons of each ECO's base with its RTL leave points undecided: 1,430 (1.2), 13,593 and 2 (1.3).
 - The ECO flows' own stages time the slow and fast corners only.
 - Sign-off finds no lock in a clean clone; the record runs compared it.
-- Release 1.3's run failed one step, the pin-order comparison, on the files' first line alone; mended in 655be93, not run again.
-- The benches of releases 1.0 to 1.2 keep a start-up reset that misses the quadrants' offsets from some random start states; 1.3's is mended.
+- The benches of releases 1.0 to 1.2 keep a start-up reset that misses the quadrants' offsets from some random start states, and pass a gate enable that opens a cycle early; 1.3's bench mends the first and catches the second.
 
 ## Using the repository
 
