@@ -76,7 +76,11 @@ Configuration             Verdict       Checks
 ========================  ============  ======
 
 In a clean clone, sign-off finds no lock to compare and marks that item not
-applicable; the record runs in the working checkout compared it. The run is
+applicable. After the release run, whole runs of both levels with
+``--record`` in the working checkout (commit 3a3359e) compared it and ended
+SIGNOFF PASS (30 and 31 checks); their figures are the rows of
+``runs/signoff.csv`` ("Metal-only ECO (release 1.3)", section "Sign-off runs with
+``--record``"). The release run is
 recorded in "Rebuild from a clean checkout", section "Release 1.3", with its
 length, its peak memory and where its time went, and the sign-off excerpts
 are ``runs/signoff_quadrant_metal_eco.txt`` and
@@ -243,9 +247,6 @@ Open points
 * In the clean clone of the release run, sign-off found no lock to compare
   and marked the item not applicable at all ten configurations. The record
   runs in the working checkout compared it and passed.
-* The top's record run failed gate-level simulation from two random start
-  states, before the bench's start-up reset was mended; its other figures
-  stand in the record, and the release run passed every check.
 * The flow's own stages time the slow and fast corners only; sign-off and
   flat timing cover the typical corner.
 * A changed net is routed whole: the quadrant's payload net went from 857 to

@@ -236,7 +236,7 @@ cells too, since they stay in place.
 Sign-off runs with ``--record``
 -------------------------------
 
-Four whole runs wrote and checked the rows of ``runs/signoff.csv``, on the
+Six whole runs wrote and checked the rows of ``runs/signoff.csv``, on the
 layouts above:
 
 ===========================  ========  ==========================================================
@@ -246,6 +246,8 @@ quadrant, ``--record``       c4ce1a0   SIGNOFF PASS, 30 checks; the top could no
 top, ``--record``            b1d331f   stopped: LVS ERROR inside ``tdca_quadrant``, gate-level FAIL
 quadrant, again              b1d331f   SIGNOFF PASS, 31 checks, record 18 of 18
 top, ``--record`` again      0d10d7c   SIGNOFF FAIL, 30 passed, gate-level simulation failed
+quadrant, after the release  3a3359e   SIGNOFF PASS, 30 checks, lock compared
+top, after the release       3a3359e   SIGNOFF PASS, 31 checks, gate-level simulation passed
 ===========================  ========  ==========================================================
 
 The quadrant's first run passed, but ``make metal-eco`` rebuilt the quadrant's
@@ -268,8 +270,17 @@ section "Start-up reset".
 The second top run followed the quadrant's passing run and passed every
 check but gate-level simulation, which failed from seeds 1 and 3 on the
 synthesized netlist before the bench's start-up reset was mended. Its figures,
-130.08 mW with the four quadrants, setup +0.638 ns and hold +0.040 ns, stand
-in the record. The release run signs both levels off with the mended bench.
+130.08 mW with the four quadrants, setup +0.638 ns and hold +0.040 ns, stood
+in the record until the last two runs.
+
+After the release run of commit 6239ad5, both levels were signed off again
+with ``--record`` and ``-j 8`` in the working checkout at commit 3a3359e, the
+quadrant first and the top after it, with nothing rebuilt beside them. Both
+ended SIGNOFF PASS with the lock compared, the top's gate-level simulation
+passing with the mended bench. They rewrote two figures: the quadrant's power
+from 28.1855 to 28.1861 mW and the top's from 130.079 to 130.081 mW, the
+bench's activity having changed with its start-up reset; every slack equals
+the rows before.
 
 =================  ==========  ==========  ==========  ==========
 Figure             Quadrant,   Quadrant,   Top,        Top,

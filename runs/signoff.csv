@@ -74,7 +74,7 @@ quadrant_metal_eco,exceptions,15
 quadrant_metal_eco,hold_slack_ns,0.082622
 quadrant_metal_eco,max_delays_ns,6.1
 quadrant_metal_eco,period_ns,10
-quadrant_metal_eco,power_mw,28.1855
+quadrant_metal_eco,power_mw,28.1861
 quadrant_metal_eco,setup_slack_ns,0.607188
 quadrant_metal_eco,synth_cells,22456
 quadrant_metal_eco,timed_endpoints,34242
@@ -154,7 +154,7 @@ tdca_metal_eco,exceptions,15
 tdca_metal_eco,hold_slack_ns,0.039672
 tdca_metal_eco,max_delays_ns,7.7
 tdca_metal_eco,period_ns,10
-tdca_metal_eco,power_mw,130.079
+tdca_metal_eco,power_mw,130.081
 tdca_metal_eco,setup_slack_ns,0.637667
 tdca_metal_eco,synth_cells,5473
 tdca_metal_eco,timed_endpoints,21870
