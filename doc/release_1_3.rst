@@ -87,7 +87,8 @@ are ``runs/signoff_quadrant_metal_eco.txt`` and
 ``runs/signoff_top_metal_eco.txt``.
 
 ``.ci/run`` passed in a clean clone of commit 6239ad5 with an empty HOME in
-21.8 minutes, while the release run shared the machine; earlier, in clean
+21.8 minutes, while the release run shared the machine, and in a clean clone
+of commit 7210c84, which records it, in 21.1 minutes alone; earlier, in clean
 clones of commits bad1fb2 (23.0 minutes, beside the first release run) and
 c4e576b (17.8 minutes, alone).
 
