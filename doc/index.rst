@@ -21,5 +21,4 @@ Releases
 * `Release 1.1 <release_1_1.html>`__: the 110 MHz speed grade.
 * `Release 1.2 <release_1_2.html>`__: the late-hit bin, by functional ECO with
   spare cells.
-* `Release 1.3 <release_1_3.html>`__: a metal-only ECO on release 1.2's spares,
-  in progress.
+* `Release 1.3 <release_1_3.html>`__: a metal-only ECO on release 1.2's spares.

@@ -220,7 +220,9 @@ is asserted ``cmd_ready`` is low, and while ``rst_fmt_n`` is asserted
 The formatter must therefore take ``readout_first`` as the start of a frame
 and discard a frame that it has not finished when ``readout_first`` comes.
 After a ``clk_core`` reset, send CLEAR before the next acquisition, because
-the counts keep their contents and a hit in flight is lost. The `interface
+the counts keep their contents, except that a word being written as the reset
+asserts can be corrupted, and a hit in flight is lost. A CLEAR sent before the
+quadrants are drained again is refused. The `interface
 specification <interface.html>`__ gives what each reset does alone.
 
 Intensity bus

@@ -70,7 +70,7 @@ converter's arm table entry is written with the pixel number, the converter
 leaves the free set and the pixel becomes armed. The priority pointer then
 moves to the pixel after the last one armed. It does not move in a cycle
 without a grant, so no requesting pixel is passed over while converters are
-scarce.
+scarce. Both pointers start at 0 after a ``clk_core`` reset.
 
 The converter's gate enable rises one cycle after its arm table entry is
 written: the entry takes the pixel number at the clock edge that ends the
@@ -114,7 +114,7 @@ strobe comes while the quadrant is still held in reset is lost without a
 count. A code is never counted as a hit of another pixel.
 
 Collection. In each cycle the collector takes up to ``HIT_LANES`` queued codes
-(two in this design), in rotating order over the converters, never two whose pixels are in the same
+(two in this design), in rotating order over the converters, starting after the converter last taken, never two whose pixels are in the same
 bank (bank = pixel bits [1:0]). Each code taken is a *hit*. In the cycle of
 collection the pixel stops being armed and its dead-time counter is loaded
 with ``DEAD_TIME``. The counter counts down by one in each later cycle. The
@@ -199,7 +199,10 @@ other    none        ignored, and flagged in the next status frame
 =======  ==========  =========================================================
 
 The payload words of every opcode but WRITE are taken from the stream and
-ignored. A register address above 0x47 is ignored. An address that passes
+ignored. Every operation acts on its header. For a header that moves on edge H,
+a START's first grant can come in cycle H+2, a STOP's last grant comes in cycle
+H+1, a quadrant with nothing armed is drained again by cycle H+12, and a CLEAR
+keeps its quadrants busy up to cycle H+1,028. A register address above 0x47 is ignored. An address that passes
 0xFF wraps to 0x00. A packet that a reset cuts short is lost, and the first
 word after the reset is a header.
 
@@ -217,7 +220,8 @@ BIST       a quadrant is not drained or is busy, a readout is running, or the re
 =========  ===========================================================================
 
 A READOUT that names several quadrants reads those that are drained and
-flags the others. Targets that a ``clk_fmt`` reset keeps it from reaching are
+flags the others. A READOUT is running from its header until its last target
+has been read or refused, also when every target is refused. Targets that a ``clk_fmt`` reset keeps it from reaching are
 not read, and are flagged only if they are not drained.
 The FIFO counts as empty on the ``clk_core`` side only once the news of its
 last word has crossed the synchronizers, so a BIST that arrives within 7
@@ -234,7 +238,7 @@ apply after a ``clk_core`` reset.
 =============  ============  =======  ======  ===========================================
 Address        Name          Bits     Reset   Function
 =============  ============  =======  ======  ===========================================
-0x00 to 0x3F   OFFSET[p]     [11:0]   0       offset subtracted from pixel p's codes
+0x00 to 0x3F   OFFSET[p]     [11:0]   0       unsigned offset subtracted from pixel p's codes
 0x40           ENABLE_LO     [31:0]   0       enable bits of pixels 0 to 31
 0x41           ENABLE_HI     [31:0]   0       enable bits of pixels 32 to 63
 0x42           ARM_TIMEOUT   [9:0]    64      cycles that the gate enable stays high at most; 0 acts as 1
@@ -296,8 +300,8 @@ Word       Bits          Content
 header     [63:60]       0x2
 header     [59:0]        0
 status 0   [8q+0]        quadrant q: acquisition on
-status 0   [8q+1]        quadrant q: drained
-status 0   [8q+2]        quadrant q: a START, CLEAR, READOUT or BIST was refused for it
+status 0   [8q+1]        quadrant q: drained, and not clearing, reading out or under BIST
+status 0   [8q+2]        quadrant q: a START, CLEAR or READOUT that named quadrant q was refused for it, or a BIST was refused while quadrant q was not drained or was busy
 status 0   [8q+7:8q+3]   0
 status 0   [32]          an unknown opcode was received
 status 0   [33]          a READOUT was refused because a readout was running
@@ -327,9 +331,10 @@ BIST tests every word of all 18 memories with the March C- algorithm: the 16
 histogram memories from both ports, and each readout FIFO memory from its
 write port on ``clk_core`` and its read port on ``clk_fmt``. BIST leaves every
 word at zero, so after it every count reads zero and the FIFO is empty. It
-takes about 21,000 ``clk_core`` cycles. While it runs, the quadrants are
+ends within 21,000 ``clk_core`` cycles of its header. While it runs, the quadrants are
 busy. The result stays valid until the next BIST starts or a ``clk_core``
-reset.
+reset. A STATUS during BIST is answered once the readout FIFO memories have
+been tested, with bit 36 set.
 
 A ``clk_fmt`` reset during BIST fails the two FIFO memories (status 1 bits 16
 and 17), and BIST still finishes and reports. A ``clk_core`` reset during BIST
@@ -354,10 +359,13 @@ inactive.
 ``rst_core_n`` alone resets the quadrants (every register, the configuration
 registers to their reset values), the command decoder, the readout merge, the
 ``clk_core`` side of the readout FIFO and the ``clk_core`` side of BIST. The
-count memories keep their contents, but a hit that was on its way into a bank
-is lost, so clear the counts before the next acquisition. Codes that the
+count memories keep their contents, except that a word being written as the
+reset asserts can be corrupted, and a hit that was on its way into a bank is
+lost, so clear the counts before the next acquisition. Codes that the
 converters still owe are dropped (see Acquisition). ``cmd_ready`` is low until
-the reset has been released. The ``clk_fmt`` side of the FIFO empties itself
+the reset has been released, and rises on the third ``clk_core`` edge after
+``rst_core_n`` is released. Every quadrant is drained again by the 13th cycle
+after the release. The ``clk_fmt`` side of the FIFO empties itself
 on ``clk_fmt`` edges once it has seen the reset, within three ``clk_fmt``
 cycles. The words in the FIFO are then lost, except for up to two that have
 already reached its output register. These are still sent, and
@@ -411,7 +419,8 @@ waiting. The merge visits the quadrants in order, one cycle each, so the
 boundary moves by one cycle from one quadrant to the next. Behind a running
 readout or a waiting status frame the merge reaches the quadrant later, and a
 START that comes first is again taken while that quadrant's READOUT is
-refused.
+refused. A READOUT of several quadrants reaches each target only after it has
+read the targets before it.
 
 Quadrant partition
 ------------------
