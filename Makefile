@@ -23,6 +23,7 @@ include scripts/proofs.mk
 -include flow/eco.mk
 -include flow/late_bin.mk
 -include flow/metal_eco.mk
+-include flow/stream_fixes.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
 include scripts/checks.mk
@@ -34,6 +35,7 @@ include scripts/late_bin_checks.mk
 include scripts/metal_eco_lane.mk
 include scripts/metal_eco_bench.mk
 include scripts/metal_eco_checks.mk
+include scripts/stream_fixes_lane.mk
 
 # Sources, as the design files list them
 read_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -225,17 +227,25 @@ ci-function-metal-eco: sdc metal-eco-sources $(ECO_RULES)
 	signoff run signoff/tdca_metal_eco.toml --only lock,design,bench -j $(CI_CORES) \
 	  --out $(BUILD)/ci/tdca_metal_eco
 
+# Release 1.4's design checks at both levels, and its bench once at the top
+ci-function-stream-fixes: sdc stream-fixes-sources $(ECO_RULES)
+	signoff run signoff/quadrant_stream_fixes.toml --only lock,design -j $(CI_CORES) \
+	  --out $(BUILD)/ci/quadrant_stream_fixes
+	signoff run signoff/tdca_stream_fixes.toml --only lock,design,bench -j $(CI_CORES) \
+	  --out $(BUILD)/ci/tdca_stream_fixes
+
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
 ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case gate-bench-case \
   spares-case spare-flops-case late-bin-changes-case late-bin-equiv-case late-bin-cases-check late-bin-cases-case
 
-ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-late-bin ci-function-metal-eco
+ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-late-bin ci-function-metal-eco \
+  ci-function-stream-fixes
 	@echo "ci: every step passed"
 
 .PHONY: stage-check-quadrant equiv-placed early-placed early-tdca-placed stage-check-case floorplan-check-case \
   late-bin-cases-check late-bin-cases-case ci ci-model ci-function-quadrant ci-function-tdca ci-function-late-bin \
-  ci-function-metal-eco \
+  ci-function-metal-eco ci-function-stream-fixes \
   ci-flow ci-cases
 
 clean:

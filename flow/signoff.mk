@@ -3,7 +3,7 @@
 SIGNOFF_RESULTS ?= $(BUILD)/signoff
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LANES ?= frozen eco grade late-bin metal-eco
+SIGNOFF_LANES ?= frozen eco grade late-bin metal-eco stream-fixes
 # Two top sign-offs at a time, each slot held by a lock in the log folder
 TOP_SIGNOFF_SLOTS ?= 2
 TOP_SIGNOFF_RUN = scripts/top_slot.sh $(SIGNOFF_LOGS) $(TOP_SIGNOFF_SLOTS) signoff run
@@ -66,6 +66,9 @@ LATE_BIN_RELEASE = $(if $(shell grep -E '^(quadrant_late_bin|tdca_late_bin)' sig
 # The metal-only ECO of release 1.3 takes the release bars only while the pending list holds no row of it
 METAL_ECO_RELEASE = $(if $(shell grep -E '^(quadrant_metal_eco|tdca_metal_eco)' signoff/pending),,$(SIGNOFF_RELEASE))
 
+# Release 1.4 takes the release bars only while the pending list holds no row of it
+STREAM_FIXES_RELEASE = $(if $(shell grep -E '^(quadrant_stream_fixes|tdca_stream_fixes)' signoff/pending),,$(SIGNOFF_RELEASE))
+
 # Release 1.0's four layouts, by the first 12 hex digits of each DEF's SHA-256 in a clean build of commit 247e7a6
 RELEASE_LAYOUTS_ROOT ?= $(BUILD)
 RELEASE_LAYOUTS ?= quadrant/final.def:e8a6bdb386ff tdca/final.def:27663430aa6f \
@@ -77,6 +80,8 @@ RELEASE_LAYOUTS ?= quadrant/final.def:e8a6bdb386ff tdca/final.def:27663430aa6f \
 RELEASE_NAME ?= 1.0
 GRADE_LAYOUTS ?= grade_110/quadrant/final.def:0fbb8fcd8f8d grade_110/tdca/final.def:735e5b0cb8f6
 LATE_BIN_LAYOUTS ?= late_bin/quadrant/final.def:87c689713538 late_bin/tdca/final.def:9c9058ec7c99
+# Release 1.3's quadrant, which release 1.4 keeps, and its top, the same way
+METAL_ECO_LAYOUTS ?= metal_eco/quadrant/final.def:ca318db9e6f9 metal_eco/tdca/final.def:ed51265a8487
 
 .PHONY: release-layouts-check release-layouts-case
 release-layouts-check:
@@ -111,7 +116,8 @@ release-layouts-case:
 # Five at once could pass 48 GB.
 # SIGNOFF_LANES chooses the lanes: frozen (release 1.0's frozen build), eco
 # (its ECO), grade (release 1.1's 110 MHz grade), late-bin (release 1.2) and
-# metal-eco (release 1.3).
+# metal-eco (release 1.3) and stream-fixes (release 1.4, a new top around
+# release 1.3's quadrant).
 # The layouts that a lane needs are built first in any case, and release 1.0's
 # checksum and constraint comparisons always run.
 # The bench of release 1.0's ECO'd top reads the ECO lane's sign-off netlist,
@@ -136,7 +142,7 @@ signoff:
 	}; \
 	lane() { case " $(SIGNOFF_LANES) " in *" $$1 "*) return 0;; *) return 1;; esac; }; \
 	for name in $(SIGNOFF_LANES); do \
-	  case $$name in frozen|eco|grade|late-bin|metal-eco) ;; *) echo "signoff: no lane $$name"; exit 1;; esac; \
+	  case $$name in frozen|eco|grade|late-bin|metal-eco|stream-fixes) ;; *) echo "signoff: no lane $$name"; exit 1;; esac; \
 	done; \
 	lanes=""; \
 	step synthesis $(SIGNOFF_MAKE) synth; \
@@ -147,10 +153,16 @@ signoff:
 	  step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; \
 	  step release-1.1-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(GRADE_LAYOUTS)" RELEASE_NAME=1.1; \
 	fi; \
-	if lane late-bin || lane metal-eco; then step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin; fi; \
-	if lane metal-eco; then \
+	if lane late-bin || lane metal-eco || lane stream-fixes; then \
+	  step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin; \
+	fi; \
+	if lane metal-eco || lane stream-fixes; then \
 	  step release-1.2-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(LATE_BIN_LAYOUTS)" RELEASE_NAME=1.2; \
 	  step metal-eco-layout $(SIGNOFF_MAKE) metal-eco-sources metal-eco-synth metal-eco; \
+	fi; \
+	if lane stream-fixes; then \
+	  step release-1.3-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(METAL_ECO_LAYOUTS)" RELEASE_NAME=1.3; \
+	  step stream-fixes-layout $(SIGNOFF_MAKE) stream-fixes-sources stream-fixes-synth stream-fixes; \
 	fi; \
 	step release-1.0-layouts $(SIGNOFF_MAKE) release-layouts-check; \
 	step release-1.0-constraints $(SIGNOFF_MAKE) sdc-release-check; \
@@ -277,6 +289,30 @@ signoff:
 	step current-density-quadrant-metal-eco $(SIGNOFF_MAKE) metal-eco-current-density-quadrant; \
 	step current-density-tdca-metal-eco $(SIGNOFF_MAKE) metal-eco-current-density-tdca; \
 	) & lanes="$$lanes $$!"; fi; \
+	if lane stream-fixes; then ( \
+	step signoff-quadrant-stream-fixes signoff run signoff/quadrant_stream_fixes.toml $(STREAM_FIXES_RELEASE) -j $(SIGNOFF_JOBS) \
+	  --out $(STREAM_FIXES_SIGNOFF_RESULTS)/quadrant; \
+	step signoff-tdca-stream-fixes $(TOP_SIGNOFF_RUN) signoff/tdca_stream_fixes.toml $(STREAM_FIXES_RELEASE) -j $(SIGNOFF_JOBS) \
+	  --out $(STREAM_FIXES_SIGNOFF_RESULTS)/tdca; \
+	step bench-old-rtl-stream-fixes $(SIGNOFF_MAKE) stream-fixes-bench-old-rtl; \
+	step bench-old-rtl-case-stream-fixes $(SIGNOFF_MAKE) stream-fixes-bench-old-rtl-case; \
+	step spares-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-spares-quadrant; \
+	step spares-tdca-stream-fixes $(SIGNOFF_MAKE) stream-fixes-spares-tdca; \
+	step banned-cells-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-banned-cells-quadrant; \
+	step banned-cells-tdca-stream-fixes $(SIGNOFF_MAKE) stream-fixes-banned-cells-tdca; \
+	step gate-bench-tdca-stream-fixes $(SIGNOFF_MAKE) stream-fixes-gate-bench-tdca; \
+	step scan-shift-stream-fixes $(SIGNOFF_MAKE) stream-fixes-scan-shift; \
+	step reset-x-stream-fixes $(SIGNOFF_MAKE) stream-fixes-reset-x-netlist; \
+	step edge-paths-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-edge-paths-quadrant; \
+	step edge-paths-top-stream-fixes $(SIGNOFF_MAKE) stream-fixes-edge-paths-top; \
+	step flat-timing-stream-fixes $(SIGNOFF_MAKE) stream-fixes-flat-timing; \
+	step hold-buffers-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-hold-buffers-quadrant; \
+	step hold-buffers-tdca-stream-fixes $(SIGNOFF_MAKE) stream-fixes-hold-buffers-tdca; \
+	step floorplan-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-floorplan-final-quadrant; \
+	step channels-top-stream-fixes $(SIGNOFF_MAKE) stream-fixes-channels-final-top; \
+	step current-density-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-current-density-quadrant; \
+	step current-density-tdca-stream-fixes $(SIGNOFF_MAKE) stream-fixes-current-density-tdca; \
+	) & lanes="$$lanes $$!"; fi; \
 	wait $$lanes; \
 	if lane eco; then \
 	  step gate-bench-tdca-eco $(SIGNOFF_MAKE) eco-gate-bench-tdca; \
@@ -294,6 +330,11 @@ signoff:
 	  step metal-eco-handoff-pin-order $(SIGNOFF_MAKE) metal-eco-handoff-pin-order-check; \
 	  step metal-eco-pin-order-case $(SIGNOFF_MAKE) metal-eco-pin-order-case; \
 	  step spare-list-case $(SIGNOFF_MAKE) spare-list-case; \
+	fi; \
+	if lane stream-fixes; then \
+	  step handoff-stream-fixes $(SIGNOFF_MAKE) handoff-stream-fixes; \
+	  step stream-fixes-handoff-sdc $(SIGNOFF_MAKE) stream-fixes-handoff-sdc-check; \
+	  step stream-fixes-handoff-pin-order $(SIGNOFF_MAKE) stream-fixes-handoff-pin-order-check; \
 	fi; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \

@@ -1,0 +1,61 @@
+# Checks of release 1.4: release 1.3's quadrant and the new top
+
+STREAM_FIXES_RESULTS ?= $(BUILD)/stream_fixes
+STREAM_FIXES_QUADRANT_DEF ?= $(BUILD)/metal_eco/quadrant/final.def
+STREAM_FIXES_TDCA_DEF ?= $(STREAM_FIXES_RESULTS)/tdca/final.def
+STREAM_FIXES_QUADRANT_LEF ?= $(BUILD)/metal_eco/quadrant/tdca_quadrant.lef
+STREAM_FIXES_SIGNOFF_RESULTS ?= $(SIGNOFF_RESULTS)/stream_fixes
+PYTHON ?= python3
+
+# The checks take the layouts, sign-off's netlists and parasitics, and folders of their own
+STREAM_FIXES_CHECK_VARS = QUADRANT_FINAL_DEF=$(STREAM_FIXES_QUADRANT_DEF) TOP_FINAL_DEF=$(STREAM_FIXES_TDCA_DEF) \
+  CHECK_QUADRANT_LEF=$(STREAM_FIXES_QUADRANT_LEF) \
+  SIGNOFF_RESULTS=$(STREAM_FIXES_SIGNOFF_RESULTS) CHECK_RESULTS=$(BUILD)/timing_checks_stream_fixes \
+  SCAN_QUADRANT_DEF=$(STREAM_FIXES_QUADRANT_DEF) SCAN_TOP_DEF=$(STREAM_FIXES_TDCA_DEF) \
+  SCAN_QUADRANT_LEF=$(STREAM_FIXES_QUADRANT_LEF) SCAN_WORK=$(BUILD)/checks/scan_stream_fixes \
+  SCAN_SPARE_PREFIX=$(SPARE_PREFIX) SCAN_ON_CHAIN=u_config.late_bin \
+  RESET_X_NETLISTS="$(STREAM_FIXES_SIGNOFF_RESULTS)/tdca/layout/final.v $(STREAM_FIXES_SIGNOFF_RESULTS)/quadrant/layout/final.v" \
+  RESET_X_WORK=$(BUILD)/checks/reset_x_stream_fixes EDGE_BUDGET=update \
+  ECO_QUADRANT_DEF=$(STREAM_FIXES_QUADRANT_DEF) ECO_TDCA_DEF=$(STREAM_FIXES_TDCA_DEF) \
+  ECO_QUADRANT_NETLIST=$(STREAM_FIXES_SIGNOFF_RESULTS)/quadrant/layout/final.v \
+  ECO_TDCA_NETLIST=$(STREAM_FIXES_SIGNOFF_RESULTS)/tdca/layout/final.v \
+  GATE_BENCH_NETLIST=$(STREAM_FIXES_SIGNOFF_RESULTS)/tdca/layout/final.v GATE_BENCH_WORK=$(BUILD)/checks/gate_bench_stream_fixes \
+  GATE_BENCH_DESIGNS="--design designs/tdca_stream_fixes.json --quadrant-design designs/quadrant_stream_fixes.json"
+STREAM_FIXES_MAKE = $(MAKE) --no-print-directory
+
+STREAM_FIXES_REUSED_CHECKS := flat-timing edge-paths-quadrant edge-paths-top hold-buffers-quadrant hold-buffers-tdca \
+  current-density-quadrant current-density-tdca scan-shift reset-x-netlist floorplan-final-quadrant \
+  channels-final-top banned-cells-quadrant banned-cells-tdca gate-bench-tdca
+.PHONY: $(addprefix stream-fixes-,$(STREAM_FIXES_REUSED_CHECKS)) stream-fixes-spares-quadrant stream-fixes-spares-tdca
+
+$(addprefix stream-fixes-,$(STREAM_FIXES_REUSED_CHECKS)): stream-fixes-%:
+	$(STREAM_FIXES_MAKE) $* $(STREAM_FIXES_CHECK_VARS)
+
+# The quadrants of the top's gate bench are the patched RTL
+stream-fixes-gate-bench-tdca: stream-fixes-sources
+
+# Release 1.3's quadrant spares, and the new top's spare groups
+stream-fixes-spares-quadrant:
+	$(PYTHON) scripts/check_spares.py --def $(STREAM_FIXES_QUADRANT_DEF) --prefix $(SPARE_PREFIX) --level quadrant --free-reach
+
+stream-fixes-spares-tdca:
+	$(PYTHON) scripts/check_spares.py --def $(STREAM_FIXES_TDCA_DEF) --lef $(STREAM_FIXES_QUADRANT_LEF) \
+	  --prefix $(SPARE_PREFIX) --level tdca
+
+# Release 1.4's new runs on release 1.3's RTL: each must fail with its fault's message
+STREAM_FIXES_CHECKS = $(STREAM_FIXES_RESULTS)/checks
+STREAM_FIXES_BENCH_SIM = $(call SIMULATE,{top},{files},)
+.PHONY: stream-fixes-bench-old-rtl stream-fixes-bench-old-rtl-case
+
+stream-fixes-bench-old-rtl: stream-fixes-sources metal-eco-sources
+	$(PYTHON) scripts/stream_fixes_bench.py --work $(STREAM_FIXES_CHECKS)/old_rtl --simulator '$(STREAM_FIXES_BENCH_SIM)'
+
+# Show the check failing when the RTL under test is release 1.4's own, on which the runs pass
+stream-fixes-bench-old-rtl-case: stream-fixes-sources
+	@log=$(STREAM_FIXES_CHECKS)/old_rtl_case.log; mkdir -p $(STREAM_FIXES_CHECKS); \
+	$(PYTHON) scripts/stream_fixes_bench.py --work $(STREAM_FIXES_CHECKS)/old_rtl_case \
+	  --rtl-design designs/tdca_stream_fixes.json --simulator '$(STREAM_FIXES_BENCH_SIM)' > $$log 2>&1; status=$$?; \
+	grep -E '^stream_fixes_bench: (PASS|FAIL)' $$log; \
+	if [ $$status -eq 1 ] && grep -q '^stream_fixes_bench: FAIL, .*+test=status_cut passed' $$log; then \
+	  echo "stream fixes bench: the mended RTL was refused as old RTL, as it must be"; \
+	else echo "stream fixes bench: the mended RTL was not refused (exit $$status)"; exit 1; fi
