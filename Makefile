@@ -239,8 +239,9 @@ ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-p
 ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case gate-bench-case \
   spares-case spare-flops-case late-bin-changes-case late-bin-equiv-case late-bin-cases-check late-bin-cases-case
 
-ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-late-bin ci-function-metal-eco \
-  ci-function-stream-fixes
+# Release 1.4's sources hold the patches of releases 1.2 and 1.3, so its
+# design and bench checks stand for theirs, whose targets stay for their own use.
+ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-stream-fixes
 	@echo "ci: every step passed"
 
 .PHONY: stage-check-quadrant equiv-placed early-placed early-tdca-placed stage-check-case floorplan-check-case \

@@ -245,7 +245,7 @@ spare-list-case:
 	else echo "spare_list: the wrong used list was not refused (exit $$status)"; exit 1; fi
 
 # Release 1.4's constraints are release 1.0's hand-off files, and its new top
-# keeps release 1.3's pin orders, compared as release 1.3's are
+# keeps the pin orders of release 1.0's top, which releases 1.1 to 1.3 kept too
 .PHONY: handoff-stream-fixes stream-fixes-handoff-sdc-check stream-fixes-handoff-pin-order-check
 handoff-stream-fixes:
 	$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=stream_fixes
@@ -257,13 +257,27 @@ stream-fixes-handoff-sdc-check:
 STREAM_FIXES_PIN_ORDER ?= $(BUILD)/stream_fixes/handoff/pin_order
 stream-fixes-handoff-pin-order-check:
 	rm -rf $(BUILD)/stream_fixes/pin_order_base && mkdir -p $(BUILD)/stream_fixes/pin_order_base
-	$(PYTHON) scripts/pin_order.py --def $(BUILD)/metal_eco/tdca/final.def --out $(BUILD)/stream_fixes/pin_order_base \
+	$(PYTHON) scripts/pin_order.py --def $(BUILD)/tdca/final.def --out $(BUILD)/stream_fixes/pin_order_base \
 	  --name tdca --neighbours
 	@failed=0; \
 	for file in $$(cd $(BUILD)/stream_fixes/pin_order_base && ls *.csv); do \
 	  if [ -f $(STREAM_FIXES_PIN_ORDER)/$$file ] && cmp -s <(grep -v '^#' $(BUILD)/stream_fixes/pin_order_base/$$file) \
 	    <(grep -v '^#' $(STREAM_FIXES_PIN_ORDER)/$$file); then \
-	    echo "pin order: $$file equals release 1.3's, $$(grep -vc '^#' $(STREAM_FIXES_PIN_ORDER)/$$file) lines"; \
-	  else echo "pin order: $$file DIFFERS from release 1.3's or is missing"; failed=1; fi; \
+	    echo "pin order: $$file equals release 1.0's, $$(grep -vc '^#' $(STREAM_FIXES_PIN_ORDER)/$$file) lines"; \
+	  else echo "pin order: $$file DIFFERS from release 1.0's or is missing"; failed=1; fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "pin order: FAIL"; exit 1; fi; echo "pin order: PASS, every file equals release 1.3's"
+	if [ $$failed -ne 0 ]; then echo "pin order: FAIL"; exit 1; fi; echo "pin order: PASS, every file equals release 1.0's"
+
+# Show the comparison failing on a copy of the hand-off's pin order with two pins of the east edge swapped
+.PHONY: stream-fixes-pin-order-case
+stream-fixes-pin-order-case:
+	rm -rf $(BUILD)/checks/stream_fixes_pin_order_case && mkdir -p $(BUILD)/checks/stream_fixes_pin_order_case
+	cp $(BUILD)/stream_fixes/handoff/pin_order/*.csv $(BUILD)/checks/stream_fixes_pin_order_case/
+	$(PYTHON) tests/cases/swapped_pins.py --csv $(BUILD)/checks/stream_fixes_pin_order_case/tdca_east.csv
+	@status=0; $(MAKE) --no-print-directory stream-fixes-handoff-pin-order-check \
+	  STREAM_FIXES_PIN_ORDER=$(BUILD)/checks/stream_fixes_pin_order_case \
+	  > $(BUILD)/checks/stream_fixes_pin_order_case/run.log 2>&1 || status=$$?; \
+	grep '^pin order:' $(BUILD)/checks/stream_fixes_pin_order_case/run.log; \
+	if [ $$status -ne 0 ] && grep -q '^pin order: tdca_east.csv DIFFERS' $(BUILD)/checks/stream_fixes_pin_order_case/run.log \
+	  && ! grep -q '^pin order: tdca_north.csv DIFFERS' $(BUILD)/checks/stream_fixes_pin_order_case/run.log; then \
+	  echo "pin order: swapped pins caught"; else echo "pin order: swapped pins missed (exit $$status)"; exit 1; fi

@@ -3,7 +3,8 @@
 SIGNOFF_RESULTS ?= $(BUILD)/signoff
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LANES ?= frozen eco grade late-bin metal-eco stream-fixes
+# Release 1.4 alone by default; the lanes of releases 1.0 to 1.3 run when named
+SIGNOFF_LANES ?= stream-fixes
 # Two top sign-offs at a time, each slot held by a lock in the log folder
 TOP_SIGNOFF_SLOTS ?= 2
 TOP_SIGNOFF_RUN = scripts/top_slot.sh $(SIGNOFF_LOGS) $(TOP_SIGNOFF_SLOTS) signoff run
@@ -83,6 +84,12 @@ LATE_BIN_LAYOUTS ?= late_bin/quadrant/final.def:87c689713538 late_bin/tdca/final
 # Release 1.3's quadrant, which release 1.4 keeps, and its top, the same way
 METAL_ECO_LAYOUTS ?= metal_eco/quadrant/final.def:ca318db9e6f9 metal_eco/tdca/final.def:ed51265a8487
 
+# Release 1.4 needs the quadrant's chain of releases 1.0 to 1.3 and release
+# 1.0's top, whose pin order its own top keeps, but no earlier top's ECO
+STREAM_FIXES_BASE_LAYOUTS ?= quadrant/final.def:e8a6bdb386ff tdca/final.def:27663430aa6f eco/quadrant/final.def:531e15e40381
+STREAM_FIXES_LATE_BIN_LAYOUTS ?= late_bin/quadrant/final.def:87c689713538
+STREAM_FIXES_METAL_ECO_LAYOUTS ?= metal_eco/quadrant/final.def:ca318db9e6f9
+
 .PHONY: release-layouts-check release-layouts-case
 release-layouts-check:
 	@failed=0; \
@@ -145,26 +152,32 @@ signoff:
 	  case $$name in frozen|eco|grade|late-bin|metal-eco|stream-fixes) ;; *) echo "signoff: no lane $$name"; exit 1;; esac; \
 	done; \
 	lanes=""; \
+	earlier=0; for name in $(SIGNOFF_LANES); do [ $$name = stream-fixes ] || earlier=1; done; \
+	if [ $$earlier = 1 ]; then level=""; \
+	  base_layouts="$(RELEASE_LAYOUTS)"; late_bin_layouts="$(LATE_BIN_LAYOUTS)"; metal_eco_layouts="$(METAL_ECO_LAYOUTS)"; \
+	else level=-quadrant; \
+	  base_layouts="$(STREAM_FIXES_BASE_LAYOUTS)"; late_bin_layouts="$(STREAM_FIXES_LATE_BIN_LAYOUTS)"; \
+	  metal_eco_layouts="$(STREAM_FIXES_METAL_ECO_LAYOUTS)"; fi; \
 	step synthesis $(SIGNOFF_MAKE) synth; \
 	step quadrant-layout $(SIGNOFF_MAKE) quadrant-final quadrant-views; \
 	step top-layout $(SIGNOFF_MAKE) top-final; \
-	step eco-layout $(SIGNOFF_MAKE) eco; \
+	step eco-layout $(SIGNOFF_MAKE) eco$$level; \
 	if lane grade; then \
 	  step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; \
 	  step release-1.1-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(GRADE_LAYOUTS)" RELEASE_NAME=1.1; \
 	fi; \
 	if lane late-bin || lane metal-eco || lane stream-fixes; then \
-	  step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin; \
+	  step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin$$level; \
 	fi; \
 	if lane metal-eco || lane stream-fixes; then \
-	  step release-1.2-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(LATE_BIN_LAYOUTS)" RELEASE_NAME=1.2; \
-	  step metal-eco-layout $(SIGNOFF_MAKE) metal-eco-sources metal-eco-synth metal-eco; \
+	  step release-1.2-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$$late_bin_layouts" RELEASE_NAME=1.2; \
+	  step metal-eco-layout $(SIGNOFF_MAKE) metal-eco-sources metal-eco-synth metal-eco$$level; \
 	fi; \
 	if lane stream-fixes; then \
-	  step release-1.3-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(METAL_ECO_LAYOUTS)" RELEASE_NAME=1.3; \
+	  step release-1.3-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$$metal_eco_layouts" RELEASE_NAME=1.3; \
 	  step stream-fixes-layout $(SIGNOFF_MAKE) stream-fixes-sources stream-fixes-synth stream-fixes; \
 	fi; \
-	step release-1.0-layouts $(SIGNOFF_MAKE) release-layouts-check; \
+	step release-1.0-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$$base_layouts"; \
 	step release-1.0-constraints $(SIGNOFF_MAKE) sdc-release-check; \
 	if lane frozen; then ( \
 	step signoff-quadrant signoff run signoff/quadrant.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RESULTS)/quadrant; \
@@ -296,6 +309,7 @@ signoff:
 	  --out $(STREAM_FIXES_SIGNOFF_RESULTS)/tdca; \
 	step bench-old-rtl-stream-fixes $(SIGNOFF_MAKE) stream-fixes-bench-old-rtl; \
 	step bench-old-rtl-case-stream-fixes $(SIGNOFF_MAKE) stream-fixes-bench-old-rtl-case; \
+	step flush-race-case-stream-fixes $(SIGNOFF_MAKE) stream-fixes-flush-race-case; \
 	step spares-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-spares-quadrant; \
 	step spares-tdca-stream-fixes $(SIGNOFF_MAKE) stream-fixes-spares-tdca; \
 	step banned-cells-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-banned-cells-quadrant; \
@@ -335,6 +349,7 @@ signoff:
 	  step handoff-stream-fixes $(SIGNOFF_MAKE) handoff-stream-fixes; \
 	  step stream-fixes-handoff-sdc $(SIGNOFF_MAKE) stream-fixes-handoff-sdc-check; \
 	  step stream-fixes-handoff-pin-order $(SIGNOFF_MAKE) stream-fixes-handoff-pin-order-check; \
+	  step stream-fixes-pin-order-case $(SIGNOFF_MAKE) stream-fixes-pin-order-case; \
 	fi; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \

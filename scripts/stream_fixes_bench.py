@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.4's new bench runs on release 1.3's RTL"""
+"""Release 1.4's new tests on release 1.3's RTL"""
 
 import argparse
 import json
@@ -20,12 +20,13 @@ OLD_DESIGN = "designs/tdca_metal_eco.json"
 PATCHED_BENCH = "build/stream_fixes/src/tb"
 REVISION_LINE = r"(localparam logic \[7:0\] REVISION = 8'h)([0-9a-fA-F]+);"
 
-# Each new run and the failure that it must give on release 1.3's RTL, one for each fault
-RUNS = {
-    "+test=after_bist": r"(START|CLEAR) of (quadrant \d|all) on the edge after a BIST refused because",
-    "+test=stop_start": r"then START of (quadrant \d|all) \d+ cycles after the STOP: status 0 is",
-    "+test=status_cut": r"status frame cut after \d words: the cut status frame was not sent again",
-    "+test=tail_cut": r"READOUT of quadrants [01]+ cut with \d+ words left: status 0 is",
+# Each fault: the run that holds its test, and the failure that the test must
+# give on release 1.3's RTL
+FAULTS = {
+    "refusal after a BIST": ("+test=bist", r"(START|CLEAR) of (quadrant \d|all) on the edge after a BIST refused because"),
+    "START after a STOP": ("+test=readout", r"then START of (quadrant \d|all) \d+ cycles after the STOP: status 0 is"),
+    "status frame cut": ("+test=fmt_reset", r"status frame cut after \d words: the cut status frame was not sent again"),
+    "readout cut in the FIFO": ("+test=cuts", r"READOUT of quadrants [01]+ cut with \d+ words left: status 0 is"),
 }
 
 
@@ -91,31 +92,34 @@ def main():
         file_list = args.work / "files.f"
         write_file_list(file_list, [REPO / name for name in rtl], bench)
         plusargs = design["bench"]["plusargs"]
-        missing = [run for run in RUNS if run not in plusargs]
+        missing = sorted({run for run, _ in FAULTS.values() if run not in plusargs})
         if missing:
             raise Failure(f"{DESIGN} does not run {', '.join(missing)}")
         period = f"+period_ns={design['clocks'][0]['period_ns']:g}"
         say(TAG, f"release 1.4's bench, expecting REVISION {revision}, on the RTL of {args.rtl_design}")
 
         failed = []
-        for run, pattern in RUNS.items():
+        for run in sorted({run for run, _ in FAULTS.values()}):
             name = run.replace("+test=", "")
             log_path = args.work / f"{name}.log"
             code = run_simulator(args.simulator, "tdca_tb", file_list, [run, period], log_path, TAG, args.timeout)
             log = log_path.read_text(errors="replace").splitlines()
             last = log[-1].strip() if log else ""
             passed = code == 0 and last == "BENCH PASS" and not any("BENCH FAIL" in line for line in log)
-            seen = [line.strip() for line in log if re.search(pattern, line)]
-            if passed:
-                failed.append(f"{run} passed")
-            elif not seen:
-                failed.append(f"{run} failed without its fault's message ({pattern})")
-            else:
-                say(TAG, f"{run} failed as it must: {seen[0]}")
+            for fault, (host, pattern) in FAULTS.items():
+                if host != run:
+                    continue
+                seen = [line.strip() for line in log if re.search(pattern, line)]
+                if passed:
+                    failed.append(f"{run} passed, so its test of the {fault} did not fail")
+                elif not seen:
+                    failed.append(f"{run} failed without the message of the {fault} ({pattern})")
+                else:
+                    say(TAG, f"{run}, {fault}: failed as it must: {seen[0]}")
         if failed:
             say(TAG, f"FAIL, on the RTL of {args.rtl_design}: " + "; ".join(failed))
             return 1
-        say(TAG, f"PASS, each of the {len(RUNS)} new runs fails on the RTL of {args.rtl_design} with its fault's message")
+        say(TAG, f"PASS, the test of each of the {len(FAULTS)} faults fails on the RTL of {args.rtl_design} with its message")
         return 0
     except Failure as error:
         say(TAG, f"FAIL, {error}")

@@ -42,7 +42,7 @@ stream-fixes-spares-tdca:
 	$(PYTHON) scripts/check_spares.py --def $(STREAM_FIXES_TDCA_DEF) --lef $(STREAM_FIXES_QUADRANT_LEF) \
 	  --prefix $(SPARE_PREFIX) --level tdca
 
-# Release 1.4's new runs on release 1.3's RTL: each must fail with its fault's message
+# Release 1.4's new tests on release 1.3's RTL: each must fail with its fault's message
 STREAM_FIXES_CHECKS = $(STREAM_FIXES_RESULTS)/checks
 STREAM_FIXES_BENCH_SIM = $(call SIMULATE,{top},{files},)
 .PHONY: stream-fixes-bench-old-rtl stream-fixes-bench-old-rtl-case
@@ -56,6 +56,25 @@ stream-fixes-bench-old-rtl-case: stream-fixes-sources
 	$(PYTHON) scripts/stream_fixes_bench.py --work $(STREAM_FIXES_CHECKS)/old_rtl_case \
 	  --rtl-design designs/tdca_stream_fixes.json --simulator '$(STREAM_FIXES_BENCH_SIM)' > $$log 2>&1; status=$$?; \
 	grep -E '^stream_fixes_bench: (PASS|FAIL)' $$log; \
-	if [ $$status -eq 1 ] && grep -q '^stream_fixes_bench: FAIL, .*+test=status_cut passed' $$log; then \
+	if [ $$status -eq 1 ] && grep -q '^stream_fixes_bench: FAIL, .*+test=fmt_reset passed, so its test of the status frame cut' $$log; then \
 	  echo "stream fixes bench: the mended RTL was refused as old RTL, as it must be"; \
 	else echo "stream fixes bench: the mended RTL was not refused (exit $$status)"; exit 1; fi
+
+# A READOUT that waits for the end of a clk_fmt flush meets a START later than
+# the order table gives: the fmt_reset run must fail on that RTL
+STREAM_FIXES_FLUSH_CASE = $(STREAM_FIXES_CHECKS)/flush_race_case
+.PHONY: stream-fixes-flush-race-case
+stream-fixes-flush-race-case: stream-fixes-sources
+	rm -rf $(STREAM_FIXES_FLUSH_CASE) && mkdir -p $(STREAM_FIXES_FLUSH_CASE)
+	cp -r $(STREAM_FIXES_SRC)/rtl $(STREAM_FIXES_FLUSH_CASE)/
+	patch -d $(STREAM_FIXES_FLUSH_CASE) -p1 --forward --no-backup-if-mismatch --reject-file=- \
+	  < tests/cases/readout_waits_for_flush.patch
+	printf '%s\n' $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(subst $(STREAM_FIXES_SRC)/rtl,$(STREAM_FIXES_FLUSH_CASE)/rtl,$(STREAM_FIXES_TOP_RTL)) \
+	  $(call read_json,designs/tdca_stream_fixes.json,["bench"]["files"]) > $(STREAM_FIXES_FLUSH_CASE)/files.f
+	@log=$(STREAM_FIXES_FLUSH_CASE)/fmt_reset.log; \
+	$(call SIMULATE,tdca_tb,$(STREAM_FIXES_FLUSH_CASE)/files.f,+test=fmt_reset +period_ns=10) > $$log 2>&1; status=$$?; \
+	grep -m 1 -E 'flush_race, .*expected the readout to run' $$log; \
+	if [ $$status -ne 0 ] && grep -q 'flush_race, .*the START was taken and the READOUT refused, expected the readout to run' $$log; then \
+	  echo "stream fixes flush race: the late READOUT was caught"; \
+	else echo "stream fixes flush race: the late READOUT was missed (exit $$status)"; exit 1; fi
