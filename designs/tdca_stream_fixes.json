@@ -82,11 +82,7 @@
       "+test=core_reset",
       "+test=fmt_reset",
       "+test=intensity",
-      "+test=cuts",
-      "+test=after_bist",
-      "+test=stop_start",
-      "+test=status_cut",
-      "+test=tail_cut"
+      "+test=cuts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,7 +23,7 @@ REVISION_LINE = r"(localparam logic \[7:0\] REVISION = 8'h)([0-9a-fA-F]+);"
 # Each fault: the run that holds its test, and the failure that the test must
 # give on release 1.3's RTL
 FAULTS = {
-    "refusal after a BIST": ("+test=bist", r"(START|CLEAR) of (quadrant \d|all) on the edge after a BIST refused because"),
+    "refusal after a BIST": ("+test=core_reset", r"(START|CLEAR) of (quadrant \d|all) on the edge after a BIST refused because"),
     "START after a STOP": ("+test=readout", r"then START of (quadrant \d|all) \d+ cycles after the STOP: status 0 is"),
     "status frame cut": ("+test=fmt_reset", r"status frame cut after \d words: the cut status frame was not sent again"),
     "readout cut in the FIFO": ("+test=cuts", r"READOUT of quadrants [01]+ cut with \d+ words left: status 0 is"),
