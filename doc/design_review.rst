@@ -517,3 +517,70 @@ noted that the quadrant's payload net is routed whole (857 to 919 um), which
 changes the extracted capacitance of unchanged neighbours; every timing run
 extracts again. Sign-off, DRC, LVS, IR drop, the mask comparison, flat timing
 and the scan simulation were left to the runs.
+
+Review of the stream fixes (release 1.4)
+----------------------------------------
+
+The plan of release 1.4 (`specification <specification.html>`__, section
+"Stream fixes (release 1.4)") was reviewed by a reviewer who had no part in it
+and read the requirements, the plan, the interface specification and the
+patched top RTL, and ran directed cases of their own on that RTL in the
+four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rst_fmt_n`` low for 20 ns at cycle 63, READOUT of quadrant 0 on edge
+       67 while the FIFO empties itself, START of quadrant 0 on edge 71. The
+       merge waited for the end of the flush before it left idle, so the
+       START was taken and the READOUT refused, where the order table gives
+       the readout at a spacing of q+4 or more.
+     - medium
+     - A READOUT starts during a flush, as in the earlier releases, unless a
+       status frame that the flush may cut is in flight. Only status frames
+       wait for the end of the flush.
+     - ``test=flush_race``, which fails on the plan's first RTL
+   * - S2
+     - ``rst_fmt_n`` asserts within the setup and hold window of the edge on
+       which a status frame's last word moves. The count of moved words
+       resolves apart from what the receiver took, so the frame can be sent
+       again or not, and its flags reported twice or lost.
+     - medium
+     - No circuit can decide this. The interface leaves the outcome free for
+       a reset in that window, and "exactly one frame" names the exception.
+     - none: a zero-delay simulation can't place a reset in that window
+   * - S3
+     - The reset and crossing text of the plan still said that each FIFO side
+       is reset by its own clock's reset alone, and the crossing table lacked
+       the count of moved words.
+     - low
+     - Both reset paragraphs name the count as the exception, and the table
+       lists it.
+     - the sign-off's crossing check, which lists it
+   * - S4
+     - The plan said the count is read only once a flush is over, while the
+       merge also compares it every cycle to drop its marks.
+     - low
+     - The plan says both, and why the live compare is safe.
+     - ``test=status_cut``, whose STATUS after a frame sent again starts
+       only once the live compare has dropped that frame's mark
+
+The reviewer checked and found sound, each by a directed case: a START or
+CLEAR on the edge after an accepted and after a refused BIST, a START 1, 2,
+5, 8 and 9 cycles after a STOP and a CLEAR, READOUT or BIST from 9 cycles on,
+a status frame cut after 0 to 3 of its words (also waiting in the FIFO) and
+after all 4, a READOUT cut once all its words were in the FIFO, a STATUS
+queued during a READOUT then cut, a core reset that leaves two old words in
+the output register, a core reset inside a ``clk_fmt`` flush and both resets
+together. The reviewer recomputed the 96 added registers, the 12 spare scan
+flops of the top, the eight sticky flags, the window of 2 to 8 cycles and the
+count's range (at most about 263 words outstanding, within 9 bits). Scan mode
+and a ``rst_fmt_n`` during BIST with a frame waiting were not simulated, and
+the layout, its timing and the sign-off configurations were left to the runs.

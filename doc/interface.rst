@@ -122,14 +122,14 @@ pixel can request again in the first cycle in which it is unarmed and its
 counter is zero, so with ``DEAD_TIME`` = 0 that is the cycle after collection.
 
 Dead time (release 1.3). A pixel collected in cycle t can be granted again
-from cycle t + ``DEAD_TIME`` + 1. Release 1.3 resets ``DEAD_TIME`` to 6, where
-releases 1.0 to 1.2 reset it to 4, so a pixel waits two cycles longer until
+from cycle t + ``DEAD_TIME`` + 1. From release 1.3 ``DEAD_TIME`` resets to 6,
+where releases 1.0 to 1.2 reset it to 4, so a pixel waits two cycles longer until
 you write the register. A written value behaves as in the earlier releases.
 
 ===============================================  =========================
 ``DEAD_TIME``                                    Earliest grant
 ===============================================  =========================
-not written since reset, release 1.3             cycle t + 7
+not written since reset, release 1.3 and later   cycle t + 7
 not written since reset, releases 1.0 to 1.2     cycle t + 5
 4 written, every release                         cycle t + 5
 6 written, every release                         cycle t + 7
@@ -202,7 +202,9 @@ The payload words of every opcode but WRITE are taken from the stream and
 ignored. Every operation acts on its header. For a header that moves on edge H,
 a START's first grant can come in cycle H+2, a STOP's last grant comes in cycle
 H+1, a quadrant with nothing armed is drained again by cycle H+12, and a CLEAR
-keeps its quadrants busy up to cycle H+1,028. A register address above 0x47 is ignored. An address that passes
+keeps its quadrants busy up to cycle H+1,028. After a STOP on edge H of a
+quadrant with nothing armed, a CLEAR of it whose header moves on edge H+9 or
+later is taken, and one before is refused. A register address above 0x47 is ignored. An address that passes
 0xFF wraps to 0x00. A packet that a reset cuts short is lost, and the first
 word after the reset is a header.
 
@@ -292,7 +294,11 @@ With clear-on-read set in a quadrant, each of its counts is zero once it has
 been read.
 
 Status frame. STATUS sends a header and three data words. If a readout is
-running, the status frame follows its last frame.
+running, the status frame follows its last frame, and a STATUS whose header
+comes before a READOUT's is answered before that READOUT's frames, also when
+a ``clk_fmt`` reset makes it send its frame again. A status frame is not
+started before the one ahead of it has moved on the stream, so a STATUS that
+follows another waits for that frame.
 
 =========  ============  ===========================================================
 Word       Bits          Content
@@ -310,7 +316,7 @@ status 0   [35]          a BIST was refused
 status 0   [36]          BIST is running
 status 0   [37]          BIST has finished, and status 1 holds its result
 status 0   [47:38]       0
-status 0   [55:48]       ``REVISION``, release 1.3: 0x13, the release's major and minor number in one nibble each. Releases 1.0 to 1.2 read 0
+status 0   [55:48]       ``REVISION``, the release's major and minor number in one nibble each: 0x14 in release 1.4, 0x13 in release 1.3. Releases 1.0 to 1.2 read 0
 status 0   [63:56]       0
 status 1   [4q+b]        BIST failed on bank b of quadrant q
 status 1   [16]          BIST failed on readout FIFO memory 0 (``readout_data[31:0]``)
@@ -319,10 +325,15 @@ status 1   [63:18]       0
 status 2   [16q+15:16q]  dropped codes of quadrant q since reset, saturating at 65535
 =========  ============  ===========================================================
 
-Every bit of the status frame other than ``REVISION`` is the same in all
-releases. The flags in bits [8q+2] and [35:32] are sticky. Each is set by its
-event and cleared when the status frame that reports it is written into the
-readout FIFO. An event in the same cycle as that write is kept for the next frame.
+Every bit of the status frame other than ``REVISION`` has the same meaning in
+all releases. The flags in bits [8q+2] and [35:32] are sticky. Each is set by
+its event and cleared when the status frame that reports it is written into
+the readout FIFO. An event in the same cycle as that write is kept for the
+next frame. If a ``clk_fmt`` reset keeps that frame from moving whole, the
+frame is sent again and the flags that it cleared are set again, so each event
+is reported by exactly one frame that moves whole, but for a reset on the edge
+that Resets leaves free. A READOUT refused because a
+readout is running sets bit 33 alone.
 
 BIST
 ----
@@ -380,11 +391,20 @@ read stops, and the READOUT's remaining words are not sent. Words that the
 quadrant had read before it stopped are lost, and with clear-on-read they are
 zero. Every word that it had not read, and every word of the targets that were
 not reached, keeps its count, so a later READOUT returns it. The next status
-frame flags the cut (status 0 bit 34). A status frame that was being sent is
-sent again from its header. Acquisition and configuration are not affected.
+frame flags the cut (status 0 bit 34) whenever the reset keeps any word of a
+READOUT from moving, also once the merge has put all of its words into the
+FIFO. Whether the reset sets bit 34 for a READOUT that has no word to send is
+free. A status frame that had not moved whole when the reset came is sent
+again from its header once both sides have emptied, with the flags that it
+carried, and a frame that had moved whole is not sent again. Where the reset
+asserts within the setup and hold window of the edge on which the frame's
+last word moves, whether it is sent again is free. Acquisition and
+configuration are not affected.
 
 Each side of the readout FIFO is reset only by the reset of its own clock, and
 empties itself on its own clock when it sees that the other side was reset.
+Only its count of the words that moved on the stream, on the ``clk_fmt``
+side, is reset by ``rst_core_n`` and kept over a ``clk_fmt`` reset.
 Neither side writes or reads again until both have emptied, which takes about
 ten cycles of the slower clock after the later release. A STATUS or READOUT
 whose words find the FIFO emptying wait for it, so no word is lost to a reset

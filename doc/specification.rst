@@ -193,7 +193,10 @@ belong to the photon counter's pipeline. The bus is split into two groups of
 through a two-stage synchronizer on its own clock. The quadrants receive the
 synchronized ``rst_core_n``. Each FIFO side is reset by its own clock's reset
 alone, so no register of one clock domain changes asynchronously under logic
-of the other. A side that comes out of reset raises a flush request, and the
+of the other. From release 1.4 the count of words that moved on the readout
+stream is the one exception: it sits on the ``clk_fmt`` side, and
+``rst_core_n`` resets it through a synchronizer of its own on ``clk_fmt``, so
+that it outlives a ``clk_fmt`` reset. A side that comes out of reset raises a flush request, and the
 other side empties itself on its own clock (pointers to zero, reads or writes
 in flight dropped) and acknowledges. Both four-phase handshakes must end
 before either side moves a word again. Each side uses the other's
@@ -474,6 +477,7 @@ FIFO read pointer                       clk_fmt      clk_core     9-bit Gray cod
 FIFO flush request and acknowledge      both         both         four-phase handshake
 FIFO port B BIST start, done, fail      both         both         level, held until seen
 readout cut short by ``rst_fmt_n``      clk_fmt      clk_core     level, held until seen
+words moved on the stream (1.4)         clk_fmt      clk_core     9-bit Gray code
 ======================================  ===========  ===========  ==========================
 
 Each reset is asserted asynchronously and released through a two-stage
@@ -1381,3 +1385,145 @@ finish         placement check, the router's rule check, sign-off's antenna chec
                banned cells, no used spare input on a tie; the final database
 views, GDS     as release 1.2
 =============  ===================================================================
+
+Stream fixes (release 1.4)
+--------------------------
+
+Release 1.4 mends four faults at the block's ports and sets ``REVISION`` to
+0x14. Each of the faulty behaviours below broke a rule of the `interface
+specification <interface.html>`__ on legal input.
+
+=================================  ==========================================  ==========================================
+Case                               Releases 1.0 to 1.3                         Release 1.4
+=================================  ==========================================  ==========================================
+START or CLEAR in the cycle after  refused, because the decoder took the BIST  taken; refused only if that BIST starts
+a BIST header                      header as a running BIST
+START 2 to 8 cycles after a STOP   refused, because the quadrant's settle      taken
+of the same quadrant               time after the change counted as busy
+status frame cut by a ``clk_fmt``  lost with its sticky flags once all four    sent again whole after the flush, each
+reset                              words were in the FIFO                      flag reported once
+READOUT whose last words are in    not flagged                                 flagged in status 0 bit 34
+the FIFO at a ``clk_fmt`` reset
+status word 0 ``REVISION``         0x13 (release 1.3), 0 before                0x14
+=================================  ==========================================  ==========================================
+
+The RTL, bench and model changes are patches in ``eco/stream_fixes/``,
+applied after those of releases 1.2 and 1.3 to a copy in
+``build/stream_fixes/src``, which the design files
+``designs/quadrant_stream_fixes.json`` and ``designs/tdca_stream_fixes.json``
+point at. Releases 1.0 to 1.3 keep building and signing off unchanged.
+
+Changed logic
+~~~~~~~~~~~~~
+
+Every change is in the top's own logic. The quadrant's RTL is release 1.3's.
+
+Command decoder. START and CLEAR are refused in the cycle in which the BIST
+controller takes a BIST, which it decides in the cycle after the header
+(``u_bist_control.accept``, brought out as ``starting``). Before, the rules read
+the registered BIST request itself, so a START or CLEAR in that cycle was
+refused even when the BIST was refused.
+
+Settle time. Each quadrant now has two seven-cycle hold-offs. One starts when
+a CLEAR, READOUT or BIST is sent to the quadrant and makes it busy, as before.
+The other starts when its acquisition level changes and holds back only
+``quadrant_free``, which the rules that need the quadrant drained read
+(CLEAR, the merge's SELECT, BIST), until the quadrant's drained and busy
+outputs have come back through the interface registers. START does not read
+drained, so a STOP no longer holds it off.
+
+Delivery of readout words. The merge takes a word as delivered only once it
+has moved on the readout stream. The ``clk_fmt`` side of the FIFO counts the
+words that move, in Gray code (``u_readout_fifo.moved_gray``, 9 bits). The
+count is reset by ``rst_core_n`` through a synchronizer of its own on
+``clk_fmt`` (``u_reset_count``), not by ``rst_fmt_n``, so it keeps its value
+over a ``clk_fmt`` reset. A flush that the ``clk_core`` side asks for sets it
+to zero, and up to two words that the output register still holds then are
+sent but not counted. The count crosses to ``clk_core`` through a two-stage
+synchronizer and is read only once the flush handshake is over, by when it
+has settled.
+
+The merge counts the words that the FIFO takes, and marks where the status
+frame in flight and the latest readout words end. When a flush ends, it
+compares these with the moved count, which has settled by then. A status
+frame that did not move whole
+is queued again ahead of any READOUT that waits, and the eight sticky flags
+that its word 0 cleared are set again from a copy. A READOUT with a word that
+did not move, also one still in the merge's output register, is flagged as
+cut. The written count then restarts from the moved count. Outside a flush
+the merge also compares every cycle, which is safe because the count then
+changes by one word at a time, and drops the mark of a frame or readout whose
+words have all moved. At most one status frame is in flight: a second STATUS
+waits until the first frame has moved, 16 to 17 ``clk_core`` cycles longer
+than before with the stream free, so that its flags can be restored exactly.
+
+A status frame starts only after a flush has ended, so that a frame that the
+flush cut is queued again first. A READOUT may start during a flush, as in
+the earlier releases, so that it meets a START as the order table gives,
+unless a status frame that the flush may cut is in flight, which then goes
+first.
+
+A ``rst_fmt_n`` that asserts within the setup and hold window of the
+``clk_fmt`` edge on which a word moves can leave the count either way, while
+the receiver can take the word or not. For the last word of a status frame,
+whether the frame is sent again is then free.
+
+Testbench
+~~~~~~~~~
+
+The bench keeps its twelve runs, the most that sign-off allows, and the
+workload and random runs are unchanged. The new tests run after the host's
+own test in the same simulation, from a fresh reset of both clocks' sides:
+
+=================  ==============================================================================
+Run                Added test
+=================  ==============================================================================
+``readout``        START 1 to 30 cycles after a STOP, each quadrant and all; CLEAR 8 cycles after
+                   a STOP refused and 9 cycles after taken
+``core_reset``     START or CLEAR on the edge after a BIST that is refused for each of its reasons,
+                   and after one that starts
+``fmt_reset``      a status frame cut after 0 to 4 of its words, cut twice, cut with words of a
+                   READOUT behind it and with a READOUT arriving during the flush; a READOUT
+                   during a flush against a START on both sides of the q+3 boundary
+``cuts``           a READOUT whose last 1 to 200 words wait in the FIFO at a ``clk_fmt`` reset,
+                   and one whose words all moved
+=================  ==============================================================================
+
+``make stream-fixes-bench-old-rtl`` runs the four hosts on release 1.3's RTL
+with the bench expecting release 1.3's ``REVISION``, and each fault's test
+must fail with its own message.
+
+Why a new top layout
+~~~~~~~~~~~~~~~~~~~~
+
+The changes add 96 registers and their logic at the top, where release 1.2's
+spares hold one scan flop in every eighth group (12 in all), so a functional
+ECO with spares can't build them. The top is laid out again from the patched
+RTL on the updated kit, around release 1.3's quadrant, whose layout, GDS and
+views are used as they are. The quadrant's masks are therefore kept, and only
+the top's change.
+
+The top's own flow runs from floorplan to routing with the updated kit's
+settings, which the 110 MHz grade's file holds (drive-2 scan flops, the
+banned cells barred, the tree drivers of the updated wires), and the updated
+parasitics, at the 100 MHz constraints of release 1.0. Release 1.2's spare
+stages then follow on the new base, so that the top keeps spare groups for a
+later metal fix:
+
+=============  ===================================================================
+Stage          What it does
+=============  ===================================================================
+base           floorplan, grid, placement with the scan chains, clock tree and
+               routing of ``flow/top/``; the pins, outline, channels and grid of
+               release 1.0's top
+spares         spare groups within 200 um of every site, at most 2% of the cell
+               area, legalized and routed
+func, shift,   times each mode on the updated parasitics at the slow and fast
+bist           corners, and repairs only where a report calls for it
+antenna        diodes where sign-off's antenna check finds a violation
+finish         fill and the final database, GDS with release 1.3's quadrant, views
+=============  ===================================================================
+
+Sign-off uses ``signoff/quadrant_stream_fixes.toml``, which signs off release
+1.3's quadrant again with the new bench, and ``signoff/tdca_stream_fixes.toml``,
+with the locked 100 MHz limits and the updated rules at every corner.

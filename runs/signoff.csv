@@ -79,6 +79,22 @@ quadrant_metal_eco,setup_slack_ns,0.607188
 quadrant_metal_eco,synth_cells,22456
 quadrant_metal_eco,timed_endpoints,34242
 quadrant_metal_eco,wire_length_um,1.89082e+06
+quadrant_stream_fixes,bench_cycles,12766
+quadrant_stream_fixes,bench_hit_lanes,2
+quadrant_stream_fixes,bench_hits_per_kcycle,2000
+quadrant_stream_fixes,cell_area_um2,491379
+quadrant_stream_fixes,core_area_um2,1.97116e+06
+quadrant_stream_fixes,die_area_um2,2.03297e+06
+quadrant_stream_fixes,excepted_endpoints,240
+quadrant_stream_fixes,exceptions,15
+quadrant_stream_fixes,hold_slack_ns,0.082622
+quadrant_stream_fixes,max_delays_ns,6.1
+quadrant_stream_fixes,period_ns,10
+quadrant_stream_fixes,power_mw,28.1861
+quadrant_stream_fixes,setup_slack_ns,0.607188
+quadrant_stream_fixes,synth_cells,22456
+quadrant_stream_fixes,timed_endpoints,34242
+quadrant_stream_fixes,wire_length_um,1.89082e+06
 tdca,bench_cycles,12766
 tdca,bench_hit_lanes,2
 tdca,bench_hits_per_kcycle,2000
@@ -159,3 +175,19 @@ tdca_metal_eco,setup_slack_ns,0.637667
 tdca_metal_eco,synth_cells,5473
 tdca_metal_eco,timed_endpoints,21870
 tdca_metal_eco,wire_length_um,2.26251e+06
+tdca_stream_fixes,bench_cycles,12766
+tdca_stream_fixes,bench_hit_lanes,2
+tdca_stream_fixes,bench_hits_per_kcycle,2000
+tdca_stream_fixes,cell_area_um2,236587
+tdca_stream_fixes,core_area_um2,1.00569e+07
+tdca_stream_fixes,die_area_um2,1.00932e+07
+tdca_stream_fixes,excepted_endpoints,384
+tdca_stream_fixes,exceptions,15
+tdca_stream_fixes,hold_slack_ns,0.050442
+tdca_stream_fixes,max_delays_ns,7.7
+tdca_stream_fixes,period_ns,10
+tdca_stream_fixes,power_mw,130.673
+tdca_stream_fixes,setup_slack_ns,0.100916
+tdca_stream_fixes,synth_cells,6000
+tdca_stream_fixes,timed_endpoints,22637
+tdca_stream_fixes,wire_length_um,2.12665e+06
