@@ -22,3 +22,5 @@ Releases
 * `Release 1.2 <release_1_2.html>`__: the late-hit bin, by functional ECO with
   spare cells.
 * `Release 1.3 <release_1_3.html>`__: a metal-only ECO on release 1.2's spares.
+* `Release 1.4 <release_1_4.html>`__: the refusal, status-frame and cut-flag
+  fixes, with the top laid out again around release 1.3's quadrant.

@@ -497,3 +497,39 @@ top        ``spare_077_inv_1_0``,           inverter and NAND, FIFO word bit 52
 
 Each used spare's inputs were taken off their tie cell. The tie cells stay,
 with fewer loads.
+
+Release 1.4: stream fixes
+-------------------------
+
+Release 1.4 changes no port, register or field but ``REVISION`` (0x14). The
+sequencer sees four rules mended (interface specification, "Refusals",
+"Status frame" and "Resets"): a START or CLEAR in the cycle after a BIST
+header is taken unless that BIST starts, a STOP no longer makes a START of
+the same quadrant refused in the following cycles, a status frame that a ``clk_fmt`` reset cut is sent again whole with
+its flags, and a READOUT whose words a ``clk_fmt`` reset kept from moving is
+flagged in status 0 bit 34, also once all of them were in the FIFO. A STATUS
+that follows another now waits until the first frame has moved, so firmware
+that polls status back to back sees each answer 16 to 17 ``clk_core`` cycles
+later than before. A CLEAR of a quadrant with nothing armed is taken from 9
+cycles after its STOP.
+
+The quadrant is release 1.3's layout, unchanged: its GDS, LEF, Liberty,
+netlist and SPEF are release 1.3's files. The top is laid out again, with
+release 1.0's outline, pins, pin order and channels, on the updated kit.
+``make handoff-stream-fixes`` builds the release into
+``build/stream_fixes/handoff/`` with release 1.3's folders and file names,
+without ``masks/``. Take again the top's GDS, LEF, Liberty, netlist and SPEF.
+The SDC files equal release 1.0's hand-off files as commit 247e7a6 wrote them,
+and the pin-order files equal release 1.0's
+(``make stream-fixes-handoff-sdc-check`` and
+``stream-fixes-handoff-pin-order-check``).
+
+The top's clock trees are new, so take its insertion delays from the new
+Liberty when you balance the chip's trees. Its scan chains hold other flops
+in another order than release 1.3's (8 chains of 2,266 to 2,473 flops with
+the quadrants' segments), so generate the top's test patterns again. The
+quadrant's chains are unchanged.
+
+``spares/`` lists the quadrant's spares with release 1.3's used spares marked,
+and the new top's 519 spares in 99 groups, all free. Each lies within 197.5 um
+of every site outside the channels and takes 1.93% of the top's logic area.

@@ -1411,7 +1411,8 @@ The RTL, bench and model changes are patches in ``eco/stream_fixes/``,
 applied after those of releases 1.2 and 1.3 to a copy in
 ``build/stream_fixes/src``, which the design files
 ``designs/quadrant_stream_fixes.json`` and ``designs/tdca_stream_fixes.json``
-point at. Releases 1.0 to 1.3 keep building and signing off unchanged.
+point at. The lanes of releases 1.0 to 1.3 stay in the tree, outside the
+default build and CI.
 
 Changed logic
 ~~~~~~~~~~~~~

@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something. Slacks are in ns at the slow
 corner (setup) and the fast corner (hold where a tree exists), from the
 router's own timing unless the row names sign-off. Area is standard-cell area.
-The records beside this page give the paths and reasons.
+The records beside this page give the paths and reasons. A commit with a
+trailing + ran with changes that were committed only later.
 
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 Run                    Commit    Stage reached        WNS      TNS     Hold     Overflow  DRC    Area (mm2)      Record
@@ -57,6 +58,11 @@ metal ECO quadrant 2   b1d331f   SIGNOFF PASS         +0.61    0       +0.083   
 metal ECO top 2        0d10d7c   SIGNOFF FAIL         +0.64    0       +0.040   0         0      0.241           `metal ECO <metal_eco.rst>`__
 release 1.3, first     bad1fb2   1 step failed        +0.61    0       +0.040   0         0      0.491, 0.241    `release <release.rst>`__
 release 1.3            6239ad5   every step passed    +0.61    0       +0.040   0         0      0.491, 0.241    `release <release.rst>`__
+stream fixes quad. 1   046dea3+  SIGNOFF FAIL         +0.61    0       +0.083   0         0      0.491           `stream fixes <stream_fixes.rst>`__
+stream fixes top 1     046dea3+  SIGNOFF FAIL         +0.10    0       +0.050   0         0      0.237           `stream fixes <stream_fixes.rst>`__
+stream fixes quad. 2   8ce6af9   SIGNOFF PASS         +0.61    0       +0.083   0         0      0.491           `stream fixes <stream_fixes.rst>`__
+stream fixes top 2     8ce6af9   SIGNOFF PASS         +0.10    0       +0.050   0         0      0.237           `stream fixes <stream_fixes.rst>`__
+release 1.4            8ce6af9   every step passed    +0.10    0       +0.050   0         0      0.491, 0.237    `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the
