@@ -24,6 +24,7 @@ include scripts/proofs.mk
 -include flow/late_bin.mk
 -include flow/metal_eco.mk
 -include flow/stream_fixes.mk
+-include flow/grade_stream_fixes.mk
 -include flow/handoff.mk
 -include flow/signoff.mk
 include scripts/checks.mk
@@ -36,6 +37,7 @@ include scripts/metal_eco_lane.mk
 include scripts/metal_eco_bench.mk
 include scripts/metal_eco_checks.mk
 include scripts/stream_fixes_lane.mk
+include scripts/grade_stream_fixes_lane.mk
 
 # Sources, as the design files list them
 read_json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
@@ -234,6 +236,15 @@ ci-function-stream-fixes: sdc stream-fixes-sources $(ECO_RULES)
 	signoff run signoff/tdca_stream_fixes.toml --only lock,design,bench -j $(CI_CORES) \
 	  --out $(BUILD)/ci/tdca_stream_fixes
 
+# The 110 MHz grade's stream fixes: the design check of the grade's quadrant
+# and the design and bench checks of the new top. Their configurations name the
+# grade's constraints and parasitics, which must exist even here.
+ci-function-grade-stream-fixes: grade-stream-fixes-sources
+	$(MAKE) --no-print-directory GRADE=110 sdc build/grade_110/parasitics/IHP_rcx_patterns.rules
+	signoff run signoff/quadrant_110.toml --only lock,design -j $(CI_CORES) --out $(BUILD)/ci/quadrant_110
+	signoff run signoff/tdca_110_stream_fixes.toml --only lock,design,bench -j $(CI_CORES) \
+	  --out $(BUILD)/ci/tdca_110_stream_fixes
+
 ci-flow: quadrant-place quadrant-check stage-check-quadrant equiv-placed early-placed early-tdca-placed
 
 ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-release-check sdc-release-case release-layouts-case gate-bench-case \
@@ -241,12 +252,12 @@ ci-cases: stage-check-case floorplan-check-case pin-order-case eco-cases sdc-rel
 
 # Release 1.4's sources hold the patches of releases 1.2 and 1.3, so its
 # design and bench checks stand for theirs, whose targets stay for their own use.
-ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-stream-fixes
+ci: ci-model ci-flow ci-cases ci-function-quadrant ci-function-tdca ci-function-stream-fixes ci-function-grade-stream-fixes
 	@echo "ci: every step passed"
 
 .PHONY: stage-check-quadrant equiv-placed early-placed early-tdca-placed stage-check-case floorplan-check-case \
   late-bin-cases-check late-bin-cases-case ci ci-model ci-function-quadrant ci-function-tdca ci-function-late-bin \
-  ci-function-metal-eco ci-function-stream-fixes \
+  ci-function-metal-eco ci-function-stream-fixes ci-function-grade-stream-fixes \
   ci-flow ci-cases
 
 clean:

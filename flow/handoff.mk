@@ -53,6 +53,14 @@ HANDOFF_TOP := $(BUILD)/stream_fixes/tdca
 HANDOFF_SIGNOFF := $(SIGNOFF_RESULTS)/stream_fixes
 HANDOFF_LAYOUT := release 1.4's
 endif
+# The 110 MHz grade's stream fixes hand off the new top with the grade's
+# quadrant, from within the grade's build
+ifeq ($(HANDOFF_VARIANT),grade_stream_fixes)
+HANDOFF := $(BUILD)/stream_fixes/handoff
+HANDOFF_LOGS := $(BUILD)/stream_fixes/handoff_logs
+HANDOFF_TOP := $(BUILD)/stream_fixes/tdca
+HANDOFF_SIGNOFF := $(SIGNOFF_RESULTS)/stream_fixes
+endif
 # Used spares, marked in the spare lists
 HANDOFF_QUADRANT_USED := $(if $(filter metal_eco stream_fixes,$(HANDOFF_VARIANT)),$(HANDOFF_QUADRANT)/used_spares.txt)
 HANDOFF_TOP_USED := $(if $(filter metal_eco,$(HANDOFF_VARIANT)),$(HANDOFF_TOP)/used_spares.txt)
@@ -255,18 +263,44 @@ stream-fixes-handoff-sdc-check:
 	  $(addprefix --expect ,$(patsubst quadrant/%,tdca_quadrant_%,$(patsubst tdca/%,tdca_%,$(SDC_RELEASE_SUMS))))
 
 STREAM_FIXES_PIN_ORDER ?= $(BUILD)/stream_fixes/handoff/pin_order
+PIN_ORDER_BASE_DEF ?= $(BUILD)/tdca/final.def
+PIN_ORDER_BASE_DIR ?= $(BUILD)/stream_fixes/pin_order_base
+PIN_ORDER_BASE_NAME ?= release 1.0
 stream-fixes-handoff-pin-order-check:
-	rm -rf $(BUILD)/stream_fixes/pin_order_base && mkdir -p $(BUILD)/stream_fixes/pin_order_base
-	$(PYTHON) scripts/pin_order.py --def $(BUILD)/tdca/final.def --out $(BUILD)/stream_fixes/pin_order_base \
-	  --name tdca --neighbours
+	rm -rf $(PIN_ORDER_BASE_DIR) && mkdir -p $(PIN_ORDER_BASE_DIR)
+	$(PYTHON) scripts/pin_order.py --def $(PIN_ORDER_BASE_DEF) --out $(PIN_ORDER_BASE_DIR) --name tdca --neighbours
 	@failed=0; \
-	for file in $$(cd $(BUILD)/stream_fixes/pin_order_base && ls *.csv); do \
-	  if [ -f $(STREAM_FIXES_PIN_ORDER)/$$file ] && cmp -s <(grep -v '^#' $(BUILD)/stream_fixes/pin_order_base/$$file) \
+	for file in $$(cd $(PIN_ORDER_BASE_DIR) && ls *.csv); do \
+	  if [ -f $(STREAM_FIXES_PIN_ORDER)/$$file ] && cmp -s <(grep -v '^#' $(PIN_ORDER_BASE_DIR)/$$file) \
 	    <(grep -v '^#' $(STREAM_FIXES_PIN_ORDER)/$$file); then \
-	    echo "pin order: $$file equals release 1.0's, $$(grep -vc '^#' $(STREAM_FIXES_PIN_ORDER)/$$file) lines"; \
-	  else echo "pin order: $$file DIFFERS from release 1.0's or is missing"; failed=1; fi; \
+	    echo "pin order: $$file equals $(PIN_ORDER_BASE_NAME)'s, $$(grep -vc '^#' $(STREAM_FIXES_PIN_ORDER)/$$file) lines"; \
+	  else echo "pin order: $$file DIFFERS from $(PIN_ORDER_BASE_NAME)'s or is missing"; failed=1; fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "pin order: FAIL"; exit 1; fi; echo "pin order: PASS, every file equals release 1.0's"
+	if [ $$failed -ne 0 ]; then echo "pin order: FAIL"; exit 1; fi; echo "pin order: PASS, every file equals $(PIN_ORDER_BASE_NAME)'s"
+
+# The grade's hand-off, its constraints and its pin order against release 1.1's
+.PHONY: handoff-grade-stream-fixes grade-stream-fixes-handoff-pin-order-check
+handoff-grade-stream-fixes:
+	$(MAKE) --no-print-directory GRADE=110 BUILD=build/grade_110 handoff HANDOFF_VARIANT=grade_stream_fixes
+
+# Release 1.1's hand-off constraints, by SHA-256 as the hand-off of commit c302596 writes them
+GRADE_HANDOFF_SDC_SUMS := \
+  tdca_quadrant_func.sdc:e00a8f35f9e366c52a9de89741c712bd612e6798561c7f3481d7a52c978cf418 \
+  tdca_quadrant_shift.sdc:8479f8cb0b9e1b2e1affe1fb19f05f7c463b595cf7305acee58854744d6ed481 \
+  tdca_quadrant_bist.sdc:7b3f8965d9e053ccc351192f2dcb594a0bcd75d8961d421a3ba48dcef22a418c \
+  tdca_func.sdc:de3dcb622fe940db43dc2c4c2eacb6a2847b5f36779154dc96a5bad7a18bca77 \
+  tdca_shift.sdc:3103b50e41f912c6209aa9398c634c83c0418b2e27e64f97c538286f39a54d05 \
+  tdca_bist.sdc:41bdf63da20a9cc2c656be23f4fc902fb5d77906f208d1d64748ec3ba2bc61c9
+
+.PHONY: grade-stream-fixes-handoff-sdc-check
+grade-stream-fixes-handoff-sdc-check:
+	$(PYTHON) scripts/compare_sdc.py --dir build/grade_110/stream_fixes/handoff/sdc --release "commit c302596" \
+	  $(addprefix --expect ,$(GRADE_HANDOFF_SDC_SUMS))
+
+grade-stream-fixes-handoff-pin-order-check:
+	$(MAKE) --no-print-directory stream-fixes-handoff-pin-order-check \
+	  STREAM_FIXES_PIN_ORDER=build/grade_110/stream_fixes/handoff/pin_order PIN_ORDER_BASE_DEF=build/grade_110/tdca/final.def \
+	  PIN_ORDER_BASE_DIR=build/grade_110/stream_fixes/pin_order_base PIN_ORDER_BASE_NAME="release 1.1"
 
 # Show the comparison failing on a copy of the hand-off's pin order with two pins of the east edge swapped
 .PHONY: stream-fixes-pin-order-case

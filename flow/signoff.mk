@@ -3,8 +3,9 @@
 SIGNOFF_RESULTS ?= $(BUILD)/signoff
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 SIGNOFF_JOBS ?= 2
-# Release 1.4 alone by default; the lanes of releases 1.0 to 1.3 run when named
-SIGNOFF_LANES ?= stream-fixes
+# Release 1.4 and the 110 MHz grade's stream fixes by default; the lanes of
+# releases 1.0 to 1.3 run when named
+SIGNOFF_LANES ?= stream-fixes grade-stream-fixes
 # Two top sign-offs at a time, each slot held by a lock in the log folder
 TOP_SIGNOFF_SLOTS ?= 2
 TOP_SIGNOFF_RUN = scripts/top_slot.sh $(SIGNOFF_LOGS) $(TOP_SIGNOFF_SLOTS) signoff run
@@ -67,6 +68,9 @@ LATE_BIN_RELEASE = $(if $(shell grep -E '^(quadrant_late_bin|tdca_late_bin)' sig
 # The metal-only ECO of release 1.3 takes the release bars only while the pending list holds no row of it
 METAL_ECO_RELEASE = $(if $(shell grep -E '^(quadrant_metal_eco|tdca_metal_eco)' signoff/pending),,$(SIGNOFF_RELEASE))
 
+# The grade's stream fixes sign off the grade's quadrant again, and the new top
+GRADE_FIXES_SIGNOFF_RESULTS := $(GRADE_SIGNOFF_RESULTS)/stream_fixes
+
 # Release 1.4 takes the release bars only while the pending list holds no row of it
 STREAM_FIXES_RELEASE = $(if $(shell grep -E '^(quadrant_stream_fixes|tdca_stream_fixes)' signoff/pending),,$(SIGNOFF_RELEASE))
 
@@ -123,8 +127,9 @@ release-layouts-case:
 # Five at once could pass 48 GB.
 # SIGNOFF_LANES chooses the lanes: frozen (release 1.0's frozen build), eco
 # (its ECO), grade (release 1.1's 110 MHz grade), late-bin (release 1.2) and
-# metal-eco (release 1.3) and stream-fixes (release 1.4, a new top around
-# release 1.3's quadrant).
+# metal-eco (release 1.3), stream-fixes (release 1.4, a new top around
+# release 1.3's quadrant) and grade-stream-fixes (the 110 MHz grade's new top
+# with the same mends, around the grade's quadrant).
 # The layouts that a lane needs are built first in any case, and release 1.0's
 # checksum and constraint comparisons always run.
 # The bench of release 1.0's ECO'd top reads the ECO lane's sign-off netlist,
@@ -149,10 +154,11 @@ signoff:
 	}; \
 	lane() { case " $(SIGNOFF_LANES) " in *" $$1 "*) return 0;; *) return 1;; esac; }; \
 	for name in $(SIGNOFF_LANES); do \
-	  case $$name in frozen|eco|grade|late-bin|metal-eco|stream-fixes) ;; *) echo "signoff: no lane $$name"; exit 1;; esac; \
+	  case $$name in frozen|eco|grade|late-bin|metal-eco|stream-fixes|grade-stream-fixes) ;; \
+	    *) echo "signoff: no lane $$name"; exit 1;; esac; \
 	done; \
 	lanes=""; \
-	earlier=0; for name in $(SIGNOFF_LANES); do [ $$name = stream-fixes ] || earlier=1; done; \
+	earlier=0; for name in $(SIGNOFF_LANES); do case $$name in stream-fixes|grade-stream-fixes) ;; *) earlier=1;; esac; done; \
 	if [ $$earlier = 1 ]; then level=""; \
 	  base_layouts="$(RELEASE_LAYOUTS)"; late_bin_layouts="$(LATE_BIN_LAYOUTS)"; metal_eco_layouts="$(METAL_ECO_LAYOUTS)"; \
 	else level=-quadrant; \
@@ -162,9 +168,12 @@ signoff:
 	step quadrant-layout $(SIGNOFF_MAKE) quadrant-final quadrant-views; \
 	step top-layout $(SIGNOFF_MAKE) top-final; \
 	step eco-layout $(SIGNOFF_MAKE) eco$$level; \
-	if lane grade; then \
-	  step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final top-views; \
+	if lane grade || lane grade-stream-fixes; then \
+	  step grade-110-layout $(GRADE_MAKE) synth quadrant-final quadrant-views top-final $$(lane grade && echo top-views); \
 	  step release-1.1-layouts $(SIGNOFF_MAKE) release-layouts-check RELEASE_LAYOUTS="$(GRADE_LAYOUTS)" RELEASE_NAME=1.1; \
+	fi; \
+	if lane grade-stream-fixes; then \
+	  step grade-stream-fixes-layout $(GRADE_MAKE) grade-stream-fixes-sources grade-stream-fixes-synth grade-stream-fixes; \
 	fi; \
 	if lane late-bin || lane metal-eco || lane stream-fixes; then \
 	  step late-bin-layout $(SIGNOFF_MAKE) late-bin-sources late-bin-synth late-bin$$level; \
@@ -327,6 +336,29 @@ signoff:
 	step current-density-quadrant-stream-fixes $(SIGNOFF_MAKE) stream-fixes-current-density-quadrant; \
 	step current-density-tdca-stream-fixes $(SIGNOFF_MAKE) stream-fixes-current-density-tdca; \
 	) & lanes="$$lanes $$!"; fi; \
+	if lane grade-stream-fixes; then ( \
+	step signoff-quadrant-110-stream-fixes signoff run signoff/quadrant_110.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) \
+	  --out $(GRADE_FIXES_SIGNOFF_RESULTS)/quadrant; \
+	step signoff-tdca-110-stream-fixes $(TOP_SIGNOFF_RUN) signoff/tdca_110_stream_fixes.toml $(GRADE_RELEASE) -j $(SIGNOFF_JOBS) \
+	  --out $(GRADE_FIXES_SIGNOFF_RESULTS)/tdca; \
+	step bench-old-rtl-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-bench-old-rtl; \
+	step bench-old-rtl-case-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-bench-old-rtl-case; \
+	step flush-race-case-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-flush-race-case; \
+	step banned-cells-quadrant-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-banned-cells-quadrant; \
+	step banned-cells-tdca-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-banned-cells-tdca; \
+	step gate-bench-tdca-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-gate-bench-tdca; \
+	step scan-shift-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-scan-shift; \
+	step reset-x-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-reset-x-netlist; \
+	step edge-paths-quadrant-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-edge-paths-quadrant; \
+	step edge-paths-top-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-edge-paths-top; \
+	step flat-timing-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-flat-timing; \
+	step hold-buffers-quadrant-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-hold-buffers-quadrant; \
+	step hold-buffers-tdca-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-hold-buffers-tdca; \
+	step floorplan-quadrant-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-floorplan-placed-quadrant; \
+	step channels-top-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-channels-placed-top; \
+	step current-density-quadrant-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-current-density-quadrant; \
+	step current-density-tdca-grade-stream-fixes $(SIGNOFF_MAKE) grade-stream-fixes-current-density-tdca; \
+	) & lanes="$$lanes $$!"; fi; \
 	wait $$lanes; \
 	if lane eco; then \
 	  step gate-bench-tdca-eco $(SIGNOFF_MAKE) eco-gate-bench-tdca; \
@@ -350,6 +382,11 @@ signoff:
 	  step stream-fixes-handoff-sdc $(SIGNOFF_MAKE) stream-fixes-handoff-sdc-check; \
 	  step stream-fixes-handoff-pin-order $(SIGNOFF_MAKE) stream-fixes-handoff-pin-order-check; \
 	  step stream-fixes-pin-order-case $(SIGNOFF_MAKE) stream-fixes-pin-order-case; \
+	fi; \
+	if lane grade-stream-fixes; then \
+	  step handoff-grade-stream-fixes $(SIGNOFF_MAKE) handoff-grade-stream-fixes; \
+	  step grade-stream-fixes-handoff-sdc $(SIGNOFF_MAKE) grade-stream-fixes-handoff-sdc-check; \
+	  step grade-stream-fixes-handoff-pin-order $(SIGNOFF_MAKE) grade-stream-fixes-handoff-pin-order-check; \
 	fi; \
 	echo "signoff: summary"; cat $$summary; \
 	failed=$$(grep -c -E '^\S+ +(FAIL|OPEN) ' $$summary); \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.4's new tests on release 1.3's RTL"""
+"""Release 1.4's new tests on the RTL before the mends"""
 
 import argparse
 import json
@@ -37,14 +37,16 @@ def design_of(name):
     return json.loads(path.read_text())
 
 
-def revision_of(rtl_files):
-    """REVISION of the RTL under test, from its status module."""
+def revision_of(rtl_files, expected):
+    """REVISION of the RTL under test, from its status module, or None for RTL without one."""
     for name in rtl_files:
         if name.endswith("/tdca_status.sv"):
             found = re.search(REVISION_LINE, (REPO / name).read_text())
-            if not found:
+            if expected and not found:
                 raise Failure(f"no REVISION in {name}")
-            return found.group(2)
+            if not expected and found:
+                raise Failure(f"{name} has a REVISION, and --no-revision was given")
+            return found.group(2) if found else None
     raise Failure("no tdca_status.sv among the RTL files")
 
 
@@ -54,10 +56,11 @@ def copy_bench(bench_dir, work, revision):
     shutil.rmtree(target, ignore_errors=True)
     shutil.copytree(bench_dir, target)
     bench = target / "tdca_tb.sv"
-    text, count = re.subn(REVISION_LINE, rf"\g<1>{revision};", bench.read_text())
-    if count != 1:
-        raise Failure(f"{count} REVISION lines in the bench, expected 1")
-    bench.write_text(text)
+    text, count = re.subn(REVISION_LINE, rf"\g<1>{revision};", bench.read_text()) if revision else (None, 0)
+    if count != (1 if revision else 0):
+        raise Failure(f"{count} REVISION lines in the bench, expected {1 if revision else 0}")
+    if revision:
+        bench.write_text(text)
     return target
 
 
@@ -74,35 +77,42 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--simulator", default=os.environ.get("SIMULATOR", ""),
                         help="command line with {top} and {files}")
+    parser.add_argument("--design", default=DESIGN, help="design file whose bench is run")
     parser.add_argument("--rtl-design", default=OLD_DESIGN, help="design file whose RTL is run")
-    parser.add_argument("--bench", type=Path, default=REPO / PATCHED_BENCH)
+    parser.add_argument("--bench", default=PATCHED_BENCH, help="folder of the patched bench, as the design file names it")
+    parser.add_argument("--no-revision", action="store_true", help="neither RTL nor bench has a REVISION field")
+    parser.add_argument("--period", action="append", default=[],
+                        help="clk_core period in ns, repeated; default the design file's")
     parser.add_argument("--timeout", type=float, default=900)
     args = parser.parse_args()
 
     try:
         args.work.mkdir(parents=True, exist_ok=True)
-        design = design_of(DESIGN)
+        design = design_of(args.design)
         rtl = design_of(args.rtl_design)["files"]
-        revision = revision_of(rtl)
-        bench_dir = copy_bench(args.bench, args.work, revision)
+        revision = revision_of(rtl, not args.no_revision)
+        bench_dir = copy_bench(REPO / args.bench, args.work, revision)
         files = design["bench"]["files"]
-        if any(not name.startswith(PATCHED_BENCH + "/") for name in files):
-            raise Failure(f"{DESIGN} lists bench files outside {PATCHED_BENCH}")
-        bench = [bench_dir / name[len(PATCHED_BENCH) + 1:] for name in files]
+        if any(not name.startswith(args.bench + "/") for name in files):
+            raise Failure(f"{args.design} lists bench files outside {args.bench}")
+        bench = [bench_dir / name[len(args.bench) + 1:] for name in files]
         file_list = args.work / "files.f"
         write_file_list(file_list, [REPO / name for name in rtl], bench)
         plusargs = design["bench"]["plusargs"]
         missing = sorted({run for run, _ in FAULTS.values() if run not in plusargs})
         if missing:
-            raise Failure(f"{DESIGN} does not run {', '.join(missing)}")
-        period = f"+period_ns={design['clocks'][0]['period_ns']:g}"
-        say(TAG, f"release 1.4's bench, expecting REVISION {revision}, on the RTL of {args.rtl_design}")
+            raise Failure(f"{args.design} does not run {', '.join(missing)}")
+        periods = args.period or [f"{design['clocks'][0]['period_ns']:g}"]
+        expecting = f"expecting REVISION {revision}" if revision else "with no REVISION"
+        say(TAG, f"the bench of {args.design}, {expecting}, on the RTL of {args.rtl_design}, "
+                 f"clk_core at {' and '.join(periods)} ns")
 
         failed = []
-        for run in sorted({run for run, _ in FAULTS.values()}):
-            name = run.replace("+test=", "")
+        for run, period in ((run, period) for period in periods for run in sorted({run for run, _ in FAULTS.values()})):
+            name = f"{run.replace('+test=', '')}_{period}"
             log_path = args.work / f"{name}.log"
-            code = run_simulator(args.simulator, "tdca_tb", file_list, [run, period], log_path, TAG, args.timeout)
+            code = run_simulator(args.simulator, "tdca_tb", file_list, [run, f"+period_ns={period}"], log_path, TAG,
+                                 args.timeout)
             log = log_path.read_text(errors="replace").splitlines()
             last = log[-1].strip() if log else ""
             passed = code == 0 and last == "BENCH PASS" and not any("BENCH FAIL" in line for line in log)
@@ -111,15 +121,16 @@ def main():
                     continue
                 seen = [line.strip() for line in log if re.search(pattern, line)]
                 if passed:
-                    failed.append(f"{run} passed, so its test of the {fault} did not fail")
+                    failed.append(f"{run} passed at {period} ns, so its test of the {fault} did not fail")
                 elif not seen:
-                    failed.append(f"{run} failed without the message of the {fault} ({pattern})")
+                    failed.append(f"{run} failed at {period} ns without the message of the {fault} ({pattern})")
                 else:
-                    say(TAG, f"{run}, {fault}: failed as it must: {seen[0]}")
+                    say(TAG, f"{run} at {period} ns, {fault}: failed as it must: {seen[0]}")
         if failed:
             say(TAG, f"FAIL, on the RTL of {args.rtl_design}: " + "; ".join(failed))
             return 1
-        say(TAG, f"PASS, the test of each of the {len(FAULTS)} faults fails on the RTL of {args.rtl_design} with its message")
+        say(TAG, f"PASS, the test of each of the {len(FAULTS)} faults fails on the RTL of {args.rtl_design} "
+                 f"with its message, at {' and '.join(periods)} ns")
         return 0
     except Failure as error:
         say(TAG, f"FAIL, {error}")

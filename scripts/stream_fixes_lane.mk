@@ -56,24 +56,28 @@ stream-fixes-bench-old-rtl-case: stream-fixes-sources
 	$(PYTHON) scripts/stream_fixes_bench.py --work $(STREAM_FIXES_CHECKS)/old_rtl_case \
 	  --rtl-design designs/tdca_stream_fixes.json --simulator '$(STREAM_FIXES_BENCH_SIM)' > $$log 2>&1; status=$$?; \
 	grep -E '^stream_fixes_bench: (PASS|FAIL)' $$log; \
-	if [ $$status -eq 1 ] && grep -q '^stream_fixes_bench: FAIL, .*+test=fmt_reset passed, so its test of the status frame cut' $$log; then \
+	if [ $$status -eq 1 ] && grep -q '^stream_fixes_bench: FAIL, .*+test=fmt_reset passed at [0-9.]* ns, so its test of the status frame cut' $$log; then \
 	  echo "stream fixes bench: the mended RTL was refused as old RTL, as it must be"; \
 	else echo "stream fixes bench: the mended RTL was not refused (exit $$status)"; exit 1; fi
 
 # A READOUT that waits for the end of a clk_fmt flush meets a START later than
 # the order table gives: the fmt_reset run must fail on that RTL
-STREAM_FIXES_FLUSH_CASE = $(STREAM_FIXES_CHECKS)/flush_race_case
+FLUSH_CASE_SOURCES ?= stream-fixes-sources
+FLUSH_CASE_SRC ?= $(STREAM_FIXES_SRC)
+FLUSH_CASE_DESIGN ?= designs/tdca_stream_fixes.json
+FLUSH_CASE_PERIOD ?= 10
+STREAM_FIXES_FLUSH_CASE ?= $(STREAM_FIXES_CHECKS)/flush_race_case
 .PHONY: stream-fixes-flush-race-case
-stream-fixes-flush-race-case: stream-fixes-sources
+stream-fixes-flush-race-case: $(FLUSH_CASE_SOURCES)
 	rm -rf $(STREAM_FIXES_FLUSH_CASE) && mkdir -p $(STREAM_FIXES_FLUSH_CASE)
-	cp -r $(STREAM_FIXES_SRC)/rtl $(STREAM_FIXES_FLUSH_CASE)/
+	cp -r $(FLUSH_CASE_SRC)/rtl $(STREAM_FIXES_FLUSH_CASE)/
 	patch -d $(STREAM_FIXES_FLUSH_CASE) -p1 --forward --no-backup-if-mismatch --reject-file=- \
 	  < tests/cases/readout_waits_for_flush.patch
 	printf '%s\n' $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	  $(subst $(STREAM_FIXES_SRC)/rtl,$(STREAM_FIXES_FLUSH_CASE)/rtl,$(STREAM_FIXES_TOP_RTL)) \
-	  $(call read_json,designs/tdca_stream_fixes.json,["bench"]["files"]) > $(STREAM_FIXES_FLUSH_CASE)/files.f
+	  $(subst $(FLUSH_CASE_SRC)/rtl,$(STREAM_FIXES_FLUSH_CASE)/rtl,$(call read_json,$(FLUSH_CASE_DESIGN),["files"])) \
+	  $(call read_json,$(FLUSH_CASE_DESIGN),["bench"]["files"]) > $(STREAM_FIXES_FLUSH_CASE)/files.f
 	@log=$(STREAM_FIXES_FLUSH_CASE)/fmt_reset.log; \
-	$(call SIMULATE,tdca_tb,$(STREAM_FIXES_FLUSH_CASE)/files.f,+test=fmt_reset +period_ns=10) > $$log 2>&1; status=$$?; \
+	$(call SIMULATE,tdca_tb,$(STREAM_FIXES_FLUSH_CASE)/files.f,+test=fmt_reset +period_ns=$(FLUSH_CASE_PERIOD)) > $$log 2>&1; status=$$?; \
 	grep -m 1 -E 'flush_race, .*expected the readout to run' $$log; \
 	if [ $$status -ne 0 ] && grep -q 'flush_race, .*the START was taken and the READOUT refused, expected the readout to run' $$log; then \
 	  echo "stream fixes flush race: the late READOUT was caught"; \
