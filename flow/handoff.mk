@@ -59,7 +59,7 @@ ifeq ($(HANDOFF_VARIANT),grade_stream_fixes)
 HANDOFF := $(BUILD)/stream_fixes/handoff
 HANDOFF_LOGS := $(BUILD)/stream_fixes/handoff_logs
 HANDOFF_TOP := $(BUILD)/stream_fixes/tdca
-HANDOFF_SIGNOFF := $(SIGNOFF_RESULTS)/stream_fixes
+HANDOFF_SIGNOFF := build/signoff/grade_stream_fixes
 endif
 # Used spares, marked in the spare lists
 HANDOFF_QUADRANT_USED := $(if $(filter metal_eco stream_fixes,$(HANDOFF_VARIANT)),$(HANDOFF_QUADRANT)/used_spares.txt)

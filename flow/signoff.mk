@@ -68,8 +68,10 @@ LATE_BIN_RELEASE = $(if $(shell grep -E '^(quadrant_late_bin|tdca_late_bin)' sig
 # The metal-only ECO of release 1.3 takes the release bars only while the pending list holds no row of it
 METAL_ECO_RELEASE = $(if $(shell grep -E '^(quadrant_metal_eco|tdca_metal_eco)' signoff/pending),,$(SIGNOFF_RELEASE))
 
-# The grade's stream fixes sign off the grade's quadrant again, and the new top
-GRADE_FIXES_SIGNOFF_RESULTS := $(GRADE_SIGNOFF_RESULTS)/stream_fixes
+# The grade's stream fixes sign off the grade's quadrant again, and the new top.
+# Their results stay under build/signoff, where the top's check of its levels
+# finds the quadrant's verdict.
+GRADE_FIXES_SIGNOFF_RESULTS := $(SIGNOFF_RESULTS)/grade_stream_fixes
 
 # Release 1.4 takes the release bars only while the pending list holds no row of it
 STREAM_FIXES_RELEASE = $(if $(shell grep -E '^(quadrant_stream_fixes|tdca_stream_fixes)' signoff/pending),,$(SIGNOFF_RELEASE))

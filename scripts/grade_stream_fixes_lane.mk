@@ -3,7 +3,7 @@
 GRADE_FIXES_BUILD := build/grade_110
 GRADE_FIXES_DIR := $(GRADE_FIXES_BUILD)/stream_fixes
 GRADE_FIXES_TDCA_DEF := $(GRADE_FIXES_DIR)/tdca/final.def
-GRADE_FIXES_SIGNOFF ?= $(GRADE_FIXES_BUILD)/signoff/stream_fixes
+GRADE_FIXES_SIGNOFF ?= build/signoff/grade_stream_fixes
 GRADE_FIXES_CHECKS := $(GRADE_FIXES_DIR)/checks
 PYTHON ?= python3
 
