@@ -324,19 +324,34 @@ These parts of the views rest on the memories' own models and are estimates:
 -------------
 
 The 110 MHz grade is a speed grade of this block for a sensor variant that
-runs ``clk_core`` at 110 MHz (period 9.09 ns). It is built from the same RTL
-on the kit's late release, natively, and takes release 1.0's place at the
-chip top without a change there: its die, pins, pin layers and pin order at
-both levels are those of release 1.0's ECO'd layouts. Sign-off's frozen check
-compares the grade's layouts of both levels with release 1.0's and finds the
-pins, their order and the outline unchanged. Everything else in these notes
-holds for the grade, except the clock period and the figures below.
+runs ``clk_core`` at 110 MHz (period 9.09 ns). Its current release is 1.1.1:
+release 1.1's quadrant, built natively from the frozen RTL on the kit's late
+release, and a top built from the frozen RTL with release 1.4's four mends at
+the ports (interface specification, "Refusals", "Resets"), synthesized and
+laid out again. It has no late-hit bin, ``DEAD_TIME`` resets to 4 and status
+word 0 [55:48] reads 0. It takes release 1.0's place at the chip top without a
+change there: its die, pins, pin layers and pin order at both levels are those
+of release 1.0's ECO'd layouts, which release 1.1 kept. Sign-off's frozen
+check compares the new top with release 1.1's top, and the quadrant with
+release 1.0's ECO'd quadrant, and finds the pins, their order and the outline
+unchanged. Everything else in these notes holds for the grade, except the
+clock period and the figures below, and the timing of a second STATUS, which
+waits until the frame ahead of it has moved, as in release 1.4.
 
-``make GRADE=110 handoff`` builds the grade's views into
-``build/grade_110/handoff/``, in the same folders and with the same file
-names as release 1.0's. Its SDC files carry the period of 9.09 ns, and the
-self-test mode's file reads the functional one beside it in the hand-off
-folder (``source tdca_func.sdc``), so run it from that folder.
+``make handoff-grade-stream-fixes`` builds the grade's views into
+``build/grade_110/stream_fixes/handoff/``, in the same folders and with the
+same file names as release 1.0's. Take again every file of the top: GDS, LEF,
+Liberty per corner, netlist and SPEF. The quadrant's files equal release
+1.1's. The SDC files carry the period of 9.09 ns and equal release 1.1's
+hand-off files as commit c302596 writes them (``make
+grade-stream-fixes-handoff-sdc-check``). The self-test mode's file reads the
+functional one beside it in the hand-off folder (``source tdca_func.sdc``), so
+run it from that folder. The pin-order files equal those of release 1.1's top
+(``make grade-stream-fixes-handoff-pin-order-check``).
+
+The top's scan chains differ from release 1.1's, because the top was placed
+again, so its test patterns must be generated again. The quadrant's chains are
+release 1.1's.
 
 The top's port budgets are release 1.0's in ns: the converter codes 4.5 ns,
 the command stream 5.0 ns in and out, the readout stream 5.6 ns and the
@@ -345,8 +360,8 @@ must meet them at 110 MHz, which leaves the TDC bank and the sequencer the
 same delays as in release 1.0. The edge path stays within 4.0 ns with a
 spread under 600 ps.
 
-The grade's Liberty gives these insertion delays, at a transition of
-0.0966 ns at the clock pin, rising edge:
+The top's Liberty gives these insertion delays, at a transition of 0.0966 ns
+at the clock pin, rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -358,31 +373,29 @@ The grade's Liberty gives these insertion delays, at a transition of
      - ``clk_fmt`` max
      - Liberty (sha256)
    * - slow
-     - 1.61 ns
+     - 1.98 ns
+     - 2.96 ns
+     - 1.92 ns
      - 2.82 ns
-     - 1.46 ns
-     - 2.48 ns
-     - ``tdca_slow.lib`` (503bb175edc3)
+     - ``tdca_slow.lib`` (f75eb1c5592f)
    * - typ
-     - 1.01 ns
-     - 1.79 ns
-     - 0.90 ns
-     - 1.54 ns
-     - ``tdca_typ.lib`` (a4915c5178ed)
-   * - fast
-     - 0.67 ns
+     - 1.25 ns
+     - 1.87 ns
      - 1.20 ns
-     - 0.59 ns
-     - 1.00 ns
-     - ``tdca_fast.lib`` (58c52ceac4a4)
+     - 1.75 ns
+     - ``tdca_typ.lib`` (90496ef403b3)
+   * - fast
+     - 0.82 ns
+     - 1.24 ns
+     - 0.81 ns
+     - 1.15 ns
+     - ``tdca_fast.lib`` (a2dfec3cf8d7)
 
 The figures were read by ``scripts/clock_insertion.py`` from
-``build/grade_110/tdca/tdca_<corner>.lib``, written by ``make GRADE=110
-top-views`` with the flow of commit ffb7caf. They are 0.05 to 0.56 ns
-earlier than release 1.0's, because the grade's top drives its long tree
-wires from drive-8 buffers and its ``clk_fmt`` root takes 3 delay buffers
-where release 1.0's takes 12. Balance the chip's trees with the grade's own
-figures.
+``build/grade_110/stream_fixes/tdca/tdca_<corner>.lib``, written by ``make
+grade-stream-fixes`` with the flow of commit 91b8411. They are 0.04 to 0.46 ns
+later than release 1.1's (1.61 to 2.82 ns for ``clk_core`` at slow), so
+balance the chip's trees again with these figures.
 
 Release 1.2: late-hit bin and spare cells
 -----------------------------------------

@@ -316,7 +316,7 @@ status 0   [35]          a BIST was refused
 status 0   [36]          BIST is running
 status 0   [37]          BIST has finished, and status 1 holds its result
 status 0   [47:38]       0
-status 0   [55:48]       ``REVISION``, the release's major and minor number in one nibble each: 0x14 in release 1.4, 0x13 in release 1.3. Releases 1.0 to 1.2 read 0
+status 0   [55:48]       ``REVISION``, the release's major and minor number in one nibble each: 0x14 in release 1.4, 0x13 in release 1.3. Releases 1.0 to 1.2 and the 110 MHz grade (1.1 and 1.1.1) read 0
 status 0   [63:56]       0
 status 1   [4q+b]        BIST failed on bank b of quadrant q
 status 1   [16]          BIST failed on readout FIFO memory 0 (``readout_data[31:0]``)

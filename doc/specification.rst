@@ -881,7 +881,9 @@ sign-off's, carries the updated parasitics. Its die, core, pins and pin order
 at both levels are those of release 1.0's ECO'd layouts, so the chip takes it
 in place of release 1.0. You build it with ``make GRADE=110``, which runs the
 same scripts and writes the same SDC files with the grade's values into
-``build/grade_110``. Release 1.0's builds are not touched.
+``build/grade_110``. Release 1.0's builds are not touched. Release 1.1.1
+gives the grade release 1.4's four mends at the ports, with a new top (section
+"Stream fixes of the 110 MHz grade (release 1.1.1)").
 
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1528,3 +1530,39 @@ finish         fill and the final database, GDS with release 1.3's quadrant, vie
 Sign-off uses ``signoff/quadrant_stream_fixes.toml``, which signs off release
 1.3's quadrant again with the new bench, and ``signoff/tdca_stream_fixes.toml``,
 with the locked 100 MHz limits and the updated rules at every corner.
+
+Stream fixes of the 110 MHz grade (release 1.1.1)
+-------------------------------------------------
+
+Release 1.1.1 gives the 110 MHz grade the four mends of release 1.4, so that
+the grade meets the `interface specification <interface.html>`__ at its ports
+as release 1.4 does. The grade's top RTL becomes release 1.4's top RTL without
+the ``REVISION`` field, which stays 0 in status word 0 [55:48]. The grade's
+quadrant is the frozen one, so it has no late-hit bin and ``DEAD_TIME`` still
+resets to 4. Nothing else changes.
+
+The RTL and bench changes are the patches ``eco/grade_stream_fixes/rtl.patch``
+and ``bench.patch``, applied to a copy of the frozen sources in
+``build/grade_110/stream_fixes/src``, which ``designs/tdca_110_stream_fixes.json``
+points at with ``clk_core`` at 9.09 ns. The changed logic is that of section
+"Stream fixes (release 1.4)". The bench takes release 1.4's added tests into
+the same four runs. It also takes two pieces of earlier benches, the task that
+resets the core while it idles (release 1.2), which the new tests use, and the
+start-up reset of release 1.3, without which 12 of sign-off's 24 gate-level
+runs of the new top failed from random start states.
+
+``make grade-stream-fixes-bench-old-rtl`` runs the four hosts on the grade's
+frozen RTL at 9.09 ns and at 10 ns, and each fault's test must fail there with
+its own message. ``grade-stream-fixes-bench-old-rtl-case`` shows that check
+failing on the mended RTL, and ``grade-stream-fixes-flush-race-case`` runs
+``fmt_reset`` on the grade's RTL with a READOUT that waits for a flush, which
+must fail.
+
+The grade's top has no spare cells, and the new logic adds 96 registers, so
+the top is synthesized and laid out again. It runs the grade's own top flow
+from floorplan to its antenna stage and views, with the grade's constraints,
+settings and parasitics, around the grade's quadrant, whose layout, GDS and
+views are used as they are. Sign-off uses ``signoff/quadrant_110.toml`` for the
+quadrant, as in release 1.1, and ``signoff/tdca_110_stream_fixes.toml`` for the
+new top, with the grade's locked limits. Its frozen check starts from release
+1.1's top and keeps the outline, pins and pin order.

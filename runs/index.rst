@@ -63,6 +63,10 @@ stream fixes top 1     046dea3+  SIGNOFF FAIL         +0.10    0       +0.050   
 stream fixes quad. 2   8ce6af9   SIGNOFF PASS         +0.61    0       +0.083   0         0      0.491           `stream fixes <stream_fixes.rst>`__
 stream fixes top 2     8ce6af9   SIGNOFF PASS         +0.10    0       +0.050   0         0      0.237           `stream fixes <stream_fixes.rst>`__
 release 1.4            8ce6af9   every step passed    +0.10    0       +0.050   0         0      0.491, 0.237    `release <release.rst>`__
+grade fixes quad. 1    7b56e88+  SIGNOFF PASS         +0.56    0       +0.110   0         0      0.487           `grade stream fixes <grade_stream_fixes.rst>`__
+grade fixes top 1      7b56e88+  SIGNOFF FAIL         +0.66    0       +0.063   0         0      0.235           `grade stream fixes <grade_stream_fixes.rst>`__
+grade fixes top 2      989e4c1+  gate-level runs      n/a      n/a     n/a      n/a       n/a    n/a             `grade stream fixes <grade_stream_fixes.rst>`__
+grade fixes quad. 2    bdf711a+  SIGNOFF PASS         +0.56    0       +0.110   0         0      0.487           `grade stream fixes <grade_stream_fixes.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the

@@ -127,6 +127,22 @@ tdca_110,setup_slack_ns,0.725816
 tdca_110,synth_cells,5499
 tdca_110,timed_endpoints,21870
 tdca_110,wire_length_um,2.13354e+06
+tdca_110_stream_fixes,bench_cycles,12773
+tdca_110_stream_fixes,bench_hit_lanes,2
+tdca_110_stream_fixes,bench_hits_per_kcycle,2000
+tdca_110_stream_fixes,cell_area_um2,234803
+tdca_110_stream_fixes,core_area_um2,1.00569e+07
+tdca_110_stream_fixes,die_area_um2,1.00932e+07
+tdca_110_stream_fixes,excepted_endpoints,384
+tdca_110_stream_fixes,exceptions,15
+tdca_110_stream_fixes,hold_slack_ns,0.062627
+tdca_110_stream_fixes,max_delays_ns,4
+tdca_110_stream_fixes,period_ns,9.09
+tdca_110_stream_fixes,power_mw,141.941
+tdca_110_stream_fixes,setup_slack_ns,0.655051
+tdca_110_stream_fixes,synth_cells,6000
+tdca_110_stream_fixes,timed_endpoints,22637
+tdca_110_stream_fixes,wire_length_um,2.15108e+06
 tdca_eco,bench_cycles,12766
 tdca_eco,bench_hit_lanes,2
 tdca_eco,bench_hits_per_kcycle,2000
