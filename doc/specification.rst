@@ -1549,7 +1549,10 @@ points at with ``clk_core`` at 9.09 ns. The changed logic is that of section
 the same four runs. It also takes two pieces of earlier benches, the task that
 resets the core while it idles (release 1.2), which the new tests use, and the
 start-up reset of release 1.3, without which 12 of sign-off's 24 gate-level
-runs of the new top failed from random start states.
+runs of the new top failed from random start states. Its ``high_lines`` run
+reads the histograms of all four quadrants, not of one drawn at random, so
+that a code that a converter's queue loses or repeats shows in whichever
+quadrant it happens.
 
 ``make grade-stream-fixes-bench-old-rtl`` runs the four hosts on the grade's
 frozen RTL at 9.09 ns and at 10 ns, and each fault's test must fail there with

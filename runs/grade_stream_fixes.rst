@@ -111,6 +111,43 @@ static IR drop              0.148%            0.165%
 power at the workload       141.9 mW          141.9 mW
 ==========================  ================  ===================
 
+Top mutant 100
+--------------
+
+The record run left two survivors at the top: mutant 27 (the intensity pipe,
+as in every release) and mutant 100 of the control draw. Mutant 100 inverts
+bit 0 of the constant in ``level == 2'd1`` in the queue of converter 11 of
+quadrant 2 (``tdca_converter.sv``, line 173), so that when a code is pushed
+and the queued one popped in the same cycle with one entry queued, entry 0
+takes the stale entry 1 and the new code is lost while an old one is
+collected again. The release run of commit ccf0145 drew it again and it
+survived again.
+
+A scratch copy of the grade's RTL, with a display in the converter, counted
+the pushes by queue level in each run at 10 ns. The workload run pushed all
+65,624 codes into empty queues; a push and a pop met with one entry queued 92
+times in ``high_lines``, 52 in ``window``, 49 in ``scarce`` and twice in
+``readout``, in all four quadrants. The same change made by hand in quadrant
+2's converter 11 alone failed ``high_lines`` in this copy at 9.09 ns
+(``quadrant 2 pixel 4 bins 68 to 71 read 0000000000000000, expected
+0001000000000000``), where that run read quadrant 2. In sign-off's own build
+the run reads quadrant 3, drawn by the bench's random numbers, and passed
+with the mutant on.
+
+The ``high_lines`` run now reads all four quadrants (``stop_and_read``) in
+place of one drawn at random. Built with sign-off's mutated RTL from the
+release run of ccf0145 and this bench, the run fails with mutant 100 on, with
+and without sign-off's random start of the simulator's state
+(``81378100 high_lines: quadrant 2 pixel 4 bins 68 to 71 read
+0000000000000000, expected 0001000000000000``), and passes with no mutant on.
+The run grew from 4,811 to 17,124 cycles, 0.4 s to 1.9 s in Verilator.
+A sign-off run of the top's design, bench, coverage and mutants checks alone
+(``--only``, in a folder of its own) then passed with this bench in the
+working checkout: mutant 100 caught by ``high_lines``, 29 of 30 mutants
+caught over all modules and 20 of 20 in control, mutant 27 the one survivor,
+lines and branches at 98.8% and 98.3% as before. Sign-off counted 42 s for the
+twelve runs, against its guide of 40 s.
+
 Not checked
 -----------
 

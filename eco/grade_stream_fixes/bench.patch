@@ -1,5 +1,5 @@
 diff --git a/tb/tdca_tb.sv b/tb/tdca_tb.sv
-index 8ffcd50..6e9363c 100644
+index 8ffcd50..4a5acbe 100644
 --- a/tb/tdca_tb.sv
 +++ b/tb/tdca_tb.sv
 @@ -116,11 +116,15 @@ module tdca_tb;
@@ -123,7 +123,19 @@ index 8ffcd50..6e9363c 100644
      release_core_reset();
      #(2.3);
      rst_fmt_n = 1'b1;
-@@ -3312,6 +3346,988 @@ module tdca_tb;
+@@ -2052,8 +2086,9 @@ module tdca_tb;
+     if (u_bank.ignored_edges - ignored < 100)
+       fail("too few second edges within an arming");
+     check_every_armed(10);
+-    stop_all();
+-    read_one(random_below(4));
++    // Read every quadrant: a code that a converter's queue loses or repeats
++    // shows only in its own quadrant's histograms
++    stop_and_read(4'hf);
+     status_now(0);
+   endtask
+ 
+@@ -3312,6 +3347,988 @@ module tdca_tb;
      step = "";
    endtask
  
@@ -1112,7 +1124,7 @@ index 8ffcd50..6e9363c 100644
    // Main sequence
  
    initial begin
-@@ -3329,21 +4345,39 @@ module tdca_tb;
+@@ -3329,21 +4346,39 @@ module tdca_tb;
        "window": begin cycle_limit = 50000; run_window(); end
        "timeout": begin cycle_limit = 30000; run_timeout(); end
        "high_lines": begin cycle_limit = 30000; run_high_lines(); end
