@@ -24,3 +24,5 @@ Releases
 * `Release 1.3 <release_1_3.html>`__: a metal-only ECO on release 1.2's spares.
 * `Release 1.4 <release_1_4.html>`__: the refusal, status-frame and cut-flag
   fixes, with the top laid out again around release 1.3's quadrant.
+* `Release 1.1.1 <release_1_1_1.html>`__: release 1.4's four mends at the ports
+  in the 110 MHz grade, with the grade's top laid out again.

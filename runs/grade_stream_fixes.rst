@@ -4,8 +4,8 @@ Stream fixes of the 110 MHz grade (release 1.1.1)
 Release 1.1.1 gives the 110 MHz grade the four mends of release 1.4
 (specification, section "Stream fixes of the 110 MHz grade (release 1.1.1)")
 and lays the grade's top out again around its quadrant. This record covers
-the first build, the trial sign-off, the bench's start-up reset and the
-sign-off runs with ``--record``. The release run is recorded in "Rebuild from
+the first build, the trial sign-off, the bench's start-up reset, the
+sign-off runs with ``--record`` and top mutant 100. The release run is recorded in "Rebuild from
 a clean checkout", section "Release 1.1.1".
 
 First build
@@ -85,8 +85,10 @@ on a mutated copy of the grade's RTL at 9.09 ns. The ``fmt_reset`` run fails
 on the grade's RTL with the READOUT held back during a flush
 (``grade-stream-fixes-flush-race-case``).
 
-In Verilator at 9.09 ns the twelve runs take 103 s one after another, against
-56 s for the frozen bench, and 29 s four at a time.
+A first measurement outside sign-off, at 9.09 ns, gave 103 s for the twelve
+runs one after another, against 56 s for the frozen bench, and 29 s four at a
+time. Sign-off's own count of the twelve runs in its build is 35 to 42 s
+(section "Top mutant 100"); the two builds were not compared.
 
 Record runs
 -----------
@@ -147,6 +149,10 @@ working checkout: mutant 100 caught by ``high_lines``, 29 of 30 mutants
 caught over all modules and 20 of 20 in control, mutant 27 the one survivor,
 lines and branches at 98.8% and 98.3% as before. Sign-off counted 42 s for the
 twelve runs, against its guide of 40 s.
+
+In the release run of commit 7199f7f, the top's mutant check drew mutant 100
+again and caught it in ``high_lines`` (29 of 30 and 20 of 20, mutant 27 the
+one survivor), and sign-off counted 35 s for the twelve runs.
 
 Not checked
 -----------

@@ -67,6 +67,9 @@ grade fixes quad. 1    7b56e88+  SIGNOFF PASS         +0.56    0       +0.110   
 grade fixes top 1      7b56e88+  SIGNOFF FAIL         +0.66    0       +0.063   0         0      0.235           `grade stream fixes <grade_stream_fixes.rst>`__
 grade fixes top 2      989e4c1+  gate-level runs      n/a      n/a     n/a      n/a       n/a    n/a             `grade stream fixes <grade_stream_fixes.rst>`__
 grade fixes quad. 2    bdf711a+  SIGNOFF PASS         +0.56    0       +0.110   0         0      0.487           `grade stream fixes <grade_stream_fixes.rst>`__
+grade fixes top 3      23c55e1+  SIGNOFF PASS         +0.66    0       +0.063   0         0      0.235           `grade stream fixes <grade_stream_fixes.rst>`__
+grade fixes top 4      ccf0145+  bench and mutants    n/a      n/a     n/a      n/a       n/a    n/a             `grade stream fixes <grade_stream_fixes.rst>`__
+release 1.1.1          7199f7f   every step passed    +0.56    0       +0.063   0         0      0.487, 0.235    `release <release.rst>`__
 =====================  ========  ===================  =======  ======  =======  ========  =====  ==============  ============================
 
 Proofs have no slacks or areas and are listed apart. They ran with the
